@@ -1,0 +1,617 @@
+==================================
+Turbanshell-LL ports and registers
+==================================
+
+Turbanshell-LL has three working edges. The PHY abuts the west edge on ``pclk``, the memory controller sits across a
+channel on the east edge on ``lclk``, and the APB fabric and the tester reach the south edge on ``cfgclk`` and
+``scan_clk``. This document gives what a testbench sees at those ports: the ports, their timing and pin order, the
+register map, the handshakes, the resets, and the outcome wherever two requests meet. The flit format and the link
+rules behind it are in *Turbanshell-LL specification*, sections *Flit format* and *Link rules*.
+
+Ports
+=====
+
+The top module is ``turbanshell_ll`` with the parameter ``RX_QUEUE_DEPTH`` (4, range 2 to 6). Ports are listed in
+their RTL order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``lclk``
+     - in
+     - 1
+     -
+     - Link clock, 1.0625 GHz
+   * - ``lrst_n``
+     - in
+     - 1
+     - async
+     - ``lclk`` domain reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - PHY clock, 1.0 GHz
+   * - ``prst_n``
+     - in
+     - 1
+     - async
+     - ``pclk`` domain reset, active low
+   * - ``cfgclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``cfgrst_n``
+     - in
+     - 1
+     - async
+     - ``cfgclk`` domain reset, active low
+   * - ``phy_rx_flit``
+     - in
+     - 528
+     - pclk
+     - Received flit
+   * - ``phy_rx_valid``
+     - in
+     - 1
+     - pclk
+     - A flit is present this cycle. There is no ready, RX never stalls.
+   * - ``phy_tx_flit``
+     - out
+     - 528
+     - pclk
+     - Transmitted flit
+   * - ``phy_tx_valid``
+     - out
+     - 1
+     - pclk
+     - A flit is present
+   * - ``phy_tx_ready``
+     - in
+     - 1
+     - pclk
+     - The PHY takes the flit on an edge with valid and ready high
+   * - ``phy_reinit_req``
+     - out
+     - 1
+     - pclk
+     - One-cycle pulse asking the PHY to retrain. Link-layer state is kept.
+   * - ``phy_link_down_req``
+     - out
+     - 1
+     - pclk
+     - Level asking the PHY to take the link down
+   * - ``phy_link_up``
+     - in
+     - 1
+     - pclk
+     - Level from the PHY, link trained. While low the link layer is DOWN, and a rise starts INIT.
+   * - ``m2s_req_valid``
+     - out
+     - 1
+     - lclk
+     - M2S Req message present
+   * - ``m2s_req_ready``
+     - in
+     - 1
+     - lclk
+     - Memory controller takes it
+   * - ``m2s_req_hdr``
+     - out
+     - 79
+     - lclk
+     - M2S Req message
+   * - ``m2s_rwd_valid``
+     - out
+     - 1
+     - lclk
+     - M2S RwD message present
+   * - ``m2s_rwd_ready``
+     - in
+     - 1
+     - lclk
+     - Memory controller takes it
+   * - ``m2s_rwd_hdr``
+     - out
+     - 80
+     - lclk
+     - M2S RwD header
+   * - ``m2s_rwd_data``
+     - out
+     - 512
+     - lclk
+     - 64-byte data, byte 0 in bits [7:0]
+   * - ``s2m_ndr_valid``
+     - in
+     - 1
+     - lclk
+     - S2M NDR message present
+   * - ``s2m_ndr_ready``
+     - out
+     - 1
+     - lclk
+     - Block takes it
+   * - ``s2m_ndr_hdr``
+     - in
+     - 29
+     - lclk
+     - S2M NDR message
+   * - ``s2m_drs_valid``
+     - in
+     - 1
+     - lclk
+     - S2M DRS message present
+   * - ``s2m_drs_ready``
+     - out
+     - 1
+     - lclk
+     - Block takes it
+   * - ``s2m_drs_hdr``
+     - in
+     - 30
+     - lclk
+     - S2M DRS header
+   * - ``s2m_drs_data``
+     - in
+     - 512
+     - lclk
+     - 64-byte data, byte 0 in bits [7:0]
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - cfgclk
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - cfgclk
+     - Byte address, bits [1:0] ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - cfgclk
+     - Write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - cfgclk
+     - Byte strobes, honoured
+   * - ``apb_pprot``
+     - in
+     - 3
+     - cfgclk
+     - Ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - cfgclk
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - cfgclk
+     - Transfer complete. Wait states are used for the crossing to ``lclk``.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - cfgclk
+     - 1 for an unmapped address or a write to ID
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Test clock, 200 MHz in shift
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - Shift enable, 0 in func
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` at all three roots and holds the reset synchronizers inactive
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - Chain outputs, tied 0 in the RTL and stitched after synthesis
+
+The block has no combinational path from an input port to an output port. Power pins ``VDD`` and ``VSS`` are on M9.
+
+Message layouts
+---------------
+
+The block passes messages through unchanged and reads none of their fields. Bit 0 is the LSB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Message
+     - Bits
+     - Fields
+   * - M2S Req
+     - 79
+     - [3:0] opcode, [6:4] snp_type, [8:7] meta_field, [10:9] meta_value, [26:11] tag, [72:27] addr[51:6],
+       [76:73] ld_id, [78:77] tc
+   * - M2S RwD header
+     - 80
+     - The Req layout in [78:0], [79] poison
+   * - S2M NDR
+     - 29
+     - [2:0] opcode, [4:3] meta_field, [6:5] meta_value, [22:7] tag, [26:23] ld_id, [28:27] dev_load
+   * - S2M DRS header
+     - 30
+     - [2:0] opcode, [4:3] meta_field, [6:5] meta_value, [22:7] tag, [23] poison, [27:24] ld_id, [29:28] dev_load
+
+Handshakes
+==========
+
+- **Valid and ready.** A transfer happens on a rising edge with valid and ready both high. No valid depends on its
+  ready, on either side. The block keeps its valid and payload stable from the cycle valid rises until the transfer,
+  except that a reset of its domain drops valid without a transfer. The block's ready never depends on valid and may
+  fall without a transfer. The block does not require a source to hold valid, and it takes a message only on an edge
+  with both high.
+- **Order.** Messages of one channel leave in the order they arrived. The order between M2S Req and M2S RwD, and
+  between S2M NDR and S2M DRS, is free, because each channel has its own credits. A data message (RwD, DRS) carries
+  its header and data in one transfer.
+- **PHY RX.** Each cycle with ``phy_rx_valid`` high carries one flit, back to back in every cycle if the PHY wishes.
+- **PHY TX.** The block holds ``phy_tx_flit`` and ``phy_tx_valid`` until the PHY takes the flit. The PHY may hold
+  ``phy_tx_ready`` low at any time and no flit is lost. When nothing is due, ``phy_tx_valid`` stays low and the PHY
+  fills the line.
+- **phy_reinit_req.** High for one ``pclk`` cycle per request. Requests closer together than 4 ``pclk`` cycles may
+  give a single pulse.
+- **phy_link_down_req.** Rises within 16 ``pclk`` cycles of an ``lrst_n`` assertion or a retry buffer parity error.
+  It is held at least until ``lrst_n`` has been released and ``phy_link_up`` has been seen low, and falls within 16
+  ``pclk`` cycles of that. It is low while the ``pclk`` domain is in reset.
+- **phy_link_up.** Each level must last at least 4 ``pclk`` cycles to be seen. The block leaves DOWN only after
+  ``phy_link_down_req`` has fallen and ``phy_link_up`` is seen high.
+- **APB.** APB4 with wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle that ``apb_pready`` is
+  high, and ``apb_prdata`` is 0 for writes and errors.
+
+Port timing
+===========
+
+Budgets count from the mean clock arrival at the block's registers, so the tree's insertion delay does not use up the
+budget, but its skew does. The minimum input delay is 15 ps on every interface (a neighbour's fastest flop and output
+buffer at FF). The minimum output delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 18 18 20
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Left inside the block
+   * - ``phy_*``
+     - west
+     - pclk
+     - 400 / 15 ps
+     - 400 / 0 ps
+     - 570 ps
+   * - ``m2s_*``, ``s2m_*``
+     - east
+     - lclk
+     - 425 / 15 ps
+     - 425 / 0 ps
+     - 488 ps
+   * - ``apb_*``
+     - south
+     - cfgclk
+     - 5.0 ns / 15 ps
+     - 5.0 ns / 0
+     - 4.7 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - scan_clk (shift)
+     - 2.0 ns / 15 ps
+     - 2.0 ns / 0
+     - 2.85 ns
+
+The last column is the period less the budget and the setup uncertainty. In shift the neighbours shift on the same
+test clock, so the functional data ports (``phy_*``, ``m2s_*``, ``s2m_*``, ``apb_*``) take the scan budget of 2.0 ns
+and 15 ps there, with their own edge's driver and load. The reset ports are asynchronous and need no timing relation
+to any clock. ``scan_mode`` is static in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Edge
+     - Driver of each input
+     - Load on each output
+   * - West (PHY abuts)
+     - ``BUFx4_ASAP7_75t_L``
+     - 4 fF
+   * - East (across a channel)
+     - ``BUFx4_ASAP7_75t_L``
+     - 10 fF
+   * - South
+     - ``BUFx2_ASAP7_75t_L``
+     - 10 fF
+   * - Clock and reset ports
+     - ``BUFx4_ASAP7_75t_L`` for ``lclk``, ``lrst_n``, ``pclk``, ``prst_n``, and ``BUFx2_ASAP7_75t_L`` for
+       ``cfgclk``, ``cfgrst_n``, ``scan_clk``
+     -
+
+Pin order
+=========
+
+The west and east edges hold their pins in two halves around the clock pins. Each half runs from the outer end of
+the edge towards the middle in the order below, and every bus has bit 0 at the outer end. So the north half runs
+north to south with bit 0 northmost, and the south half runs south to north with bit 0 southmost. Pins alternate
+between M4 and M6, counted from the north end (even positions on M4, odd on M6). The pitch is 0.207 um on the west
+and 0.176 um on the east over the 220 um core span. The neighbours place their pins in the same order, so that no
+wire crosses another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Part
+     - West, PHY
+     - East, memory controller
+   * - North half, from the north end
+     - ``phy_rx_flit[0]`` to ``[527]``, ``phy_rx_valid``
+     - ``m2s_req_valid``, ``m2s_req_ready``, ``m2s_req_hdr[0]`` to ``[78]``, ``m2s_rwd_valid``,
+       ``m2s_rwd_ready``, ``m2s_rwd_hdr[0]`` to ``[79]``, ``m2s_rwd_data[0]`` to ``[511]``
+   * - Middle, north to south
+     - ``phy_link_up``, ``phy_link_down_req``, ``phy_reinit_req``, ``pclk``, ``prst_n`` (y about 110 um)
+     - ``lclk``, ``lrst_n`` (y about 101 um)
+   * - South half, from the south end
+     - ``phy_tx_flit[0]`` to ``[527]``, ``phy_tx_valid``, ``phy_tx_ready``
+     - ``s2m_ndr_valid``, ``s2m_ndr_ready``, ``s2m_ndr_hdr[0]`` to ``[28]``, ``s2m_drs_valid``,
+       ``s2m_drs_ready``, ``s2m_drs_hdr[0]`` to ``[29]``, ``s2m_drs_data[0]`` to ``[511]``
+
+The south edge carries, west to east at a 0.5 um pitch on M5 and M7 alternately, centred over retry macros 0 to 3
+(x about 51 to 114 um): ``cfgclk``, ``cfgrst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]``
+to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_pstrb[0]`` to ``[3]``, ``apb_pprot[0]`` to ``[2]``,
+``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``, ``scan_clk``, ``scan_mode``, ``scan_en``,
+``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``.
+
+Registers
+=========
+
+Offsets are byte addresses on ``apb_paddr``. Fields not listed read 0 and ignore writes. Counters are 16 bits in
+[15:0] and saturate at 0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 15 14 42
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x544C0100
+     -
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0
+     - [0] inject_parity: write 1 to invert one parity bit of the next retry buffer write. Reads 1 until that has
+       happened, then clears itself. Writing 0 has no effect.
+   * - 0x008
+     - ``STATUS``
+     - RO, bit 3 W1C
+     - 0x0
+     - [1:0] link state (0 DOWN, 1 INIT, 2 ACTIVE), [2] discard, [3] parity_error (sticky, write 1 to clear),
+       [4] replay active
+   * - 0x00C
+     - ``RETRY_TIMEOUT``
+     - RW
+     - 256
+     - [15:0] ``lclk`` cycles from a RETRY.Req to its resend
+   * - 0x010
+     - ``RETRY_THRESHOLD``
+     - RW
+     - 4
+     - [7:0] resends before a PHY reinit
+   * - 0x014
+     - ``ACK_THRESHOLD``
+     - RW
+     - 16
+     - [7:0] acks owed that trigger an LLCRD, 1 to 254
+   * - 0x018
+     - ``ACK_TIMEOUT``
+     - RW
+     - 32
+     - [15:0] ``lclk`` cycles that acks for a protocol flit may wait
+   * - 0x01C
+     - ``CREDIT_INIT``
+     - RW
+     - {D, D}
+     - [3:0] Req credits, [7:4] RwD credits granted at ACTIVE entry, D = ``RX_QUEUE_DEPTH``
+   * - 0x020
+     - ``CRC_ERRORS``
+     - RO, write clears
+     - 0
+     - Flits with a bad CRC in INIT and ACTIVE
+   * - 0x024
+     - ``RETRY_REQS_SENT``
+     - RO, write clears
+     - 0
+     - RETRY.Req flits written, resends included
+   * - 0x028
+     - ``RETRY_REQS_RECEIVED``
+     - RO, write clears
+     - 0
+     - Good RETRY.Req received in ACTIVE, out-of-window ones included
+   * - 0x02C
+     - ``WINDOW_ERRORS``
+     - RO, write clears
+     - 0
+     - RETRY.Req received outside the window
+   * - 0x030
+     - ``RX_DROPS``
+     - RO, write clears
+     - 0
+     - Flits with ``phy_rx_valid`` dropped at the RX FIFO input while the ``pclk`` domain is out of reset (during
+       an ``lclk`` reset or a FIFO flush)
+   * - 0x034
+     - ``REINITS``
+     - RO, write clears
+     - 0
+     - Reinit requests, from the retry threshold and from window errors
+   * - 0x038
+     - ``PROTOCOL_ERRORS``
+     - RO, write clears
+     - 0
+     - Reserved ctl codes, slot format errors, acks beyond the write pointer, M2S messages arriving with their
+       queue full, credit returns beyond 255
+
+Access rules
+------------
+
+- ``apb_paddr[1:0]`` is ignored. An address with ``apb_paddr[11:6]`` not zero, or offset 0x03C, is unmapped. Such an
+  access ends with ``apb_pslverr`` high and read data 0, and changes nothing. A write to ``ID`` ends the same way.
+  No other access gives ``apb_pslverr``.
+- Byte strobes select the bytes of RW fields. ``CTRL[0]`` and ``STATUS[3]`` need ``apb_pstrb[0]``. A write with any
+  strobe set clears a counter whatever the data, and a write with ``apb_pstrb`` = 0 changes nothing.
+- The configuration registers read back what was written. ``lclk`` uses ``CREDIT_INIT`` fields of 0 or above
+  ``RX_QUEUE_DEPTH`` as ``RX_QUEUE_DEPTH``, ``ACK_THRESHOLD`` 0 as 1 and 255 as 254, and ``RETRY_TIMEOUT`` 0 as 1.
+- ``ID``, unmapped addresses and reads of the configuration registers are answered in ``cfgclk`` and complete
+  within 4 ``cfgclk`` cycles of the access phase.
+- Writes, and reads of ``CTRL``, ``STATUS`` and the counters, cross to ``lclk``. They complete within 16 ``cfgclk``
+  cycles while ``lclk`` runs and is out of reset, and wait otherwise. A write takes effect in ``lclk`` before
+  ``apb_pready`` rises. A read returns a snapshot taken in one ``lclk`` cycle.
+- ``RX_DROPS`` is counted in ``pclk`` and reaches ``lclk`` through a Gray-coded copy, so a read can lag the drops by
+  a few cycles. A write clears it in ``pclk`` a few cycles after the access completes.
+- The counters are cleared by an ``lclk`` reset, except ``RX_DROPS``, which is cleared by a ``pclk`` reset. A
+  ``cfgclk`` reset clears none of them.
+- ``STATUS.parity_error`` and a pending ``CTRL.inject_parity`` are cleared by an ``lclk`` reset, not by a ``cfgclk``
+  reset. The injection hits the first sequenced flit written after the write has reached ``lclk``, which is no later
+  than the first one written after the access completes.
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset. Every port valid and ready (``s2m_*_ready``,
+``m2s_*_valid``, ``phy_tx_valid``, ``apb_pready``) is the AND of a register and the domain's ``port_enable``
+flop. The minimum reset lengths are in *Turbanshell-LL specification*, section *Resets*, and each reset must be
+asserted with its own clock running. The crossing FIFO flush needs both ``lclk`` and ``pclk`` running.
+
+- **Assertion.** ``port_enable`` falls on the first edge after the reset arrives and the domain's logic reset takes
+  effect one edge later. A transfer that completes on that first edge completes normally and is then cleared with
+  the rest of the domain's state. If the reset arrives too close to the first edge for the staging flop to see it,
+  the same happens one edge later. No transfer completes after that.
+- **Release.** ``reset_sync`` releases on the second edge after the port rises and the ports open on the third (the
+  fourth if the release meets the first edge too closely). The first open cycle sees the logic out of reset.
+- **FIFOs.** After an ``lrst_n`` or ``prst_n`` release, the crossing FIFOs run again within 32 cycles of the released
+  domain's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - During ``lrst_n``
+     - During ``prst_n``
+     - During ``cfgrst_n``
+   * - ``m2s_*_valid``
+     - Low
+     - Normal
+     - Normal
+   * - ``s2m_*_ready``
+     - Low
+     - Normal, low when ``tx_ingress`` is full
+     - Normal
+   * - ``phy_tx_valid``
+     - Flits already read from the TX FIFO are still offered, then low
+     - Low
+     - Normal
+   * - ``phy_rx_*``
+     - Flits dropped and counted in ``RX_DROPS``
+     - Flits dropped, not counted
+     - Normal
+   * - ``phy_link_down_req``
+     - High
+     - Low
+     - Normal
+   * - ``phy_reinit_req``
+     - Low
+     - Low
+     - Normal
+   * - ``apb_pready``
+     - Accesses that cross to ``lclk`` wait. ``ID``, unmapped and configuration reads complete.
+     - Normal
+     - Low
+
+An access in the first cycle after a reset ends sees the following.
+
+- **After ``lrst_n``.** An S2M message waits for ``s2m_*_ready``, which rises when the ports open, and is then held in
+  ``tx_ingress`` until the link is ACTIVE with credits. ``m2s_*_valid`` stays low because the queues are empty. A
+  pending APB write completes after the ports open, and ``lclk`` then holds the written value whatever the order of
+  the write and the configuration refresh. Counters read 0 and ``STATUS`` reads DOWN. ``phy_link_down_req`` stays
+  high until ``phy_link_up`` has been seen low.
+- **After ``prst_n``.** A flit on ``phy_rx_*`` is dropped without counting until the ``pclk`` ports open, then dropped
+  and counted until the RX FIFO runs, then written. ``phy_tx_valid`` stays low until ``lclk`` writes the TX FIFO
+  again, and that first flit carries an inverted CRC. ``RX_DROPS`` reads 0 once its copy has reached ``lclk``.
+- **After ``cfgrst_n``.** An APB access is held with ``apb_pready`` low until the ports open and any crossing left
+  from before the reset has returned to idle, and then completes normally. Configuration registers read their reset
+  values, and ``lclk`` receives them with the configuration refresh and applies them between two flits.
+
+Where requests meet
+===================
+
+- **Retry buffer port.** A replay read and a new-flit write never share a cycle. The replay wins, and new sequenced
+  flits wait in ``tx_pack`` and ``tx_crc_gen`` (and then in ``tx_ingress``, so ``s2m_*_ready`` may fall) until the
+  replay ends. At ``phy_tx`` no new sequenced flit appears between a RETRY.Ack and the last flit of its replay.
+- **TX FIFO.** Flits enter in the priority order of *Turbanshell-LL specification*, section *TX priority*, and leave
+  in the order written. The five frames, the RETRY.Ack and the first replayed flit appear at ``phy_tx`` as seven
+  consecutive flits (six when the Ack has empty set). New flits and later replayed flits stop at a level of 16,
+  retry sequences at 63. A local RETRY.Req sequence may appear between two replayed flits.
+- **Credits.** A credit returned by an accepted flit and a credit used by ``tx_pack`` in the same cycle both count,
+  and the returned credit can be used from the next cycle. A message leaving ``rx_queue`` and a credit bound into a
+  flit in the same cycle both count as well. The block never sends more NDR or DRS messages than it has received
+  credits for since ACTIVE entry, and never grants more M2S credits than ``CREDIT_INIT`` plus the messages
+  delivered east, less the entries occupied at ACTIVE entry.
+- **APB writes during traffic.** A configuration write is applied in ``lclk`` between two flits. A flit handled in
+  that cycle sees the old or the new value, and the order is free. A running retry timer or ack timer compares with
+  the new value from then on, and ``CREDIT_INIT`` is used only at the next ACTIVE entry.
+- **APB and a counter in one cycle.** A read in the cycle of an increment returns the value before or after it, and
+  the order is free. A clear in the cycle of an increment wins, and that event is not counted.
+- **An ack and a RETRY.Req in one flit window.** Flits are handled in order. The ack of a flit ahead of a RETRY.Req
+  is applied before its window check, and an ack in a later flit after it. A RETRY.Req moves no ack. When the block
+  itself starts a RETRY.Req sequence while it owes acks, the acks stay owed and leave in the next sequenced flit.
+- **A RETRY.Req during a replay.** The replay stops and the request is checked against the current window. A
+  request inside the window restarts the sequence (frames, RETRY.Ack, replay) from its own number, and replayed flits
+  already in the TX FIFO still leave ahead of it. A request outside the window is counted and pulses
+  ``phy_reinit_req``, and the running replay continues.
+- **Local and remote retry sequences.** The RETRY.Ack sequence and its first replayed flit go first. A RETRY.Req
+  sequence that they cut is sent again in full after the first replayed flit, then the replay continues. The retry
+  timer starts when the RETRY.Req is written.
+- **A RETRY.Ack that does not match.** A RETRY.Ack whose seq differs from the block's eseq is ignored while the block
+  is discarding. Otherwise it makes the block discard and send a RETRY.Req sequence with its eseq.
+- **INIT.Param in ACTIVE.** An INIT.Param is answered only while the block has accepted no sequenced flit since it
+  entered ACTIVE, and the answer waits behind retry sequences and replays.
+- **A ``pclk`` reset and retry.** After the flush the block sends its own RETRY.Req sequence, and the peer's request
+  caused by the inverted CRC usually arrives during it. This is the local and remote collision above.
+
+Scan
+====
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 12 are on ``lclk``, 13 and 14 on ``pclk`` and 15 on
+``cfgclk``, each wholly inside its domain. In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every root takes
+``scan_clk`` through its clock mux and the reset synchronizers are held inactive. Chain lengths are fixed after the
+first synthesis.
