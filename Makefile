@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/turbanshell_ll.toml
 SIGNOFF ?= signoff
 
-.PHONY: help ci check-tools bench-signoff early signoff
+.PHONY: help ci check-tools bench-signoff early ci-flow signoff
 
 help:
 	@echo "make ci        checks run on every landing (sign-off function groups, flow to global placement, early sign-off)"
@@ -25,7 +25,16 @@ check-tools:
 
 # SIGN-OFF
 
-bench-signoff: check-tools
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+CI_CHECKS ?= lock,design,bench
+PLACED_DB := build/flow/results/asap7/turbanshell_ll/base/3_place.odb
 
-ci: check-tools bench-signoff
+bench-signoff: check-tools
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS)
+
+# Constraints and taps on the placed database, every mode and corner.
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DB)
+
+ci-flow: place check-floorplan early
+
+ci: check-tools bench-signoff ci-flow

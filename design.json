@@ -28,7 +28,7 @@
   "model": "model/reference/turbanshell_ll_reference.py",
   "macros": ["fakeram_256x128", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_tx_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
