@@ -20,8 +20,6 @@ module apb_master (
   localparam realtime SAMPLE_DELAY = 0.02;
   localparam int WAIT_LIMIT = 400;              // cfgclk cycles
 
-  int accesses = 0;
-  int wait_cycles_max = 0;
   bit start_at_release = 1'b0;                  // begin the next access in the first cycle after cfgrst_n rises
   bit check_timing = 1'b0;                      // lclk runs and is out of reset, so crossings have a bound
 
@@ -88,8 +86,6 @@ module apb_master (
       end
       @(negedge cfgclk);
     end
-    if (waited > wait_cycles_max)
-      wait_cycles_max = waited;
     if ((write || error) && read_data !== 32'h0)
       bench_fail($sformatf("apb_prdata 0x%08h on a %s of 0x%03h with pslverr %0d, expected 0", read_data,
                            pick(write, "write", "read"), address, error));
@@ -106,7 +102,6 @@ module apb_master (
     end
     @(posedge cfgclk);
     completed = 1'b1;
-    accesses++;
     #(SAMPLE_DELAY);
     psel = 1'b0;
     penable = 1'b0;

@@ -39,14 +39,14 @@ package peer_link_pkg;
     int drs_pool;
     int credit_init_req;                        // M2S credits the block grants at ACTIVE entry
     int credit_init_rwd;
-    bit expect_window_error;
+    int next_credit_init_req;                   // CREDIT_INIT written to the block, used from the next ACTIVE entry
+    int next_credit_init_rwd;
     bit check_back_to_back;
     bit log_enable;
     realtime pclk_period;
 
     // LINK
     link_state_t state;
-    realtime active_at;
     bit dropped_in_init;
     int accepted_since_active;
     bit block_has_accepted;                     // an ack from the block since ACTIVE entry
@@ -116,7 +116,6 @@ package peer_link_pkg;
     int inject_reserved_pending;
     int inject_bad_slot_pending;
     realtime req_entered_at[$];
-    logged_flit_t tx_log[$];
     logged_flit_t rx_log[$];
 
     // COUNTS
@@ -133,14 +132,12 @@ package peer_link_pkg;
     int init_param_seen;
     int frames_seen;
     int llcrd_seen;
-    int window_errors_seen;
     int replays_started;
     int replayed_flits_sent;
     int retry_req_sent;
     int discarded;
     int dropped_before_active;
     int last_retry_req_eseq;
-    int last_retry_req_count;
     int last_ack_seq;
     bit last_ack_empty;
     realtime ack_latency_sum;
@@ -165,7 +162,8 @@ package peer_link_pkg;
       drs_pool = 64;
       credit_init_req = RX_QUEUE_DEPTH;
       credit_init_rwd = RX_QUEUE_DEPTH;
-      expect_window_error = 1'b0;
+      next_credit_init_req = RX_QUEUE_DEPTH;
+      next_credit_init_rwd = RX_QUEUE_DEPTH;
       check_back_to_back = 1'b0;
       log_enable = 1'b0;
       pclk_period = 1.0;
@@ -193,14 +191,12 @@ package peer_link_pkg;
       init_param_seen = 0;
       frames_seen = 0;
       llcrd_seen = 0;
-      window_errors_seen = 0;
       replays_started = 0;
       replayed_flits_sent = 0;
       retry_req_sent = 0;
       discarded = 0;
       dropped_before_active = 0;
       last_retry_req_eseq = -1;
-      last_retry_req_count = -1;
       last_ack_seq = -1;
       last_ack_empty = 1'b0;
       ack_latency_sum = 0.0;
@@ -418,7 +414,8 @@ package peer_link_pkg;
     function void activate(realtime edge_at);
       init_reply_pending = 1'b0;
       state = LINK_ACTIVE;
-      active_at = edge_at;
+      credit_init_req = next_credit_init_req;
+      credit_init_rwd = next_credit_init_rwd;
       delivered_req_at_init = scoreboard.delivered[M2S_REQ];
       delivered_rwd_at_init = scoreboard.delivered[M2S_RWD];
       ndr_return = ndr_pool;
@@ -431,8 +428,6 @@ package peer_link_pkg;
       flits_sent++;
       if (last_sent_seq >= 0)
         last_sequenced_seq = last_sent_seq;
-      if (log_enable)
-        tx_log.push_back('{edge_at, flit, 1'b1});
       return 1'b1;
     endfunction
 
@@ -617,14 +612,11 @@ package peer_link_pkg;
       retry_req_seen++;
       eseq = int'(flit[39:32]);
       last_retry_req_eseq = eseq;
-      last_retry_req_count = int'(flit[47:40]);
       if (ignore_retry_req)
         return;
       if (!retry_window(wr_count & 255, oldest_count & 255, eseq, empty, count)) begin
-        window_errors_seen++;
-        if (!expect_window_error)
-          bench_fail($sformatf("block asked for a replay from %0d, outside the window [%0d, %0d]", eseq,
-                               oldest_count & 255, wr_count & 255));
+        bench_fail($sformatf("block asked for a replay from %0d, outside the window [%0d, %0d]", eseq,
+                             oldest_count & 255, wr_count & 255));
         return;
       end
       remote_state = REMOTE_SEQUENCE;

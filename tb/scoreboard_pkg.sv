@@ -70,8 +70,8 @@ package scoreboard_pkg;
                  pick(optional, " optional", ""));
     endfunction
 
-    // Delivered messages must match the oldest entry. Entries marked optional may be skipped, since the
-    // specification allows a link-down event to lose them.
+    // Delivered messages must match the oldest entry. Entries marked optional may be skipped, because a link-down
+    // may have lost them, but never delivered twice.
     function void observe(int channel, message_t message, realtime now);
       int index;
       realtime latency;

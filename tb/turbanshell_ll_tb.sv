@@ -227,8 +227,6 @@ module turbanshell_ll_tb;
   bit link_down_req_seen = 1'b0;
   int link_down_requests = 0;
   realtime link_down_req_at = 0.0;
-  realtime link_fell_at = 0.0;
-  realtime link_rose_at = 0.0;
   bit check_inverted_first = 1'b0;
   int flits_in_lclk_reset = 0;
   int flits_since_link_fell = 0;
@@ -239,10 +237,8 @@ module turbanshell_ll_tb;
   int flits_while_quiet = 0;
   bit tx_waiting = 1'b0;
   logic [527:0] tx_held;
-  realtime last_reset_at = -1000.0;
   int rx_gap_rate = 0;
   int corrupted_seq = -1;
-  realtime corrupted_at = 0.0;
 
   // MEASUREMENT WINDOW
 
@@ -250,7 +246,7 @@ module turbanshell_ll_tb;
   int rx_window_flits = 0;
   int tx_window_flits = 0;
   int tx_window_bubbles = 0;
-  int tx_window_cycles = 0;
+  int window_cycles = 0;                        // pclk cycles in the window, so rates cover whole cycles
 
   // PCLK SIDE: PHY MODEL AND PEER LINK LAYER
 
@@ -263,11 +259,9 @@ module turbanshell_ll_tb;
       change = phy.step(link_down_req_seen);
       if (change > 0) begin
         peer.go_init();
-        link_rose_at = $realtime;
       end else if (change < 0) begin
         peer.go_down();
         scoreboard.mark_optional(0, CHANNELS - 1);
-        link_fell_at = $realtime;
         flits_since_link_fell = 0;
         // The block sees the fall after the 4-cycle filter and the crossing to lclk. An S2M message taken until
         // then can already be packed into a flit, and such flits are lost at DOWN.
@@ -289,7 +283,6 @@ module turbanshell_ll_tb;
           phy.to_block.apply(flit);
           if (phy.to_block.injected != injected) begin
             corrupted_seq = peer.last_sent_seq;
-            corrupted_at = pclk_next_edge;
           end
           if (trace)
             $display("TRACE %0.3f to block   %-11s seq %0d%s %h", pclk_next_edge, flit_name(flit), peer.last_sent_seq,
@@ -300,8 +293,6 @@ module turbanshell_ll_tb;
       phy_rx_flit = flit;
       phy_tx_ready = phy.ready();
       phy_link_up = phy.link_up;
-      if (measuring && offered)
-        rx_window_flits++;
       if (offered && counting_drops && prst_n)
         rx_offered_in_lclk_reset++;
       if (!phy_tx_ready && peer.log_enable)
@@ -315,6 +306,11 @@ module turbanshell_ll_tb;
   task automatic pclk_sample();
     flit_t flit;
     int injected;
+    if (measuring) begin
+      window_cycles++;
+      if (phy_rx_valid)
+        rx_window_flits++;
+    end
     if (!prst_n && pclk_edges_in_reset >= 1 &&
         (phy_tx_valid === 1'b1 || phy_link_down_req === 1'b1 || phy_reinit_req === 1'b1))
       bench_fail("a PHY output is high while prst_n is low");
@@ -386,8 +382,6 @@ module turbanshell_ll_tb;
     end else if (measuring && phy_tx_ready) begin
       tx_window_bubbles++;
     end
-    if (measuring && phy_tx_ready)
-      tx_window_cycles++;
     if (lrst_n)
       flits_in_lclk_reset = 0;
 
@@ -501,7 +495,6 @@ module turbanshell_ll_tb;
         cfgrst_n = 1'b1;
       end
     join
-    last_reset_at = $realtime;
     wait_link_ready(3000.0, "the link to come up after power-up");
     expect_link_down = 1'b0;
     apb.check_timing = 1'b1;
@@ -532,9 +525,14 @@ module turbanshell_ll_tb;
                          scoreboard.sent[S2M_DRS], scoreboard.delivered[M2S_REQ], scoreboard.delivered[M2S_RWD],
                          scoreboard.delivered[S2M_NDR], scoreboard.delivered[S2M_DRS],
                          scoreboard.lost[0] + scoreboard.lost[1] + scoreboard.lost[2] + scoreboard.lost[3]));
-    bench_note($sformatf("peer sent %0d flits, received %0d (%0d bad CRC), replays %0d, RETRY.Req sent %0d",
-                         peer.flits_sent, peer.flits_received, peer.crc_errors_seen, peer.replays_started,
-                         peer.retry_req_sent));
+    bench_note($sformatf("peer sent %0d flits, received %0d (%0d bad CRC, %0d inverted), replays %0d, RETRY.Req sent %0d",
+                         peer.flits_sent, peer.flits_received, peer.crc_errors_seen, peer.inverted_crc_seen,
+                         peer.replays_started, peer.retry_req_sent));
+    bench_note($sformatf("block sent %0d LLCRD, %0d RETRY.Frame, %0d RETRY.Req, %0d RETRY.Ack (%0d stale), %0d INIT.Param",
+                         peer.llcrd_seen, peer.frames_seen, peer.retry_req_seen, peer.retry_ack_seen,
+                         peer.stale_ack_seen, peer.init_param_seen));
+    bench_note($sformatf("peer discarded %0d flits, replayed %0d, came up %0d times", peer.discarded,
+                         peer.replayed_flits_sent, peer.links_up));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -722,17 +720,21 @@ module turbanshell_ll_tb;
 
   // WORKLOAD
 
+  // The window opens and closes on a falling pclk edge, ahead of the sampling in that cycle, so every count in it
+  // covers the same cycles.
   task automatic open_window();
+    @(negedge pclk);
     rx_window_flits = 0;
     tx_window_flits = 0;
     tx_window_bubbles = 0;
-    tx_window_cycles = 0;
+    window_cycles = 0;
     measuring = 1'b1;
     scoreboard.measuring = 1'b1;
     peer.measuring = 1'b1;
   endtask
 
   task automatic close_window();
+    @(negedge pclk);
     measuring = 1'b0;
     scoreboard.measuring = 1'b0;
     peer.measuring = 1'b0;
@@ -758,8 +760,8 @@ module turbanshell_ll_tb;
 
     figure("workload_start_ns", start_ns);
     figure("workload_end_ns", start_ns + window);
-    figure("rx_gbps", rx_window_flits * 528.0 / window);
-    figure("tx_gbps", tx_window_flits * 528.0 / window);
+    figure("rx_gbps", rx_window_flits * 528.0 / (window_cycles * pclk_period));
+    figure("tx_gbps", tx_window_flits * 528.0 / (window_cycles * pclk_period));
     figure("m2s_msgs_per_us", (scoreboard.delivered[M2S_REQ] - delivered[M2S_REQ] + scoreboard.delivered[M2S_RWD] -
                                delivered[M2S_RWD]) * 1000.0 / window);
     figure("s2m_msgs_per_us", (scoreboard.delivered[S2M_NDR] - delivered[S2M_NDR] + scoreboard.delivered[S2M_DRS] -
@@ -783,20 +785,16 @@ module turbanshell_ll_tb;
   // LINE RATE
 
   task automatic test_line_rate();
-    realtime start_ns;
-    realtime window;
     pclk_period = lclk_period;
     peer.pclk_period = pclk_period;
     power_up();
     saturate();
     wait_ns(600.0);
-    start_ns = $realtime;
     open_window();
     wait_ns(2000.0);
     close_window();
-    window = $realtime - start_ns;
-    figure("rx_line_gbps", rx_window_flits * 528.0 / window);
-    figure("tx_line_gbps", tx_window_flits * 528.0 / window);
+    figure("rx_line_gbps", rx_window_flits * 528.0 / (window_cycles * pclk_period));
+    figure("tx_line_gbps", tx_window_flits * 528.0 / (window_cycles * pclk_period));
     figure("tx_line_bubbles", tx_window_bubbles);
     if (peer.crc_errors_seen != 0 || peer.retry_req_seen != 0 || peer.retry_req_sent != 0)
       bench_fail($sformatf("flits lost at line rate: %0d bad CRCs at the peer, %0d RETRY.Req from the block",
@@ -845,6 +843,8 @@ module turbanshell_ll_tb;
       peer_crc_error($sformatf("peer CRC error %0d, line rate", k));
     collision(3, "collision at line rate");
 
+    if (retry_latency_checks == 0)
+      bench_fail("no retry latency was measured");
     figure("retry_latency_max_ns", retry_latency_max);
     figure("retry_latency_bound_ns", retry_bound_max);
     drain(3000.0);
@@ -1183,13 +1183,11 @@ module turbanshell_ll_tb;
     #(0.001 * $urandom_range(900));
     away_from_edges();
     prst_n = 1'b0;
-    last_reset_at = $realtime;
     #(PRST_MIN * pclk_period);
     @(posedge lclk);
     #(phase * lclk_period / PHASES + 0.013);
     check_inverted_first = 1'b1;
     prst_n = 1'b1;
-    last_reset_at = $realtime;
     @(posedge pclk);
     if (phy_rx_valid !== 1'b1)
       bench_fail("no flit offered at phy_rx in the first cycle after prst_n");
@@ -1216,13 +1214,11 @@ module turbanshell_ll_tb;
     counting_drops = 1'b1;
     lrst_n = 1'b0;
     asserted = $realtime;
-    last_reset_at = $realtime;
     scoreboard.mark_optional(0, CHANNELS - 1);
     #(LRST_MIN * lclk_period);
     @(posedge pclk);
     #(phase * pclk_period / PHASES + 0.013);
     lrst_n = 1'b1;
-    last_reset_at = $realtime;
     // Flits keep being dropped and counted until the FIFOs run again, within 32 lclk cycles of the release.
     fork
       begin
@@ -1274,8 +1270,8 @@ module turbanshell_ll_tb;
     end else if (phase == PHASES - 1) begin
       // A PHY that retrains at once must still see the programmed CREDIT_INIT used, not the default.
       apb.write(REG_CREDIT_INIT, 32'h21);
-      peer.credit_init_req = 1;
-      peer.credit_init_rwd = 2;
+      peer.next_credit_init_req = 1;
+      peer.next_credit_init_rwd = 2;
       phy.up_delay = 2;
       phy.down_hold = 4;
       lclk_reset(phase, "lclk reset with CREDIT_INIT 0x21 and a fast PHY");
@@ -1388,7 +1384,6 @@ module turbanshell_ll_tb;
       lrst_n = 1'b0;
       prst_n = 1'b0;
       cfgrst_n = 1'b0;
-      last_reset_at = $realtime;
       scoreboard.mark_optional(0, CHANNELS - 1);
       apb_background = 1'b0;
       if (iteration == 0) begin
@@ -1425,7 +1420,6 @@ module turbanshell_ll_tb;
         prst_n = 1'b1;
         cfgrst_n = 1'b1;
       end
-      last_reset_at = $realtime;
       `WAIT_FOR(apb_background_done && apb.psel == 1'b0, 2000.0, "the APB access after the resets")
       if (id !== ID_VALUE)
         bench_fail($sformatf("ID read in the first cycle after the resets returned 0x%08h", id));
@@ -1486,8 +1480,8 @@ module turbanshell_ll_tb;
     drain(3000.0);
     expect_link_down = 1'b1;
     ups = phy.ups;
-    peer.credit_init_req = req;
-    peer.credit_init_rwd = rwd;
+    peer.next_credit_init_req = req;
+    peer.next_credit_init_rwd = rwd;
     phy.force_down_pending = 1;
     `WAIT_FOR(phy.ups > ups, 3000.0, "the link to retrain")
     wait_link_ready(3000.0, "the link after a retrain");
@@ -1608,6 +1602,15 @@ module turbanshell_ll_tb;
       if (data[1:0] != 2'd2)
         bench_fail($sformatf("STATUS 0x%08h during traffic, link not active", data));
     end
+    // Values that lclk clamps (ACK_THRESHOLD 0 and 255, RETRY_TIMEOUT 0) read back as written, and traffic runs on.
+    apb.write(REG_ACK_THRESHOLD, 0);
+    apb.expect_read(REG_ACK_THRESHOLD, 0, 32'hFFFF_FFFF, "ACK_THRESHOLD 0 reads back");
+    wait_ns(200.0);
+    apb.write(REG_ACK_THRESHOLD, 255);
+    apb.expect_read(REG_ACK_THRESHOLD, 255, 32'hFFFF_FFFF, "ACK_THRESHOLD 255 reads back");
+    apb.write(REG_RETRY_TIMEOUT, 0);
+    apb.expect_read(REG_RETRY_TIMEOUT, 0, 32'hFFFF_FFFF, "RETRY_TIMEOUT 0 reads back");
+    wait_ns(200.0);
     restore_defaults();
 
     // CREDIT_INIT takes effect at INIT

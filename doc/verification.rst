@@ -1,0 +1,313 @@
+===========================
+Turbanshell-LL verification
+===========================
+
+The block is verified at its ports by one self-checking testbench, ``turbanshell_ll_tb``, written from
+*Turbanshell-LL specification* and *Turbanshell-LL ports and registers* and not from the RTL. The design stands
+once as ``dut`` with its default ``RX_QUEUE_DEPTH``. The bench has no hierarchical reference into it, uses no DPI and
+writes no file. It reads the vector files of the Python reference model at time 0. Each run is selected with
+``+test=NAME`` (and ``+seed=N``), and ``signoff`` adds ``+period_ns`` for ``lclk``.
+
+Testbench
+=========
+
+Around the block sit the models of its three neighbours and of the far link layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Job
+   * - ``PeerLink``
+     - The host-side link layer. It keeps the block's own link rules with its own 256-word retry buffer, sequence
+       numbers, acks, credits, RETRY.Req, RETRY.Ack and RETRY.Frame sequences and INIT.Param, packs M2S Req and RwD
+       messages under the block's credits and grants S2M credits from a pool of 64 a channel. It checks every flit
+       the block sends.
+   * - ``PhyModel``
+     - Carries flits both ways while ``phy_link_up`` is high, corrupts chosen flits in either direction (one payload
+       bit, by flit kind and count), drives ``phy_tx_ready``, takes the link down when the block asks or when a
+       test asks, and brings it up again.
+   * - ``MemoryController``
+     - East neighbour. Offers S2M NDR and DRS with valid held until the transfer, drives the M2S readies, and checks
+       that the block holds its M2S valid and payload until ready.
+   * - ``apb_master``
+     - APB4 master with byte strobes and random ``apb_pprot``. It checks ``apb_prdata`` = 0 on writes and errors and
+       the wait bounds of the register map.
+   * - ``Scoreboard``
+     - One queue per channel (M2S Req, M2S RwD, S2M NDR, S2M DRS). Every message, data included, must arrive once
+       and in order. A message that a link-down may lose is marked optional and may be skipped, never duplicated.
+
+Every domain is driven on the falling edge of its clock and sampled 20 ps later, so a transfer is decided from the
+values that the next rising edge sees. This holds in the RTL and in a zero-delay netlist, where the clock muxes add
+delta cycles. Clock halves are whole picoseconds, so ``pclk`` at the ``lclk`` period stays in step with it. Resets
+are asserted at least 5 ps away from every rising edge.
+
+Reference model
+===============
+
+The model (``model/reference``) packs and unpacks flits and messages, computes the CRC-16 as the RTL does (eight
+64-bit lane partials folded with the constant of the 0xFFFF start) and holds the retry window rule, the retry
+sequences and the latency table. ``make reference`` runs its self-test and writes the vector files in
+``tests/cases``, each of which names its generator. ``make reference-check`` fails if the committed files differ
+from what the model writes now.
+
+- The self-test checks the lane CRC against the bit-serial definition and the bit-serial CRC against polynomial long
+  division (260 payloads, 60 of them by division), every single-bit error of a flit, the window rule against every
+  request, and that the latency table meets its limit. It failed as it should with the fold constant off by one bit.
+- At time 0 of every run the bench compares its own CRC, flit builders, message layouts, window rule and retry
+  constants with the vectors (60 CRC, 85 flit and message, 184 window vectors, 8 rules) and fails on a difference, on
+  a missing file or on a short one. A flipped CRC digit, a flipped window result and a deleted rules file each gave
+  BENCH FAIL at 0 ns.
+
+Checks in every run
+===================
+
+- A watchdog ends the run with BENCH FAIL at 30 us, and every wait has its own time-out.
+- The flit checks of the peer: CRC, exact control-flit images (no stray bits), slot formats and data-chunk order, ack
+  never above the unacknowledged count, no protocol flit above 253 and no LLCRD above 254 unacknowledged, NDR and
+  DRS never beyond the credits granted, M2S credits never beyond ``CREDIT_INIT`` plus the messages delivered since
+  ACTIVE entry, a RETRY.Ack only for a number the peer asked for, a RETRY.Ack with a replay followed directly by a
+  sequenced flit, and no INIT.Param from the block after it has accepted flits in ACTIVE.
+- Port gating: from the first edge after a reset arrives, no valid or ready of that domain is high, and
+  ``phy_link_down_req`` and ``phy_reinit_req`` are low during ``prst_n``. The ``s2m`` readies are low on the first
+  two ``lclk`` edges after ``lrst_n`` rises and high by the fourth. During ``lrst_n`` at most two flits leave after
+  the flush has had six ``pclk`` cycles to cross.
+- ``phy_reinit_req`` is one cycle wide and only where a test expects it. ``phy_link_down_req`` rises only on an
+  ``lclk`` reset or a parity error, within 16 ``pclk`` cycles, is not released during ``lrst_n`` or before
+  ``phy_link_up`` is low, and is released within 19 cycles of both (16 plus a 3-cycle crossing).
+- ``phy_tx_flit`` holds until ready, and after ``phy_link_up`` falls no more flits leave than the TX FIFO held.
+- At the end the traffic stops and every required message must arrive and every protocol flit be acknowledged.
+
+What may be lost
+================
+
+The scoreboard follows *Turbanshell-LL specification*, sections *Link state* and *One domain alone*.
+
+- ``cfgrst_n`` and ``prst_n`` alone lose nothing. The retry rules recover the flushed flits.
+- ``lrst_n`` clears everything in ``lclk``: messages outstanding at its assertion, and those taken in the edge after
+  it, are optional. Messages taken after its release are required.
+- A link-down (``phy_link_up`` falling, or the block's own request on a parity error) loses the messages in
+  unacknowledged flits. Messages outstanding at the fall, or at the rise of ``phy_link_down_req``, are optional, and
+  so are S2M messages taken in the 4 ``pclk`` and 5 ``lclk`` cycles after the fall, in which the block has not yet
+  seen it and can still pack them. The specification gives no bound for that window, so this one is our own.
+
+Retry latency
+=============
+
+The limit of 11 ``lclk`` cycles runs from the RETRY.Req at the RX FIFO read data to the first replayed flit at the TX
+FIFO input (*Turbanshell-LL specification*, section *Retry latency*). At the ports the bench sees the time from the
+``pclk`` edge that takes the peer's RETRY.Req to the edge at which the PHY takes the first replayed flit, and allows:
+
+- ``pclk`` + 3 ``lclk`` to the RX FIFO read data (capture register, FIFO write, a crossing counted as three
+  receiving cycles as in section *Minimum lengths*),
+- 12 ``lclk`` to the end of the limit cycle, or 5 ``lclk`` to the first RETRY.Frame and then one ``pclk`` cycle for
+  each of the six sequence flits and each flit found ahead of them at the port, whichever is later,
+- 6 ``pclk`` out (crossing, read, skid register, ``phy_tx`` register, the PHY's edge), and one ``pclk`` for every
+  cycle with ``phy_tx_ready`` low.
+
+At light load this gives 22.5 to 26.5 ns against 19 to 20 ns measured. The slack of about 3 ns comes from the
+crossing allowances, which the specification does not state, so a slip of up to about three ``lclk`` cycles inside
+the block would not show at the ports. The internal limit itself is checked by the Murphi model ``replay_pipeline``.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Run
+     - What it does and checks
+     - Review rows
+     - Figures
+   * - ``workload``
+     - Real clocks. PHY offers a flit every ``pclk`` cycle and is always ready, S2M saturated, M2S at the credit
+       limit, memory controller always ready. A 2 us window after 0.6 us of warm-up gives the flit and message rates
+       and the activity for power. No retry may happen.
+     - DR4
+     - ``rx_gbps``, ``tx_gbps``, ``m2s_msgs_per_us``, ``s2m_msgs_per_us``, ``ack_latency_ns``,
+       ``s2m_ndr_latency_ns``, ``tx_fifo_flits_estimate``, ``workload_start_ns``, ``workload_end_ns``
+   * - ``line_rate``
+     - ``pclk`` at the ``lclk`` period, otherwise as the workload. No CRC error, no RETRY.Req, ``CRC_ERRORS`` and
+       ``RX_DROPS`` 0 afterwards.
+     - throughput
+     - ``rx_line_gbps``, ``tx_line_gbps``, ``tx_line_bubbles``
+   * - ``crc_replay``
+     - A bad flit to the block with good flits behind it in every cycle (its RETRY.Req must ask for exactly that
+       flit), bad flits to the peer with the latency bound, colliding local and remote sequences (the peer's
+       RETRY.Req 1 to 5 cycles behind the block's own CRC error), S2M saturated, then again at line rate.
+     - DR2, DR5, DR15, SP3
+     - ``retry_latency_max_ns``, ``retry_latency_bound_ns``
+   * - ``window``
+     - Acks withheld until 255 are unacknowledged, then the block's RETRY.Req is corrupted so that the peer asks at
+       the write pointer (RETRY.Ack with empty, nothing replayed), a whole window lost and replayed, and two requests
+       outside the window (no RETRY.Ack, ``phy_reinit_req``, ``WINDOW_ERRORS``, ``REINITS``, ``RETRY_REQS_RECEIVED``,
+       ``STATUS`` replay active).
+     - DR1
+     -
+   * - ``retry_timeout``
+     - The peer ignores RETRY.Req: resends every ``RETRY_TIMEOUT`` + 6 cycles with the retry count 0, 1, 2, then
+       ``phy_reinit_req`` and count 0 at ``RETRY_THRESHOLD`` 2, ``STATUS`` discard. A RETRY.Ack that does not match,
+       with the block not discarding (new RETRY.Req for the right number) and discarding (ignored, timer runs on).
+     - SP4
+     -
+   * - ``parity``
+     - ``CTRL.inject_parity``, then a replay of that word: the word is not sent, no flit leaves from 16 cycles after
+       ``phy_link_down_req`` until the link is up again, link restart, ``STATUS.parity_error`` sticky and write-1-to-clear, ``CTRL`` cleared.
+     - DR8
+     -
+   * - ``reset_alone``
+     - Four rounds of ``cfgrst_n``, ``prst_n`` and ``lrst_n`` alone, each at its minimum length in traffic.
+       ``cfgrst_n`` lands in cycle 1 to 4 of a counter read, ``prst_n`` 0 to 3 ``pclk`` cycles after an M2S message
+       entered, and ``lrst_n`` during an APB write in one round. Releases step through four phases of the other
+       clock. An APB access starts in the first cycle after ``cfgrst_n``, a PHY flit in the first cycle after
+       ``prst_n``, and an NDR is valid through ``lrst_n``. Checks: no loss or duplicate across ``cfgrst_n`` and
+       ``prst_n``, the inverted CRC after ``prst_n``, link restart and cleared counters after ``lrst_n``,
+       ``RX_DROPS`` bound, register defaults and the default retry timeout in use after ``cfgrst_n``, a write
+       crossing ``lrst_n`` in force, and a programmed ``CREDIT_INIT`` used after ``lrst_n`` with a PHY that
+       retrains at once.
+     - DR6, DR7, DR9, DR13, DR14, SP7, SP8
+     -
+   * - ``reset_all``
+     - Random traffic, back-pressure, line errors and APB reads, then all three resets at once, twice: released each
+       at its own minimum and released together. Then normal traffic, defaults and cleared counters.
+     - DR6, DR9, DR13
+     -
+   * - ``apb``
+     - Reset values, fields and bits outside them, ``apb_paddr[1:0]`` ignored, byte strobes, ``apb_pslverr`` for
+       unmapped addresses and ``ID``, counters against the events (``CRC_ERRORS``, ``RETRY_REQS_SENT``,
+       ``RETRY_REQS_RECEIVED``, ``PROTOCOL_ERRORS`` from a stray data chunk and a reserved ctl), clearing with and
+       without strobes, writes during traffic with clamped values, ``CREDIT_INIT`` at the next ACTIVE entry.
+     -
+     -
+   * - ``backpressure``
+     - Random ``phy_tx_ready``, gaps on ``phy_rx_valid``, random M2S readies and S2M valids, line errors both ways,
+       retry latency with the stalls counted.
+     - DR5
+     -
+   * - ``link_down``
+     - The PHY drops the link in traffic (no request, INIT.Param every 64 cycles while the peer holds back), no
+       answer to an INIT.Param once flits are accepted, the peer coming up late (the block answers its INIT.Param,
+       the peer asks from 0), the block missing the peer's INIT.Param (it asks from 0), a link-down with the Req
+       queue full (no Req credit granted at ACTIVE entry), then an ``lclk`` reset.
+     - DR12, SP1, SP2, SP5
+     -
+
+Results
+=======
+
+All eleven runs of ``design.json`` on the RTL, built with Verilator 5.046 (``--binary --timing``), with the kit's
+behavioural cell models and a ``fakeram_256x128`` model that writes rather than ORs. Seeds 1 to 13 of every run
+also pass. This is our own build, not a ``signoff`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 14
+
+   * - Run
+     - Result
+     - Simulated
+     - Wall time
+   * - ``test=workload``
+     - pass
+     - 3 us
+     - 0.08 s
+   * - ``test=line_rate``
+     - pass
+     - 3 us
+     - 0.09 s
+   * - ``test=crc_replay``
+     - pass
+     - 4 us
+     - 0.10 s
+   * - ``test=window``
+     - pass
+     - 5 us
+     - 0.09 s
+   * - ``test=retry_timeout``
+     - pass
+     - 3 us
+     - 0.04 s
+   * - ``test=parity``
+     - pass
+     - 2 us
+     - 0.04 s
+   * - ``test=reset_alone +seed=1``
+     - pass
+     - 8 us
+     - 0.18 s
+   * - ``test=reset_all +seed=2``
+     - pass
+     - 4 us
+     - 0.09 s
+   * - ``test=apb``
+     - pass
+     - 11 us
+     - 0.25 s
+   * - ``test=backpressure +seed=3``
+     - pass
+     - 3 us
+     - 0.07 s
+   * - ``test=link_down``
+     - pass
+     - 5 us
+     - 0.11 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 14 14
+
+   * - Figure
+     - Run
+     - Value
+     - Goal
+   * - ``rx_gbps``, ``tx_gbps``
+     - ``test=workload``
+     - 528, 528
+     - 497
+   * - ``rx_line_gbps``, ``tx_line_gbps``
+     - ``test=line_rate``
+     - 561.1, 561.1
+     - 561
+   * - ``tx_line_bubbles``
+     - ``test=line_rate``
+     - 0
+     -
+   * - ``m2s_msgs_per_us``, ``s2m_msgs_per_us``
+     - ``test=workload``
+     - 295, 1500
+     -
+   * - ``ack_latency_ns``
+     - ``test=workload``
+     - 23.7
+     -
+   * - ``s2m_ndr_latency_ns`` (mean, max)
+     - ``test=workload``
+     - 18.8, 19.2
+     -
+   * - ``tx_fifo_flits_estimate``
+     - ``test=workload``
+     - 0.47
+     -
+   * - ``retry_latency_max_ns`` (bound)
+     - ``test=crc_replay``
+     - 28.0 (41.5)
+     -
+
+The workload's rates are at the ``pclk`` maximum of 528 Gb/s, and the line-rate run carries a flit in every cycle.
+The TX FIFO estimate is the NDR latency above its lightest value in ``pclk`` cycles, so the FIFO sits almost empty
+and the surplus of ``lclk`` waits in ``tx_ingress`` as DR4 intended. The largest retry latency comes from the
+saturated case, with 21 flits ahead of the sequence.
+
+Limits
+======
+
+- The retry latency bound at the ports has about three ``lclk`` cycles of slack (section `Retry latency`_).
+- ``RX_DROPS`` after ``lrst_n`` is checked against an upper bound only, and not after ``prst_n``.
+- Counter saturation at 0xFFFF is not reached.
+- The S2M loss window after ``phy_link_up`` falls is our own bound (section `What may be lost`_), and the M2S
+  messages in ``rx_queue`` at a link-down are taken as optional although the specification keeps them.
+- Line coverage of the RTL from all runs, measured with Verilator on an earlier build, misses two lines: the
+  ``ACK_THRESHOLD`` 255 clamp (written by ``test=apb`` since) and a RETRY.Req start meeting a RETRY.Ack in one cycle.
+  Branch coverage, mutants and the netlist runs are judged by ``signoff`` and have not been run here.
