@@ -1,6 +1,6 @@
 {
   "top": "turbanshell_ll",
-  "files": ["rtl/crc16_pkg.sv", "rtl/sync_cell.sv", "rtl/reset_sync.sv", "rtl/domain_reset.sv", "rtl/clock_mux.sv", "rtl/clock_gate.sv",
+  "files": ["rtl/crc16_pkg.sv", "rtl/sync_cell.sv", "rtl/reset_sync.sv", "rtl/domain_reset.sv", "rtl/clock_mux.sv",
             "rtl/sram_256x128.sv", "rtl/regfile_64x64.sv", "rtl/flit_cdc_fifo.sv", "rtl/rx_phy_capture.sv", "rtl/tx_phy_launch.sv",
             "rtl/rx_crc_check.sv", "rtl/rx_flit_decode.sv", "rtl/rx_unpack.sv", "rtl/rx_queue.sv", "rtl/tx_ingress.sv", "rtl/tx_pack.sv",
             "rtl/tx_crc_gen.sv", "rtl/tx_mux.sv", "rtl/retry_buffer.sv", "rtl/retry_local.sv", "rtl/retry_remote.sv", "rtl/ack_credit.sv",

@@ -4,11 +4,19 @@ Turbanshell-LL design review
 
 The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases through
 it and recomputing its budgets. A second review of the decisions that followed added four cases. Each row gives the
-failing case, the fix now in *Turbanshell-LL specification* and the test or run that must cover it. The testbench
-runs are selected with ``test=NAME``, and the Murphi models run with ``make model``.
+failing case, the fix now in *Turbanshell-LL specification* and the test or run that covers it. The testbench runs
+are selected with ``test=NAME``, and the Murphi models run with ``make model``.
 
-At this stage the testbench, the Murphi models and the project's scripts are still being written, so every entry in
-the last column is planned and none has run. Results will go in the run records.
+The last column names what covers each row now.
+
+- Every testbench run named there passes under the bench check of ``signoff``, on the RTL before the clock gates
+  were removed (BR5), after a Yosys reading fault in ``rx_unpack`` had first been blamed on them.
+- The Murphi models are written, but their results have not been recorded yet, so they are marked planned. Their counterexamples are listed in section `Found by the protocol models`_.
+- The floorplan and scan check runs in CI and passes on the placed database, and ``signoff --early`` passes on the
+  placed database of place run 3.
+- The clock insertion and skew script and the hold-buffer script are written but have not yet run on a routed
+  database. The scan shift simulation and the four-state reset simulation are written and have no recorded result
+  yet, because they need the final netlist.
 
 First review
 ============
@@ -30,21 +38,23 @@ First review
      - At most 255 unacknowledged. A request equal to the write pointer is an empty replay (RETRY.Ack with empty).
        A request outside [oldest, write pointer] replays nothing, is counted and starts a PHY reinit. The check runs
        beside the pointer load.
-     - Murphi ``link_messages``, ``test=window``
+     - ``test=window``, Murphi ``link_messages`` (planned)
    * - DR2
      - Flit n fails its CRC in cycle 3 but the retry state changes in cycle 4, so the good flit n+1 is accepted and
        the replay delivers its messages again. At the end of a retry, a RETRY.Ack followed at once by the replayed
        flit is judged on stale state and one flit is lost.
      - high
      - eseq and discard in one register, updated in the same cycle from the CRC compare and the RETRY.Ack decode.
-     - Murphi ``replay_pipeline``, ``test=crc_replay``
+     - ``test=crc_replay`` (good flits behind a bad one in every cycle, at line rate), Murphi ``replay_pipeline``
+       (planned)
    * - DR3
      - The TX FIFO group (55.1 um) and five retry macros with 6 um channels (113.6 um) need 168.7 um of a 165 um
        core before halos, and channels under 14 um get no taps from the stock step.
      - high
      - Facing pairs (MY and R0) share a channel between their pin edges and abut at their backs. Narrow channels
        get their taps from the floorplan script. Channel widths as in SP6.
-     - First placed run: ``signoff --early`` (tap rule), the floorplan check in CI (planned), the layout picture
+     - ``signoff --early`` on place run 3 (passes, tap rule included), the floorplan check in CI (passes on the
+       placed database), the layout picture of place run 3
    * - DR4
      - ``lclk`` writes 1.0625 flits per ns into a TX FIFO that ``pclk`` drains at 1.0, so the FIFO sits full. Every
        ack, credit and retry flit waits about 60 ns behind it, and 60 retry words hold flits that have not left
@@ -57,11 +67,11 @@ First review
      - Five RETRY.Frame flits go ahead of the RETRY.Ack. With the sequence starting in cycle 5, the first replayed
        flit lands in cycle 11, exactly at the limit, and one write stall breaks it.
      - medium
-     - The sequence starts in cycle 4 with the window check, the first replayed flit lands in cycle 10, and the
-       TX FIFO keeps room for a whole sequence. The frame count and the latency table are in the specification.
-     - ``test=crc_replay`` and ``test=backpressure`` (at most 11 cycles from the RETRY.Req at the RX FIFO output to
-       the first replayed flit at the TX FIFO input, with the PHY taking flits and in the stall pattern), Murphi
-       ``replay_pipeline``
+     - The window check runs beside the request register, and ``tx_mux`` loads frame 1 as soon as a flit at decode
+       looks like a RETRY.Req, so the first replayed flit lands in cycle 9, two inside the limit. The TX FIFO keeps
+       room for a whole sequence. The frame count and the latency table are in the specification.
+     - ``test=crc_replay`` and ``test=backpressure`` (a retry bound at the PHY ports, see BR3, with the PHY taking
+       flits and in the stall pattern), Murphi ``replay_pipeline`` (planned)
    * - DR6
      - A ``pclk`` reset alone clears the TX FIFO read pointer while the ``lclk`` write pointer stays at 37, so 30 old
        flits with a good CRC go out again and are taken as new, and the Gray pointer jumps by more than one bit. An
@@ -77,8 +87,9 @@ First review
      - high
      - An ``lclk`` reset is a link-down for both link layers. After a ``pclk`` reset alone or any dropped RX flit,
        ``retry_local`` sends RETRY.Req and discards until RETRY.Ack, and the first TX flit after the flush carries
-       an inverted CRC.
-     - Murphi ``link_messages`` (one-domain resets), ``test=reset_alone``
+       an inverted CRC, whatever its type.
+     - ``test=reset_alone`` (inverted CRC after each ``prst_n``, no loss and no duplicate), Murphi
+       ``link_messages`` (planned)
    * - DR8
      - A parity error in a stored word makes every replay of it fail at the peer. The word is never rewritten, so
        retry repeats until the link fails, and the fault looks like a link error.
@@ -92,7 +103,7 @@ First review
      - medium
      - Every port valid and ready is gated by the domain's reset. The gating was made clocked by DR14.
      - ``test=reset_alone``, ``test=reset_all`` (reset in each cycle of a transfer), the four-state reset
-       simulation (planned)
+       simulation (written, no result yet)
    * - DR10
      - ``lclk`` insertion: the AO22 clock mux (ASAP7 has no MUX2) takes 31 to 59 ps and an ICG 30 to 46 ps at SS,
        and a tree for a block of this size comes to about 300 ps with LVT buffers, so the total is 361 to 405 ps
@@ -100,16 +111,17 @@ First review
      - high
      - Budget of 35 ps mux, 30 ps gate, 270 ps tree and 15 ps margin. SLVT clock buffers, the mux and each gate
        driving one buffer, clock wires on M5, clock ports at mid-height, and the gates come off ``lclk`` if the
-       routed tree exceeds 270 ps.
-     - The clock insertion and skew script (planned) on every post-CTS and routed run, per domain and corner, and
-       the run record of the first tree
+       routed tree exceeds 270 ps. The gates have since been removed for another reason (BR5).
+     - The clock insertion and skew script on every post-CTS and routed run, per domain and corner (written, not
+       yet run on a routed database), and the run record of the first tree (none yet)
    * - DR11
      - 12 ``lclk`` chains for 9,000 flops are 750 flops each, above the planned 700, and the domain counts (10,900
        flops) exceed the 10,500 used for the area.
      - medium
      - 13, 2 and 1 chains on ``lclk``, ``pclk`` and ``cfgclk``, area from 10,900 flops, final split from the
        first synthesis.
-     - The scan shift simulation through every chain (planned), the scan check in CI (planned)
+     - The scan shift simulation through every chain (written, no result yet), the floorplan and scan check in CI
+       (passes on the placed database)
 
 Noted and not changed:
 
@@ -128,10 +140,11 @@ Noted and not changed:
    * - Macro input hold needs two or three buffers a pin with the platform's don't-use list.
      - Freeing the HB delay cells brings it to one. The first estimate, 6 to 8% of standard-cell area against 10%,
        stands.
-     - The hold-buffer script (planned) from the first routed run
+     - The hold-buffer script on the first routed run (written, not yet run on a routed database)
    * - LLCRD's retry rule with both retry buffers full could deadlock if an LLCRD needed a word.
      - The last word is reserved for an LLCRD.
-     - Murphi ``link_messages``
+     - Murphi ``link_messages`` (planned). At the model's sizes the reserve is never needed, so the rule rests on
+       reasoning (section `Limits of the models`_).
 
 Second review
 =============
@@ -151,7 +164,8 @@ Second review
      - high
      - ``phy_link_down_req`` is held until ``phy_link_up`` is seen low, ``phy_link_up`` low puts the link DOWN,
        and INIT.Param restarts both ends. ``phy_reinit_req`` keeps the link-layer state.
-     - ``test=link_down``, Murphi ``link_messages``
+     - ``test=link_down`` (link-down by the PHY in traffic, then an ``lclk`` reset), Murphi ``link_messages``
+       (planned)
    * - DR13
      - If one FIFO side clears its pointer while the other can still read it, the other side sees a multi-bit
        Gray jump and takes stale entries as valid, or writes on into a cleared FIFO.
@@ -166,14 +180,16 @@ Second review
      - medium
      - A ``port_enable`` flop gates every port valid and ready from the first edge, and the logic reset follows
        one edge later, so a transfer on that edge completes.
-     - ``test=reset_alone`` (reset in each cycle of a transfer), the four-state reset simulation (planned)
+     - ``test=reset_alone`` (reset in each cycle of a transfer), the four-state reset simulation (written, no
+       result yet)
    * - DR15
      - A local RETRY.Req sequence (six flits) under way when the peer's RETRY.Req arrives pushes the RETRY.Ack and
        the first replayed flit back by up to six cycles, past the 11-cycle limit.
      - medium
      - ``tx_mux`` puts the RETRY.Ack sequence and the first replayed flit first, and sends the cut RETRY.Req
        sequence again in full after them.
-     - ``test=crc_replay`` (colliding sequences, latency asserted), Murphi ``replay_pipeline``
+     - ``test=crc_replay`` (the peer's RETRY.Req 1 to 5 cycles behind the block's own CRC error, latency bound at
+       the ports), Murphi ``replay_pipeline`` (planned)
 
 Found while writing the specification
 =====================================
@@ -197,21 +213,23 @@ the specification and have not had a review of their own yet.
      - high
      - A good INIT.Param received in ACTIVE is answered by one INIT.Param while no sequenced flit has been accepted
        since ACTIVE entry.
-     - ``test=link_down`` (ends coming up at different times), Murphi ``link_messages``
+     - ``test=link_down`` (the peer comes up late and is answered, no answer once flits are accepted). Murphi
+       ``link_messages`` (planned) ignores every INIT.Param in ACTIVE and does not check this rule.
    * - SP2
      - An end in INIT drops the first flits of a peer that is already ACTIVE, among them the credit-grant LLCRD.
        After its own ACTIVE entry it accepts flit 1 as number 0, so acks are off by one and the M2S credits never
        arrive.
      - high
      - An end that dropped any flit in INIT enters ACTIVE discarding and sends a RETRY.Req with eseq 0.
-     - ``test=link_down``, Murphi ``link_messages``
+     - ``test=link_down`` (the block misses the peer's INIT.Param and asks from 0), Murphi ``link_messages``
+       (planned)
    * - SP3
      - A RETRY.Req as an implicit ack: the peer owes 10 acks for flits 0 to 9 when it asks for flit 10. The request
        sets the oldest word to 10 and the owed ack then moves it to 20. Words 10 to 19 are freed early, and a later
        request for 12 falls outside the window, so flit 12 is never recovered.
      - high
      - A RETRY.Req moves no ack. Only the ack fields of accepted flits move the oldest word.
-     - ``test=crc_replay`` (requests while acks are owed), Murphi ``link_messages``
+     - ``test=crc_replay`` (requests while acks are owed), Murphi ``link_messages`` (planned)
    * - SP4
      - A retry timer shorter than the round trip: the block asks twice, the first RETRY.Ack clears discard and the
        replayed flits are accepted, then the second RETRY.Ack is followed by the same flits again, which are
@@ -219,30 +237,190 @@ the specification and have not had a review of their own yet.
      - high
      - A RETRY.Ack clears discard only when its seq equals eseq. A stale Ack is ignored while discarding and
        otherwise starts a new RETRY.Req sequence.
-     - ``test=retry_timeout`` (``RETRY_TIMEOUT`` below the round trip), Murphi ``link_messages``
+     - ``test=retry_timeout`` (a RETRY.Ack that does not match, injected with the block discarding and not),
+       Murphi ``link_messages`` (planned)
    * - SP5
      - Link down and up with ``rx_queue`` full and the east ready low: the new grant of ``CREDIT_INIT`` credits lets
        the peer send more messages into a full queue.
      - medium
      - The grant at ACTIVE entry is ``CREDIT_INIT`` less the occupied entries, and any excess is withheld from the
        later returns.
-     - ``test=link_down`` with east back-pressure
+     - ``test=link_down`` (Req queue full with the east ready low: no Req credit granted at ACTIVE entry)
    * - SP6
      - With 14 um channels the south row is 164.7 um, and retry macro 4 (MY) has its pins on the core boundary,
        because eight pin edges need the strip, three shared channels and one more.
      - medium
-     - The four gaps share the width left by the strip and the macros (10.58 um each at a 165 um core), the last one
-       east of retry macro 4, with taps from the floorplan script.
-     - First placed run: ``signoff --early``, the floorplan check in CI (planned), the layout picture
+     - The four gaps share the width left by the strip and the macros (9.80 um each on the 162.54 um core of place
+       run 3), the last one east of retry macro 4, with taps from the floorplan script.
+     - ``signoff --early`` on place run 3 (passes), the floorplan check in CI (passes on the placed database), the
+       layout picture of place run 3
    * - SP7
      - An ``lclk`` reset resets the toggle that clears ``RX_DROPS`` in ``pclk``. With the toggle at 1 the reset
        clears ``RX_DROPS`` and loses the drops that the reset itself caused.
      - low
      - The ``pclk`` side ignores a toggle change while its FIFO side is flushing.
-     - ``test=reset_alone`` (``RX_DROPS`` read after an ``lclk`` reset), ``test=apb``
+     - Not covered. ``test=reset_alone`` reads ``RX_DROPS`` after an ``lclk`` reset against an upper bound only,
+       which a wrong clear would pass.
    * - SP8
      - A PHY that raises ``phy_link_up`` quickly after an ``lclk`` reset lets the link grant the default
        ``CREDIT_INIT`` before the configuration refresh arrives.
      - low
      - The link leaves DOWN only after the first configuration transfer following the ``lclk`` reset.
      - ``test=reset_alone`` with a programmed ``CREDIT_INIT``
+
+Found while building
+====================
+
+These cases came up while the RTL and the testbench were written against the specification. The fixes are in
+*Turbanshell-LL specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR1
+     - Acks and credits bound by ``tx_pack`` ride in a flit that a full window holds back. The LLCRD that the
+       reserve word still allows then carries no acks, so two link layers whose windows are both full never free a
+       word.
+     - high
+     - ``tx_mux`` binds acks and credits in the cycle of the TX FIFO write and adds their share to the CRC.
+     - ``test=window`` (the block stops at 255 unacknowledged and resumes when acks arrive). Two full link layers
+       are not in the testbench.
+   * - BR2
+     - The RTL sends a new protocol flit ahead of its RETRY.Req sequence after a ``pclk`` reset, while the rule
+       named the first RETRY.Frame for the inverted CRC.
+     - low
+     - The first flit written after the flush carries the inverted CRC, whatever its type. A sequenced flit is
+       stored with its good CRC.
+     - ``test=reset_alone`` (inverted CRC after every ``prst_n``, no loss and no duplicate)
+   * - BR3
+     - The specification bounded neither the S2M messages that a link-down may lose after ``phy_link_up`` falls nor
+       the crossing latencies, so the testbench had to make up a loss window and a retry latency bound at the
+       ports.
+     - low
+     - Messages taken up to 4 ``pclk`` plus 5 ``lclk`` cycles after the fall may be lost. The crossing stages and
+       the bound at the PHY ports are given in the specification.
+     - ``test=link_down`` (loss window). ``test=crc_replay`` and ``test=backpressure`` check a retry bound of their
+       own, which assumes two-edge synchronizers and the best clock alignment and is up to one ``pclk`` and two
+       ``lclk`` cycles tighter than the specification's. It holds because the RTL is two cycles inside the limit.
+   * - BR4
+     - In place run 3 the worst ``lclk`` path (+27.6 ps) runs from the RwD queue read pointer through the 592-bit
+       read mux to ``m2s_rwd_data``, and the tree's wires are likely to break it.
+     - medium
+     - The M2S ports are driven from a registered head entry, which counts as one of the ``RX_QUEUE_DEPTH``
+       entries. M2S valid now rises in cycle 5.
+     - All testbench runs on the changed RTL. Timing on the next placed run, not yet recorded.
+   * - BR5
+     - The RTL as Yosys reads it (sign-off's mutant baseline and the synthesis front end) failed the workload run:
+       the fifth RwD message reached the east port with its last 16-byte chunk zero. ``rx_unpack`` placed chunks with
+       the variable part-select ``data_in[128*slot_index +: 128]``, which Yosys read with a truncated offset, so a
+       chunk 3 that arrived with the completing slots was lost. Verilator read it as written, so the RTL bench passed.
+       The clock gates on the queue entries and the replay register were first suspected and were taken off.
+     - high
+     - ``rx_unpack`` decodes the chunk position per constant offset. A lockstep simulation of the RTL against the
+       Yosys reading of ``rx_unpack`` (200,000 random flits) failed 1,124 times before the change and matched after
+       it. The clock gates stay off: with plain enables the same-edge capture hazard of zero-delay gate simulation is
+       gone, and the 30 ps of the ``lclk`` budget that was meant for a gate goes to the margin.
+     - The ``signoff`` bench and mutant runs on the changed RTL
+
+Found by the protocol models
+============================
+
+The Murphi models found these counterexamples while they were written, each against a rule of the specification as
+it then stood (F in ``link_messages``, P in ``replay_pipeline``). For some of them the models adopted a fix of their
+own. Where the RTL follows another fix, the specification states the RTL's rule and the models do not check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 32 30
+
+   * - No.
+     - Counterexample
+     - Rule in the specification
+     - Covered by
+   * - F1
+     - The peer repeats INIT.Param until it sees ours, so one can arrive after this side is ACTIVE, and the rules
+       gave no action for it.
+     - Answered once while no sequenced flit has been accepted since ACTIVE entry, otherwise ignored (SP1). The
+       model ignores it always.
+     - ``test=link_down`` (answer with nothing accepted, none once flits are accepted)
+   * - F2
+     - B takes A's INIT.Param before sending its own, goes ACTIVE and sends only its credit LLCRD, which A drops in
+       INIT. A never gets an INIT.Param and the link never comes up.
+     - A side enters ACTIVE only after its own INIT.Param has been sent, a peer still in INIT is answered (SP1), and
+       flits dropped before the peer's INIT.Param lead to a RETRY.Req with eseq 0 (SP2). The model instead takes a
+       sequenced flit in INIT as the peer's INIT.Param.
+     - ``test=link_down`` (the peer comes up late, the block misses the peer's INIT.Param)
+   * - F3
+     - A message still queued at a link-down leaves after the new grant and returns one more credit, so the peer
+       holds more credits than the queue has entries.
+     - The grant at ACTIVE entry leaves out the occupied entries, any excess is withheld, and a message that leaves
+       while the link is not ACTIVE returns no credit (SP5). The model instead keeps the link DOWN until
+       ``rx_queue`` is empty.
+     - ``test=link_down`` (Req queue full, no Req credit at ACTIVE entry)
+   * - F4
+     - A repeated request is answered twice. The first RETRY.Ack and its replay are accepted, then the second Ack is
+       taken as a plain Ack and the repeated flit 0 is accepted as number 1.
+     - A RETRY.Ack is compared with eseq (SP4).
+     - ``test=retry_timeout`` (RETRY.Ack that does not match, with the block discarding and not)
+   * - F5
+     - With a RETRY.Req moving the oldest word, the acks for the same flits arrive again in ack fields, and words
+       that the peer has not accepted are freed.
+     - A RETRY.Req moves no ack (SP3).
+     - ``test=crc_replay`` (requests while acks are owed)
+   * - F6
+     - With acks for LLCRDs never sent, a side whose unacknowledged words are all LLCRDs reaches the protocol limit
+       and stops (window of four words).
+     - Acks owed only for LLCRDs still never trigger an LLCRD, and ``ACK_THRESHOLD`` 0 is taken as 1. At a window
+       of 255 the LLCRDs that one side can add once the other stops sending are far below 253 (section
+       *Sequencing and acknowledgment*). The model instead lets acks owed for LLCRDs alone trigger an LLCRD at
+       ``ACK_THRESHOLD`` and takes 0 and 1 as 2.
+     - Not covered. The bound rests on reasoning, and no test sends LLCRDs alone to the block.
+   * - F7
+     - A RETRY.Ack for a request made before a ``pclk`` reset arrives after the reset, matches eseq and ends the
+       RETRY.Req sequence that the reset started before any flit is sent. With its window full the side sends
+       nothing more, so the peer never sees the inverted CRC and never asks for the flits flushed from the TX FIFO.
+     - The inverted CRC goes on the next flit written after the flush, whatever it is. The RTL has no further
+       guard (open point below). The model instead adds a flag for a RETRY.Req sent since discard was set and
+       takes an Ack only after it.
+     - Not covered. ``test=reset_alone`` holds no RETRY.Ack across a ``pclk`` reset. See the open point below.
+   * - F8
+     - A timeout restarts the request, the answer to the first request arrives, is not taken but stops the timer,
+       and the side discards with nothing outstanding.
+     - An Ack that does not match is ignored and does not stop the timer. A matching Ack is always taken.
+     - ``test=retry_timeout`` (RETRY.Ack that does not match while discarding, the timer runs on)
+   * - P1
+     - With a read every cycle from the pointer load into a single replay register, word 1 arrives while word 0
+       still waits for the RETRY.Ack sequence to end, and a word is lost.
+     - Every read is taken into the replay register in the cycle after it or dropped and issued again.
+     - ``test=window`` (a whole window replayed, counted and checked in order), ``test=crc_replay`` (a RETRY.Req
+       sequence between replayed flits)
+
+Open point from F7. A matching RETRY.Ack cancels a RETRY.Req sequence that has not written its first frame. If
+that happens after a ``pclk`` reset and the block then has nothing to send, the inverted CRC waits, and credits that
+were in a flushed LLCRD stay away from the peer until the block sends again. By reasoning the race is narrow. The
+sequence is requested two cycles after the RX FIFO's flush ends, and a RETRY.Ack from the wire cannot cancel it
+before the fifth cycle, so the race needs the TX FIFO's ``lclk`` side to resume at least five cycles after the RX
+FIFO's. In ``test=reset_alone`` the first flit after each ``pclk`` reset was a new protocol flit, so the TX FIFO was
+writable before the sequence started. No test or model checks this case.
+
+Limits of the models
+--------------------
+
+- The models follow their own rules where the specification differs (F1 to F3 and F6 to F8 above), and
+  ``replay_pipeline`` follows the earlier cycle table (frame 1 in cycle 4, first replayed flit in cycle 10, a replay
+  queue of two words). The RTL's rules and cycles on those points are checked only by the testbench, or not at all
+  where the table says so.
+- The reserve word for LLCRD is not shown to be needed: with the reserve removed the models still pass at their
+  sizes, because each side's first protocol flit carries the ack for the other's credit grant. It is kept by
+  reasoning. At 256 words a side that discards during a long replay can receive 254 flits that it then owes acks
+  for while its own window is full.
+- One RETRY.Frame stands for five in the message model, and at most one INIT.Param is in flight each way.
+- Not modelled: the PHY retrain, the retry count and ``RETRY_THRESHOLD``, parity errors, the second credit channel,
+  data chunks across flits, the TX FIFO stop level and APB. The upper bound of ``ACK_THRESHOLD`` (254) is argued,
+  not checked.

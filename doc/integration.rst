@@ -2,13 +2,15 @@
 Turbanshell-LL integration notes
 ================================
 
-Turbanshell-LL is delivered as one flat hard block, 169 x 224 um as a first estimate, with the PHY abutting its west
-edge, the memory controller across a channel on its east edge, and the APB fabric and the scan pins on its south
-edge. The outline will be fixed at RTL freeze. These notes give what the chip must provide and what it receives. Port
-details are in *Turbanshell-LL ports and registers*, and the function in *Turbanshell-LL specification*.
+Turbanshell-LL is delivered as one flat hard block, 166.86 x 222.48 um in its first placed run (place run 3), with
+the PHY abutting its west edge, the memory controller across a channel on its east edge, and the APB fabric and the
+scan pins on its south edge. The outline will be fixed at RTL freeze. These notes give what the chip must provide and
+what it receives. Port details are in *Turbanshell-LL ports and registers*, and the function in *Turbanshell-LL
+specification*.
 
-The block is not signed off, and no run of it has been made yet. Every figure below that is not a limit is a
-planning figure, and those that rest on the kit's fake SRAM views (abstract and typical only) are estimates.
+The block is not signed off. It has been placed, and the early sign-off passes on the placed database, but no routed
+run has been recorded yet. Every figure below that is not a limit is a planning figure, and those that rest on the
+kit's fake SRAM views (abstract and typical only) are estimates.
 
 Clocks
 ======
@@ -81,9 +83,11 @@ Link-up and link-down with the PHY
      - Raises ``phy_link_down_req`` and holds it until ``phy_link_up`` has been seen low
      - Must lower ``phy_link_up``, and may raise it again after ``phy_link_down_req`` has fallen
    * - Reinit
-     - Pulses ``phy_reinit_req`` for one ``pclk`` cycle and keeps all link-layer state
-     - Retrains. It should keep ``phy_link_up`` high so that the state survives. Flits lost meanwhile are
-       recovered by retry.
+     - Pulses ``phy_reinit_req`` for one ``pclk`` cycle, at least 8 ``lclk`` cycles apart, and keeps all
+       link-layer state
+     - Retrains. It should keep ``phy_link_up`` high so that the state survives. Because the sequence numbers are
+       implicit, it must not drop or repeat a flit silently. A flit lost during the retrain must reach the block
+       with a bad CRC, or ``phy_link_up`` must go low. Flits lost in that way are recovered by retry.
 
 If a retry is outstanding during a long retrain, the block's retry timer keeps running, so further
 ``phy_reinit_req`` pulses come every ``RETRY_THRESHOLD`` + 1 timeouts. ``phy_tx_ready`` may stay low for as long as
@@ -131,7 +135,8 @@ them is committed.
      - Constraints for both modes, ``func`` and ``shift``, with a reason beside every exception
 
 The hold-buffer figure (hold cells as a share of standard-cell area, limit 10%, planned at 6 to 8%) is to be measured
-on the first routed run by the project's hold-buffer script, which is still to be written.
+on the first routed run by the project's hold-buffer script, which is written but has not yet run on a routed
+database.
 
 Scan
 ====
@@ -139,10 +144,10 @@ Scan
 The block has 16 chains: 13 on ``lclk``, 2 on ``pclk`` and 1 on ``cfgclk``, each wholly inside its domain, so no
 chain hop carries the insertion difference between two trees. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
 with chains 0 to 12 on ``lclk``, 13 and 14 on ``pclk`` and 15 on ``cfgclk``. The planned lengths are about 700, 650
-and 600 flops, fixed after the first synthesis.
+and 600 flops. In place run 3, 11,670 flops were replaced by scan flops, and the lengths are fixed when the chains
+are stitched.
 
 Shift runs at 200 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1. Every root is switched to ``scan_clk`` by its clock
-mux at the port, ahead of the tree, so the trees are the same in both modes. Clock gates pass the clock in shift
-through their test enable on ``scan_en``. In shift the functional data ports take the scan budget of 2 ns, because
-the neighbours shift on the same test clock. The block's constraints cover the ``func`` and ``shift`` modes, and
+mux at the port, ahead of the tree, so the trees are the same in both modes. The block has no clock gates. In shift
+the functional data ports take the scan budget of 2 ns, because the neighbours shift on the same test clock. The block's constraints cover the ``func`` and ``shift`` modes, and
 capture is not a timed mode of this block.

@@ -272,8 +272,8 @@ Handshakes
 - **PHY TX.** The block holds ``phy_tx_flit`` and ``phy_tx_valid`` until the PHY takes the flit. The PHY may hold
   ``phy_tx_ready`` low at any time and no flit is lost. When nothing is due, ``phy_tx_valid`` stays low and the PHY
   fills the line.
-- **phy_reinit_req.** High for one ``pclk`` cycle per request. Requests closer together than 4 ``pclk`` cycles may
-  give a single pulse.
+- **phy_reinit_req.** High for one ``pclk`` cycle per pulse. Pulses are at least 8 ``lclk`` cycles apart, and
+  reinit requests that come within that spacing merge into one pulse.
 - **phy_link_down_req.** Rises within 16 ``pclk`` cycles of an ``lrst_n`` assertion or a retry buffer parity error.
   It is held at least until ``lrst_n`` has been released and ``phy_link_up`` has been seen low, and falls within 16
   ``pclk`` cycles of that. It is low while the ``pclk`` domain is in reset.
@@ -456,7 +456,7 @@ Offsets are byte addresses on ``apb_paddr``. Fields not listed read 0 and ignore
      - ``RETRY_REQS_RECEIVED``
      - RO, write clears
      - 0
-     - Good RETRY.Req received in ACTIVE, out-of-window ones included
+     - Good RETRY.Req received after the peer's INIT.Param, out-of-window ones included
    * - 0x02C
      - ``WINDOW_ERRORS``
      - RO, write clears
@@ -472,12 +472,14 @@ Offsets are byte addresses on ``apb_paddr``. Fields not listed read 0 and ignore
      - ``REINITS``
      - RO, write clears
      - 0
-     - Reinit requests, from the retry threshold and from window errors
+     - Reinit requests, from the retry threshold and from window errors. Requests merged into one pulse are each
+       counted, and two in the same cycle count once.
    * - 0x038
      - ``PROTOCOL_ERRORS``
      - RO, write clears
      - 0
-     - Reserved ctl codes, slot format errors, acks beyond the write pointer, M2S messages arriving with their
+     - Reserved ctl codes and INIT.Param with a version other than 1, slot format errors (S2M formats, a chunk in
+       slot 0 or out of order, reserved codes), acks beyond the write pointer, M2S messages arriving with their
        queue full, credit returns beyond 255
 
 Access rules
@@ -566,7 +568,8 @@ An access in the first cycle after a reset ends sees the following.
   high until ``phy_link_up`` has been seen low.
 - **After ``prst_n``.** A flit on ``phy_rx_*`` is dropped without counting until the ``pclk`` ports open, then dropped
   and counted until the RX FIFO runs, then written. ``phy_tx_valid`` stays low until ``lclk`` writes the TX FIFO
-  again, and that first flit carries an inverted CRC. ``RX_DROPS`` reads 0 once its copy has reached ``lclk``.
+  again, and that first flit carries an inverted CRC whatever its type (*Turbanshell-LL specification*, section
+  *One domain alone*). ``RX_DROPS`` reads 0 once its copy has reached ``lclk``.
 - **After ``cfgrst_n``.** An APB access is held with ``apb_pready`` low until the ports open and any crossing left
   from before the reset has returned to idle, and then completes normally. Configuration registers read their reset
   values, and ``lclk`` receives them with the configuration refresh and applies them between two flits.
@@ -594,17 +597,21 @@ Where requests meet
 - **An ack and a RETRY.Req in one flit window.** Flits are handled in order. The ack of a flit ahead of a RETRY.Req
   is applied before its window check, and an ack in a later flit after it. A RETRY.Req moves no ack. When the block
   itself starts a RETRY.Req sequence while it owes acks, the acks stay owed and leave in the next sequenced flit.
-- **A RETRY.Req during a replay.** The replay stops and the request is checked against the current window. A
-  request inside the window restarts the sequence (frames, RETRY.Ack, replay) from its own number, and replayed flits
-  already in the TX FIFO still leave ahead of it. A request outside the window is counted and pulses
-  ``phy_reinit_req``, and the running replay continues.
+- **A RETRY.Req during a replay.** The request is checked against the current window. A request inside the window
+  restarts the sequence (frames, RETRY.Ack, replay) from its own number, and replayed flits already in the TX FIFO
+  still leave ahead of it.
+- **A RETRY.Req outside the window.** It is counted and pulses ``phy_reinit_req``. The block writes two RETRY.Frame
+  flits before the window check stops the sequence, and sends no RETRY.Ack. A running replay continues, and a
+  RETRY.Ack sequence that the request cut into starts again from its first frame.
 - **Local and remote retry sequences.** The RETRY.Ack sequence and its first replayed flit go first. A RETRY.Req
-  sequence that they cut is sent again in full after the first replayed flit, then the replay continues. The retry
-  timer starts when the RETRY.Req is written.
+  sequence that they cut is sent again in full after the first replayed flit (after the RETRY.Ack when it is empty),
+  then the replay continues. The retry timer starts when the RETRY.Req is written.
 - **A RETRY.Ack that does not match.** A RETRY.Ack whose seq differs from the block's eseq is ignored while the block
   is discarding. Otherwise it makes the block discard and send a RETRY.Req sequence with its eseq.
 - **INIT.Param in ACTIVE.** An INIT.Param is answered only while the block has accepted no sequenced flit since it
   entered ACTIVE, and the answer waits behind retry sequences and replays.
+- **Link-up at different times.** The block accepts flits from the cycle after the peer's INIT.Param, but enters
+  ACTIVE, grants credits and sends new flits only after its own INIT.Param has gone.
 - **A ``pclk`` reset and retry.** After the flush the block sends its own RETRY.Req sequence, and the peer's request
   caused by the inverted CRC usually arrives during it. This is the local and remote collision above.
 

@@ -36,9 +36,9 @@ Function
 Units and pipeline
 ==================
 
-Every unit is one module in one file. SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit
-behind wrappers: ``sram_256x128`` (fakeram_256x128), ``regfile_64x64`` (fakeregfile_64x64 with ``wmask_in`` tied
-high), ``clock_gate``, ``clock_mux``, ``sync_cell`` and ``reset_sync``. Each domain has one ``domain_reset``
+Every unit is one module in one file. SRAMs, clock muxes, synchronizers and reset synchronizers sit behind
+wrappers: ``sram_256x128`` (fakeram_256x128), ``regfile_64x64`` (fakeregfile_64x64 with ``wmask_in`` tied high),
+``clock_mux``, ``sync_cell`` and ``reset_sync``. Each domain has one ``domain_reset``
 (``reset_sync`` followed by the two staging flops of section `Resets`_).
 
 .. list-table::
@@ -58,46 +58,47 @@ high), ``clock_gate``, ``clock_mux``, ``sync_cell`` and ``reset_sync``. Each dom
        either side
    * - ``rx_crc_check``
      - lclk
-     - Input register, eight 64-bit lane partials, fold and compare
+     - Input register and eight registered 64-bit lane partials, fold and compare on the registered partials
    * - ``rx_flit_decode``
      - lclk
      - Control or protocol flit, LLCRD, RETRY and INIT fields, received acks and credits, the accept state
-       register {eseq, discard}
+       register {eseq, discard}, acceptance opened by the peer's INIT.Param
    * - ``rx_unpack``
      - lclk
      - Slot formats into M2S Req messages and RwD headers, four 16-byte chunks into 64-byte data
    * - ``rx_queue`` (2)
      - lclk
-     - Req and RwD queues of ``RX_QUEUE_DEPTH`` entries, valid/ready to the east
+     - Req and RwD queues of ``RX_QUEUE_DEPTH`` entries, the head entry in a register that drives the M2S ports
    * - ``tx_ingress``
      - lclk
-     - S2M NDR and DRS skid registers, valid/ready from the east
+     - Two-entry S2M NDR and DRS queues, valid/ready from the east
    * - ``tx_pack``
      - lclk
-     - Slot packing with acks and credits, LLCRD when only acks or credits are due
+     - Slot packing under the peer's credits (section `TX packing`_), ack and credit fields left zero
    * - ``tx_crc_gen``
      - lclk
      - CRC-16 in two stalling stages, appended to the flit
    * - ``tx_mux``
      - lclk
-     - Picks one flit a cycle by the priority of section `TX priority`_, assigns the sequence number, writes the
-       retry buffer and the TX FIFO
+     - Picks one flit a cycle by the priority of section `TX priority`_, builds the control flits, holds the write
+       pointer, binds acks and credits into protocol flits and LLCRDs, writes the retry buffer and the TX FIFO
    * - ``retry_buffer``
      - lclk
      - Five ``sram_256x128`` side by side, 256 words of 640 bits addressed by sequence number
    * - ``retry_local``
      - lclk
-     - RETRY.Req sequences, retry timer and retry count, PHY reinit request
+     - Requests RETRY.Req sequences, retry timer and retry count, PHY reinit request
    * - ``retry_remote``
      - lclk
-     - Window check, RETRY.Ack sequences, replay read and parity check
+     - Window check, RETRY.Ack number, replay read stream and parity check
    * - ``ack_credit``
      - lclk
-     - Acks owed and received, oldest unacknowledged and write pointer, credits owed to and held from the peer
+     - Acks owed and received, oldest unacknowledged word, credits owed to and held from the peer, LLCRD
+       trigger
    * - ``link_control``
      - lclk, pclk part
      - Link state DOWN, INIT and ACTIVE, INIT.Param timing, ``phy_link_up`` synchronizer, ``phy_link_down_req``
-       and ``phy_reinit_req`` towards pclk (a pulse crosses as a toggle)
+       and ``phy_reinit_req`` towards pclk (a pulse crosses as a toggle, toggles at least 8 cycles apart)
    * - ``tx_phy_launch``
      - pclk
      - Reads the TX FIFO through a skid register, drives ``phy_tx_*``, honours ``phy_tx_ready``
@@ -105,14 +106,17 @@ high), ``clock_gate``, ``clock_mux``, ``sync_cell`` and ``reset_sync``. Each dom
      - cfgclk, lclk part
      - APB4 slave, configuration transfer to lclk, status and counter snapshots
 
-The RX path runs in fixed cycles from the RX FIFO read data (cycle 0): input register (1), lane partials (2), fold,
-compare and decode (3), then unpack and the queues. It never stalls. The PHY has no ready on RX, so the lclk side
-reads a flit in every cycle that the FIFO is not empty, and since ``lclk`` is 6.25% faster than ``pclk`` the FIFO
-drains. The RX queues cannot overflow because the peer sends messages only against credits.
+The RX path runs in fixed cycles from the RX FIFO read data (cycle 0, counted as in section `Retry latency`_). The
+input register is loaded in cycle 1 and the lane partials in cycle 2, where the fold, the compare and the decode
+follow in the same cycle. The accept state and the unpack input stage are loaded in cycle 3, the unpacked messages
+are written into ``rx_queue`` in cycle 4, and the M2S valid rises from the head register in cycle 5. The head
+register counts as one of the ``RX_QUEUE_DEPTH`` entries. The path never stalls. The PHY has no ready on RX, so the
+lclk side reads a flit in every cycle that the FIFO is not empty, and since ``lclk`` is 6.25% faster than ``pclk``
+the FIFO drains. The RX queues cannot overflow because the peer sends messages only against credits.
 
 On TX, ``tx_pack`` and ``tx_crc_gen`` hold their flits whenever ``tx_mux`` takes something else. A new flit gets its
-sequence number, its retry buffer write and its TX FIFO write in one cycle in ``tx_mux``, so the single port of the
-retry buffer serves either a new-flit write or a replay read in a cycle, never both.
+sequence number, its acks and credits, its retry buffer write and its TX FIFO write in one cycle in ``tx_mux``, so
+the single port of the retry buffer serves either a new-flit write or a replay read in a cycle, never both.
 
 Throughput
 ==========
@@ -264,9 +268,23 @@ are carried exactly as they appear at the ports (*Turbanshell-LL ports and regis
 A RwD or DRS header is followed by exactly four data chunks in the next generic slots in order (chunk k holds data
 bits [128k+127:128k]), continuing into the generic slots of the following protocol flits. No other RwD or DRS header
 is sent until all four chunks are out, but slot 0 may carry a Req or NDR while chunks continue in slots 1 to 3. A
-data message is queued only when its fourth chunk arrives. A received flit with a chunk that has no pending header,
-a header while chunks are pending, or a reserved code is a protocol error. Its messages are dropped and it is
-counted, but it is still sequenced and acknowledged.
+data message is queued only when its fourth chunk arrives. A received flit is a protocol error when it has a chunk
+in slot 0 or a chunk with no pending header, a header while chunks are pending, an S2M format (3 or 4) or a reserved
+code. Its messages are dropped and it is counted, but it is still sequenced and acknowledged.
+
+TX packing
+----------
+
+The block receives every arrangement that the rules above allow, but packs its own flits in a fixed pattern.
+
+- At most one NDR goes in a flit, always in slot 0.
+- A DRS header goes only in slot 3. Its chunks 0 to 2 fill slots 1 to 3 of the next protocol flit, and chunk 3 goes
+  in slot 1 of the flit after that, whose slot 3 can already carry the next DRS header. So at most one DRS leaves
+  every two flits.
+- A DRS stays at the head of ``tx_ingress`` until its last chunk has been packed. A DRS that is partly sent when the
+  link goes down therefore stays there and is sent again in full after the next link-up.
+
+At one flit per ``pclk`` cycle this allows 1,000 NDR and 500 DRS messages per us.
 
 CRC-16
 ------
@@ -293,20 +311,30 @@ Sequencing and acknowledgment
   both full can always exchange acks.
 - The ack field of every sequenced flit counts the good sequenced flits accepted since the last ack sent, up to 255
   (the rest waits for the next flit). Credits are returned the same way in crd0 and crd1, up to 15 each a flit.
+- Acks and credits are bound into a protocol flit or an LLCRD by ``tx_mux`` in the cycle the flit is written into
+  the TX FIFO. ``tx_pack`` leaves the fields zero, and ``tx_mux`` adds their share to the CRC, which is linear.
+  Binding earlier would let a flit that is held back by a full window carry acks, and two link layers with full
+  windows could then deadlock.
 - An accepted flit moves the oldest unacknowledged word by its ack field. An ack that would move it past the write
   pointer is a protocol error, which is counted and ignored. A replayed flit carries its original ack and credits and
   is accepted once, so every ack and credit is applied exactly once. A RETRY.Req does not move the oldest word.
-- An LLCRD is sent in a cycle with no protocol flit when credits are owed, when the acks owed reach
-  ``ACK_THRESHOLD``, or when acks for at least one protocol flit have waited ``ACK_TIMEOUT`` cycles. Acks owed only
-  for received LLCRDs never trigger an LLCRD, to avoid ping-pong. When nothing is due, no flit is sent and
-  ``phy_tx_valid`` stays low.
+- An LLCRD is sent in a cycle with no protocol flit when credits are owed, or when the ack of at least one accepted
+  protocol flit is owed and either the acks owed (for all flits) reach ``ACK_THRESHOLD`` or that ack has waited
+  ``ACK_TIMEOUT`` cycles. Acks owed only for received LLCRDs never trigger an LLCRD, to avoid ping-pong, so an
+  ``ACK_THRESHOLD`` of 1 is safe and 0 is taken as 1. When nothing is due, no flit is sent and ``phy_tx_valid``
+  stays low.
+- Acks owed only for LLCRDs cannot fill a window. A link layer sends an LLCRD only for credits it owes or for the
+  acks of protocol flits it has accepted, and every sequenced flit from the other side acknowledges the LLCRDs
+  accepted before it. Once one side stops sending, the other can add at most one LLCRD for acks and one for each
+  message left in its queues to the flits in flight, far below 253.
 
 Accept state
 ------------
 
-One register in ``rx_flit_decode`` holds {eseq[7:0], discard}. It is updated from the CRC compare and the control
-decode of each flit in cycle 3, and the next flit is judged on the updated value, so two flits back to back never see
-stale state. ``retry_local`` reads it for its timer and count. In ACTIVE the flits are handled as follows.
+One register in ``rx_flit_decode`` holds {eseq[7:0], discard}. The CRC compare and the control decode of a flit run
+in cycle 2 and the register takes the result at the end of it, so the next flit is judged on the updated value and
+two flits back to back never see stale state. Once the peer's INIT.Param has opened acceptance (section
+`Link state`_) the flits are handled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +357,7 @@ stale state. ``retry_local`` reads it for its timer and count. In ACTIVE the fli
    * - Good INIT.Param
      - Answered by one INIT.Param while no sequenced flit has been accepted since ACTIVE entry (section
        `Link state`_), otherwise ignored
-   * - Reserved ctl
+   * - Reserved ctl, or INIT.Param with a version other than 1
      - Dropped and counted as a protocol error
    * - Good sequenced flit, discard 0
      - Accepted. eseq advances, acks, credits and slots are processed, one ack is owed
@@ -341,6 +369,13 @@ That is why an Ack whose seq differs from eseq must not be trusted. It can arise
 the first answer is still on its way, so the peer answers twice and replays the same flits twice.
 
 A flit dropped before decode (an RX FIFO flush or a ``pclk`` reset) also sets discard and starts a RETRY.Req sequence.
+The register holds no record of whether our RETRY.Req has been sent. A matching RETRY.Ack is therefore taken even
+when it answers a request made before the loss that started the current sequence. On the receive side this is
+harmless, because the replay behind that Ack starts at eseq. The flits lost in our own TX FIFO by a ``pclk`` reset
+are recovered through the inverted CRC, which goes on the next flit written whatever it is and does not depend on
+the RETRY.Req sequence (section `One domain alone`_). If the Ack cancels that sequence before its first frame, the
+recovery waits until the block writes its next flit (*Turbanshell-LL design review*, section *Found by the protocol
+models*).
 
 retry_local
 -----------
@@ -349,7 +384,11 @@ A RETRY.Req sequence is five RETRY.Frame flits followed by RETRY.Req with the cu
 timer counts ``lclk`` cycles from the cycle in which the RETRY.Req is written into the TX FIFO. If no matching
 RETRY.Ack arrives within ``RETRY_TIMEOUT`` cycles, the sequence is sent again and the retry count increments. When the
 count exceeds ``RETRY_THRESHOLD``, ``phy_reinit_req`` pulses, the count restarts at 0 and the sequence is sent again.
-A sequence that has started is always sent in full.
+A sequence whose first frame has been written is always sent in full.
+
+A matching RETRY.Ack stops the timer, clears the count and cancels a sequence that has not written its first frame
+yet. It wins over a timeout in the same cycle. A loss in the same cycle as a matching RETRY.Ack (a flush of the RX
+FIFO) wins over the Ack, and a new sequence starts.
 
 retry_remote
 ------------
@@ -361,12 +400,26 @@ On a good RETRY.Req with number ``e`` the window is checked in the cycle the req
   ``d == n``, then the stored words ``e`` to ``wr_ptr - 1`` in order, exactly as stored. New sequenced flits wait
   until the replay has ended.
 - If ``d > n``, the request lies outside the window. Nothing is replayed, no RETRY.Ack is sent, the window error is
-  counted and ``phy_reinit_req`` pulses.
+  counted and ``phy_reinit_req`` pulses. The window is known only after the sequence has begun (section
+  `Retry latency`_), and the frames written by then are harmless, because received frames are ignored.
 
 Because at most 255 flits are unacknowledged, a request equal to the write pointer can only mean an empty replay.
-The peer's eseq is never behind our oldest word, because the peer acknowledges only flits it has accepted. A new
-RETRY.Req inside the window during a replay restarts the whole sequence from its own number, and one outside the
-window leaves the replay running.
+The peer's eseq is never behind our oldest word, because the peer acknowledges only flits it has accepted, and its
+acks for flits at or above its eseq travel behind its request. A peer that keeps these rules therefore never asks
+outside the window, and the out-of-window branch is there for faults.
+
+A replay may read words that have been freed since the request was taken, when the request was a repeat (after an
+early retry timeout, for example). This is allowed. Such a replay follows a RETRY.Ack whose number is below the
+peer's eseq, which the peer treats as stale, so it drops every flit of it. New flits wait until the replay has ended,
+so the freed words still hold flits of the current link with good parity.
+
+A new RETRY.Req inside the window during a replay restarts the whole sequence from its own number. The replay
+register and the read in flight are dropped, and the read pointer loads from the new number. One outside the window
+leaves the replay running, and if it cut into a RETRY.Ack sequence, that sequence starts again from its first frame.
+
+The macro output is valid only in the cycle after a read, so every read is either taken into the replay register at
+that point or dropped and issued again. The stream runs at one flit per cycle and survives any stall of ``tx_mux``,
+such as a RETRY.Req sequence between two replayed flits.
 
 Retry buffer word and parity
 ----------------------------
@@ -385,8 +438,8 @@ TX priority
 ``tx_mux`` writes at most one flit a cycle into the TX FIFO, chosen in this order:
 
 1. The RETRY.Ack sequence (frames and RETRY.Ack) and the first replayed flit.
-2. The RETRY.Req sequence of ``retry_local``. A sequence preempted by 1 is sent again in full after the first
-   replayed flit.
+2. The RETRY.Req sequence of ``retry_local``. A sequence preempted by 1 starts again from its first frame after
+   the first replayed flit, or after the RETRY.Ack when it is empty.
 3. Further replayed flits.
 4. INIT.Param, in INIT and as the answer in ACTIVE.
 5. A new sequenced flit, either a protocol flit from ``tx_crc_gen`` or an LLCRD.
@@ -394,12 +447,19 @@ TX priority
 Retry latency
 -------------
 
-Two latencies are fixed. From a RETRY.Req at the RX FIFO read data to the first replayed flit at the TX
-FIFO input takes at most 11 ``lclk`` cycles, and the replay pointer loads from the received number in one cycle. With
-F frames ahead of the RETRY.Ack, the sequence starts in cycle 4, the frames fill cycles 4 to 3+F, the Ack goes in
-4+F and the first replayed flit in 5+F. The replay data is registered and checked in cycle 7, so the flit could go
-in cycle 8 at the earliest. With our F = 5 the first replayed flit lands in cycle 10, one cycle inside the limit, so
-no stage may be added on this path. A sixth frame would leave no margin at all.
+From a RETRY.Req at the RX FIFO read data to the first replayed flit at the TX FIFO input takes at most 11 ``lclk``
+cycles. Cycle k starts at ``lclk`` edge k, with the RETRY.Req at the read data in cycle 0. A register named in row k
+is loaded at edge k, and a flit written in cycle k is taken by the TX FIFO at edge k+1.
+
+Two things keep the path short. The window is checked in the cycle in which the request is registered, so the
+replay pointer loads in the next cycle. And ``tx_mux`` does not wait for the CRC. As soon as a flit at decode looks like a
+RETRY.Req it loads the first RETRY.Frame, and only the write enable waits for the CRC compare in the same cycle. A
+corrupted flit that looks like a RETRY.Req therefore costs one TX FIFO write cycle and nothing else.
+
+With F frames ahead of the RETRY.Ack, frame 1 is written in cycle 3, the frames fill cycles 3 to 2+F, the Ack goes
+in 3+F and the first replayed flit in 4+F. The replay data is registered and checked in cycle 6, so the flit could
+go in cycle 7 at the earliest. With our F = 5 the first replayed flit is written in cycle 9, two cycles inside the
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -412,28 +472,64 @@ no stage may be added on this path. A sixth frame would leave no margin at all.
    * - 1
      - RX input register
    * - 2
-     - CRC lane partials
+     - CRC lane partials registered, then fold, compare and decode. ``tx_mux`` loads RETRY.Frame 1 if the flit looks
+       like a RETRY.Req.
    * - 3
-     - CRC fold and compare, flit decode
+     - Request registered, window checked, RETRY.Frame 1 written if the CRC was good
    * - 4
-     - ``retry_remote`` takes the request, received number registered, window checked, RETRY.Frame 1 written
-   * - 5
      - Replay pointer loaded, frame 2
-   * - 6
+   * - 5
      - Retry buffer read (address sampled by the macro), frame 3
+   * - 6
+     - Read data and its parity flag registered, frame 4
    * - 7
-     - Read data registered and parity checked, frame 4
-   * - 8
      - Frame 5
-   * - 9
+   * - 8
      - RETRY.Ack written
-   * - 10
+   * - 9
      - First replayed flit written into the TX FIFO
    * - 11
      - Limit
 
 These cycles hold whenever the TX FIFO is below its sequence level, which the levels below guarantee while the PHY
 takes flits.
+
+Latency at the PHY ports
+------------------------
+
+The crossings add fixed stages on both sides. Here P is the ``pclk`` period and L the ``lclk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Latency
+   * - ``rx_phy_capture``
+     - The ``pclk`` edge that takes a flit at ``phy_rx`` loads the capture register, and the next ``pclk`` edge
+       writes the flit into the RX FIFO.
+   * - RX FIFO
+     - The write pointer reaches ``lclk`` two or three ``lclk`` edges after the write edge. ``read_available`` is
+       registered at the next edge and the read happens at the one after, so the flit is at the read data (cycle 0)
+       from the fourth ``lclk`` edge after the write, or the fifth. That is at most 5 L after the write edge.
+   * - TX FIFO
+     - The write pointer reaches ``pclk`` two or three ``pclk`` edges after the write edge. ``read_available`` is
+       registered at the next edge and ``tx_phy_launch`` reads at the one after.
+   * - ``tx_phy_launch``
+     - The read data is loaded into the output register at the next ``pclk`` edge, so ``phy_tx_valid`` rises after
+       the fifth ``pclk`` edge after the write, or the sixth, and the PHY takes the flit at the following edge with
+       ``phy_tx_ready`` high. That is at most 7 P after the write edge when nothing is ahead of it. Flits leave at
+       most one per ``pclk`` cycle.
+
+From the ``pclk`` edge that takes the peer's RETRY.Req at ``phy_rx`` to the ``pclk`` edge at which the PHY takes the
+first replayed flit, the time is therefore at most
+
+   P + 5 L + max(12 L + 7 P, 4 L + (13 + A) P) + S P
+
+where 12 L brings the first replayed flit to the end of the limit cycle, 4 L brings frame 1 to the end of cycle 3
+and 13 P carries it and the six flits behind it to the PHY. A is the number of flits in the TX FIFO ahead of frame 1
+and S the number of cycles with ``phy_tx_ready`` low. At the nominal clocks with A = S = 0 this is 24.0 ns, and
+22.5 ns with the first replayed flit in cycle 9.
 
 TX FIFO levels
 --------------
@@ -455,34 +551,49 @@ Link state
 
 - **DOWN.** Every received flit is dropped. The link moves to INIT when ``phy_link_up`` is seen high, no link-down
   request is pending, and, after an ``lclk`` reset, the first configuration transfer from ``apb_regs`` has been taken.
-- **INIT.** INIT.Param is sent on entry and every 64 cycles. Every flit other than a good INIT.Param is dropped (a bad
-  CRC is counted), and RETRY flits are not acted on. A good INIT.Param moves the link to ACTIVE. If any flit was
-  dropped in INIT, ACTIVE starts with discard set and a RETRY.Req sequence with eseq 0, because the peer may already
-  be ACTIVE and its first flits would otherwise shift the implicit numbering. If nothing was dropped, ACTIVE starts
-  with discard clear.
+- **INIT.** INIT.Param is sent on entry and every 64 cycles. Until a good INIT.Param with version 1 arrives from the
+  peer, every other flit is dropped (a bad CRC is counted) and RETRY flits are not acted on. The peer's INIT.Param
+  opens acceptance in ``rx_flit_decode`` in the same cycle, so the flit behind it is already judged by the rules of
+  section `Accept state`_. ``link_control`` enters ACTIVE, and grants credits, only once its own INIT.Param has been
+  sent, so each side sends at least one INIT.Param before it goes ACTIVE. If any flit was dropped before the peer's
+  INIT.Param, discard is set when that INIT.Param is taken, and the RETRY.Req sequence with eseq 0 starts at ACTIVE
+  entry, because the peer may already be ACTIVE and its first flits would otherwise shift the implicit numbering.
+  If nothing was dropped, ACTIVE starts with discard clear.
 - **ACTIVE.** At entry the block grants the peer ``CREDIT_INIT`` credits per M2S channel, less the entries of that
   queue still occupied, and then returns one credit for each message that leaves ``rx_queue`` to the east. If more
-  entries are occupied than ``CREDIT_INIT``, the difference is withheld from the returns. The peer's credits for NDR
-  and DRS start at 0 and grow with crd0 and crd1. ``tx_pack`` sends an NDR only with an NDR credit and a DRS only
-  with a DRS credit, one credit for the header and its data. A good INIT.Param received in ACTIVE is answered by one
-  INIT.Param as long as no good sequenced flit has been accepted since this side entered ACTIVE, because the peer is
-  then evidently still in INIT and may have missed ours. The INIT.Param that moves the link into ACTIVE is not
-  answered. This bounds the exchange to about one round trip and avoids ping-pong when several INIT.Params are in
-  flight.
+  entries are occupied than ``CREDIT_INIT``, the difference is withheld from the returns. A message that leaves while
+  the link is not ACTIVE returns no credit, because the grant at the next entry counts the entries still occupied.
+  The peer's credits for NDR and DRS start at 0 and grow with crd0 and crd1. ``tx_pack`` sends an NDR only with an
+  NDR credit and a DRS only with a DRS credit, one credit for the header and its data. A good INIT.Param received in
+  ACTIVE is answered by one INIT.Param as long as no good sequenced flit has been accepted since this side entered
+  ACTIVE, because the peer is then evidently still in INIT and may have missed ours. The INIT.Param that moves the
+  link into ACTIVE is not answered. This bounds the exchange to about one round trip and avoids ping-pong when
+  several INIT.Params are in flight.
 
 The link goes DOWN when ``phy_link_up`` falls, on an ``lclk`` reset and on a retry buffer parity error.
 
 - Cleared at DOWN: eseq, discard, the write pointer and oldest word, acks owed, credits both ways, the retry state,
-  the flits held in ``tx_pack`` and ``tx_crc_gen``, a partly sent DRS and a partly received RwD. Messages in
-  unacknowledged flits are lost, as with any link-down.
+  the flits held in ``tx_pack`` and ``tx_crc_gen``, and a partly received RwD. Messages in unacknowledged flits are
+  lost, as with any link-down.
 - Kept at DOWN: the ``rx_queue`` contents, which keep draining to the east, the ``tx_ingress`` contents, which are
-  sent after the next link-up, the configuration, the counters and ``STATUS.parity_error``. The crossing FIFOs are not
-  flushed. Stale flits in the TX FIFO leave ahead of the next INIT.Param, so a peer built the same way drops them in
-  DOWN or INIT.
+  sent after the next link-up, the configuration, the counters and ``STATUS.parity_error``. A DRS whose header or
+  first chunks were already sent is still at the head of ``tx_ingress`` and is sent again in full. The crossing FIFOs
+  are not flushed. Stale flits in the TX FIFO leave ahead of the next INIT.Param, so a peer built the same way drops
+  them in DOWN or INIT.
+- The fall of ``phy_link_up`` reaches the link state through a ``pclk`` register, a synchronizer and the state
+  register, and until then the block can still move messages from ``tx_ingress`` into flits. S2M messages taken at
+  the ports up to 4 ``pclk`` plus 5 ``lclk`` cycles after ``phy_link_up`` falls may therefore be lost. Messages taken
+  later wait in ``tx_ingress`` for the next link-up.
+- Across a link-down each direction delivers, in order and at most once, the messages already in ``rx_queue`` on a
+  side that was not reset, then the messages packed after the next INIT. Lost are the messages in flits that the
+  receiver had not accepted, and the ``rx_queue`` and ``tx_ingress`` contents of a side that was reset.
 - ``phy_link_down_req`` is raised on an ``lclk`` reset and on a parity error, and is held until the ``lclk`` reset
   has ended and ``phy_link_up`` has been seen low. A link-down by the PHY alone raises no request.
 - ``phy_reinit_req`` asks the PHY to retrain and keeps all link-layer state. It pulses when the retry count exceeds
-  ``RETRY_THRESHOLD`` and on a window error.
+  ``RETRY_THRESHOLD`` and on a window error. Pulses are at least 8 ``lclk`` cycles apart, and requests that come
+  within that spacing merge into one pulse. Because the sequence numbers survive a retrain, the PHY must not drop or
+  repeat a flit silently across it. A lost flit must reach the block as a flit with a bad CRC, or ``phy_link_up``
+  must go low.
 
 Clocks and modes
 ================
@@ -546,8 +657,7 @@ edge later, so a handshake completing on the first edge completes with the logic
 any other state. On release both rise on the first edge after the ``reset_sync`` output rises, so the first cycle
 with open ports sees the logic out of reset.
 
-Registers behind clock gates hold data only, and their valid flags are not gated, so the reset needs no clock through
-a gate.
+Wide data registers have no reset and load through plain enables, and their valid flags are reset.
 
 Minimum lengths
 ---------------
@@ -631,9 +741,10 @@ One domain alone
    * - ``prst_n``
      - RX capture, TX launch and the pclk FIFO sides are cleared. ``RX_DROPS`` clears. PHY outputs are low.
      - Both FIFOs are flushed on both sides. ``lclk`` treats it as lost flits both ways. In ACTIVE, discard is set and
-       a RETRY.Req sequence starts, and the first flit written into the TX FIFO after the flush carries an inverted
-       CRC, so the peer asks for a replay from its own eseq. Sequence numbers, acks, credits and the retry buffer are
-       kept. East ports keep working.
+       a RETRY.Req sequence starts. The first flit written into the TX FIFO after the flush carries an inverted CRC,
+       whatever its type, so the peer asks for a replay from its own eseq. It can be a new protocol flit, a frame,
+       a RETRY.Ack or a replayed flit, and a sequenced flit is stored with its good CRC and comes back good in the
+       replay. Sequence numbers, acks, credits and the retry buffer are kept. East ports keep working.
    * - ``lrst_n``
      - Everything in ``lclk`` is cleared, including ``rx_queue``, ``tx_ingress``, the counters and
        ``STATUS.parity_error``. The configuration is sent again from ``cfgclk`` after the reset.
@@ -648,8 +759,35 @@ Floorplan
 Area
 ----
 
-The figures below are a first estimate. They are redone from the first synthesis. Coordinates are in um from the
-core's south-west corner.
+The figures below come from the trial synthesis at each queue depth and from the first placed run at depth 4 (place
+run 3). Coordinates are in um from the core's south-west corner.
+
+``RX_QUEUE_DEPTH`` is the sizing parameter, and we set it to the depth whose cell count comes nearest the estimate of
+50,000 cells. The trial synthesis (flat, slow corner, before the scan swap) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``RX_QUEUE_DEPTH``
+     - Cells (23 macros included)
+     - Flops
+     - Standard-cell area (um2)
+   * - 4
+     - 48,177
+     - 11,676
+     - 6,793
+   * - 5
+     - 52,004
+     - 12,351
+     - 7,242
+   * - 6
+     - 53,909
+     - 13,022
+     - 7,626
+
+Depth 4 is 1,823 cells below the estimate and depth 5 is 2,004 above, so ``RX_QUEUE_DEPTH`` stays 4. The counts move
+with the RTL, so the choice is checked again at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -659,18 +797,14 @@ core's south-west corner.
      - Count
      - Each (um2)
      - Area (um2)
-   * - Scan flops (``SDFHx1``, 1.35 x 0.27 um)
-     - 10,900
-     - 0.365
-     - 3,970
-   * - Other cells, average
-     - 39,100
-     - 0.105
-     - 4,110
-   * - Standard cells
-     - 50,000
+   * - Standard cells from synthesis, depth 4
+     - 48,154
      -
-     - 8,100
+     - 6,793
+   * - Scan swap (flops replaced by ``SDFH`` cells)
+     - 11,670
+     - 0.073 more
+     - 851
    * - fakeram_256x128 (16.72 x 84 um)
      - 5
      - 1,404.5
@@ -682,24 +816,28 @@ core's south-west corner.
    * - Total
      -
      -
-     - 19,336
+     - 18,880
 
-At 53% starting utilization the core is 19,336 / 0.53 = 36,480 um2. With height to width 4:3 that is 165.4 x 220.6
-um, and we take a core of 165 x 220 um (36,300 um2, 53.3%). With a margin of 2 um on each side for pin access the die
-is 169 x 224 um. The core is snapped to the 0.27 um row and 0.054 um site grid by the floorplan script. The
-utilization counts the macros, so the standard cells fill 8,100 of the 25,064 um2 left between the macros, about
-32%, before hold buffers and repair.
+At 53% starting utilization the core needs 18,880 / 0.53 = 35,620 um2. With height to width 4:3 on the die, the
+first placed run has a core of 162.54 x 218.16 um (35,460 um2) at (2.16, 2.16) in a die of 166.86 x 222.48 um, a
+starting utilization of 53.2%. The margin of 2.16 um and the die corner are multiples of the site (0.054 um), the
+row (0.27 um) and the M4 pitch (0.048 um). The utilization counts the macros, so the standard cells fill about 7,640
+of the 24,220 um2 left between the macros, about 32%, before hold buffers and repair. After the floorplan step's own
+resizing the utilization is 54.0%, and after placement 55.1%.
 
 Macro placement
 ---------------
 
 Every macro has all its pins on one vertical edge (M4), on the west side in R0. Macros therefore stand in facing
 pairs. One mirrored (MY, pins east) and one in R0 (pins west) share a channel between their pin edges, and their back
-edges abut. A channel holds the registers of both macros' ports. Row halos are 1 um at pin edges and top edges and
-none at abutting back edges (the platform default of 2 um would leave too few rows in a channel). The macro rows are
-84 um high, which is one fakeram_256x128 or three stacked fakeregfile_64x64.
+edges abut. A channel holds the registers of both macros' ports. Row halos are 1 um at every macro edge (the
+platform default of 2 um would leave too few rows in a channel). The macro rows are 84 um high, which is one
+fakeram_256x128 or three stacked fakeregfile_64x64 at a step of 28.032 um, which keeps every macro pin on an M4
+track.
 
-The south row lies flush with the south core edge, west to east, with x from the core's west edge.
+The south row lies flush with the south core edge, west to east. The positions below are those of the floorplan
+script on the core of place run 3. Macro origins are rounded up to the site, which leaves gaps of up to 0.03 um at
+abutting backs.
 
 .. list-table::
    :header-rows: 1
@@ -713,93 +851,96 @@ The south row lies flush with the south core edge, west to east, with x from the
    * - pclk strip (``tx_phy_launch``)
      -
      -
-     - 0 to 14.00
-     - 14.00
+     - 0 to 14.04
+     - 14.04
    * - TX FIFO column 1 (3 macros)
      - R0
      - west
-     - 14.00 to 22.36
+     - 14.04 to 22.40
      - 8.36
    * - TX FIFO column 2
      - MY
      - east
-     - 22.36 to 30.72
+     - 22.41 to 30.77
      - 8.36
    * - Channel 1
      -
      -
-     - 30.72 to 41.30
-     - 10.58
+     - 30.78 to 40.58
+     - 9.80
    * - TX FIFO column 3
      - R0
      - west
-     - 41.30 to 49.66
+     - 40.61 to 48.97
      - 8.36
    * - Retry macro 0
      - MY
      - east
-     - 49.66 to 66.38
+     - 48.98 to 65.70
      - 16.72
    * - Channel 2
      -
      -
-     - 66.38 to 76.96
-     - 10.58
+     - 65.72 to 75.52
+     - 9.80
    * - Retry macro 1
      - R0
      - west
-     - 76.96 to 93.68
+     - 75.55 to 92.27
      - 16.72
    * - Retry macro 2
      - MY
      - east
-     - 93.68 to 110.40
+     - 92.29 to 109.01
      - 16.72
    * - Channel 3
      -
      -
-     - 110.40 to 120.98
-     - 10.58
+     - 109.03 to 118.83
+     - 9.80
    * - Retry macro 3
      - R0
      - west
-     - 120.98 to 137.70
+     - 118.85 to 135.57
      - 16.72
    * - Retry macro 4
      - MY
      - east
-     - 137.70 to 154.42
+     - 135.59 to 152.31
      - 16.72
    * - East channel
      -
      -
-     - 154.42 to 165.00
-     - 10.58
+     - 152.33 to 162.54
+     - 10.21
 
 The row holds eight pin edges. The strip takes one, channels 1 to 3 take two each, and retry macro 4 is left with its
-own channel at the east end. With the 14 um channels of the architecture the row is 164.7 um and retry macro 4 would
-have its pins on the core boundary, so the four gaps share what the core width leaves after the strip and the macros:
-(165 - 14 - 108.68) / 4 = 10.58 um each. The floorplan script computes this from the actual core and rounds the macro
-origins to the site grid, and it stops if a gap falls below 8 um. After the 1 um halos each channel has about 8.6 um
-of rows, against about 160 um2 of port registers for two macros in 720 um2. Rows under 14 um get their taps from the
-floorplan script, because the stock tap step leaves them bare. ``tx_mux`` lies just north of the row between the TX
+own channel at the east end. With the 14 um channels of the architecture the row would not fit and retry macro 4
+would have its pins on the core boundary, so the four gaps share what the core width leaves after the strip, the
+macros and twelve sites kept back for rounding: (162.54 - 14 - 108.68 - 0.65) / 4 = 9.80 um each. The east channel
+also takes the unused rounding reserve, which makes it 10.21 um. The floorplan script computes this from the actual
+core and stops if a gap falls below 8 um. After the 1 um halos each channel has about 7.8 um of rows, against about
+160 um2 of port registers for two macros in about 650 um2. The stock tap step places endcaps at both ends of these
+narrow rows, and the floorplan script fills any row left bare. ``tx_mux`` lies just north of the row between the TX
 FIFO and the retry buffer.
 
 FIFO macro k holds flit bits [64k+63:64k] for k = 0 to 7, which matches the CRC lanes, and macro 8 holds the CRC and
 the 48 tied bits. Row r of each FIFO group holds macros 3r to 3r+2 across its three columns. Row 0 is the bottom row
 of the TX FIFO and the top row of the RX FIFO, so bits 0 to 191 sit next to bit 0 of their flit pins.
 
-The RX FIFO group lies flush with the north core edge in the west (y from 136 to 220 um) and is arranged the same
-way: a 14 um pclk strip for ``rx_phy_capture`` (x 0 to 14), columns 1 (R0) and 2 (MY) back to back (14 to 30.72),
-a 14 um channel (30.72 to 44.72) and column 3 in R0 (44.72 to 53.08), whose back faces the RX logic. There is no
-width pressure in the north, so this group keeps the 14 um channel.
+The RX FIFO group lies flush with the north core edge in the west (y from 134.06 to 218.16 um) and is arranged the
+same way: a pclk strip for ``rx_phy_capture`` (x 0 to 14.04), columns 1 (R0) and 2 (MY) back to back (14.04 to
+30.77), a 14 um channel (30.78 to 44.78) and column 3 in R0 (44.82 to 53.18), whose back faces the RX logic. There is
+no width pressure in the north, so this group keeps the 14 um channel.
 
 - RX logic (CRC check, decode, unpack, queues) lies in the north half between the RX FIFO group and the east edge.
 - TX logic (ingress, pack, CRC) lies in the south half above the retry row, with the S2M registers reaching into the
   east channel.
 - Retry control, ``ack_credit`` and ``link_control`` sit in the middle, where both halves meet.
 - ``apb_regs`` sits just north of the retry row below its pins, which are reached on M5 and M7 over the macros.
-- Channel mouths get soft blockages, and macros sit on the manufacturing grid.
+- Soft placement blockages 10 um deep cover the open ends of the three shared south channels and of the RX channel,
+  so that the port registers settle beside their pins and the mouths stay free for routing. Macros sit on the
+  manufacturing grid.
 
 Pins
 ----
@@ -843,8 +984,8 @@ edge is given in *Turbanshell-LL ports and registers*, section *Pin order*.
 Clock trees
 ===========
 
-The project's insertion and skew script (planned) measures every sink, including the macro clock pins, per domain,
-mode and corner.
+The project's insertion and skew script measures every sink, including the macro clock pins, per domain, mode and
+corner. It is written but has not yet run on a routed database.
 
 .. list-table::
    :header-rows: 1
@@ -871,15 +1012,16 @@ mode and corner.
      - 80 ps
      - south
 
-The ``lclk`` budget at SS with derate is 35 ps for the clock mux (an AO22, since ASAP7 has no MUX2), 30 ps for a clock
-gate, 270 ps for the tree and 15 ps of margin, 350 ps in all. The mux and each gate drive a single buffer. Clock
-buffers are SLVT from the tree's own buffer list, flops stay LVT, and clock wires are estimated on M5. The farthest
-``lclk`` sinks are the RX FIFO read pins in the north-west, about 255 um of Manhattan wire from the root. If the
-routed tree exceeds 270 ps the clock gates come off ``lclk``. The ``pclk`` sinks lie within about 160 um of the root
-and carry no gates, so its tree has ample room under the same limit.
+The ``lclk`` budget at SS with derate is 35 ps for the clock mux (an AO22, since ASAP7 has no MUX2), 270 ps for the
+tree and 45 ps of margin, 350 ps in all. The mux drives a single buffer. Clock buffers are SLVT from the tree's own
+buffer list, flops stay LVT, and clock wires are estimated on M5. The farthest ``lclk`` sinks are the RX FIFO read
+pins in the north-west, about 255 um of Manhattan wire from the root. The ``pclk`` sinks lie within about 160 um of
+the root, so its tree has ample room under the same limit.
 
-Clock gates (``clock_gate`` with the test enable on ``scan_en``) are used at one level only, near the branch roots,
-on wide registers that sit idle for long stretches (queue entries, replay data).
+The block has no clock gates. The wide registers that sit idle for long stretches (queue entries, replay data) load
+through plain enables. Behind a gate they capture data launched on the same ``lclk`` edge, and in a zero-delay
+simulation the gated clock fires a delta cycle late, so they took the new data. The 30 ps first budgeted for a gate
+has gone to the margin.
 
 Hold
 ====
@@ -893,15 +1035,16 @@ These figures rest on the fake macro views, which are abstract and typical only,
   cell. The HB cells are taken off the platform's don't-use list for this.
 - The macro clock pins hang on the register tree after clock tree synthesis, and ``wmask_in`` is tied high.
 - About 1,950 macro inputs are driven by flops (the tied data bits need no repair). One HB4xp67 (0.10 um2) each is
-  about 200 um2, 2.5% of the standard-cell area.
+  about 200 um2, 2.6% of the standard-cell area.
 - About 1,160 input port bits arrive 15 ps after the mean clock and need about one cell each against a register
-  clock up to 40 ps late, about 120 um2 or 1.5%.
+  clock up to 40 ps late, about 120 um2 or 1.6%.
 - Flop-to-flop paths on short replay and CRC paths add an amount that we cannot estimate before clock tree
-  synthesis. We plan with 6 to 8% in all against the limit of 10% (810 um2 of the 8,100 um2 estimate).
+  synthesis. We plan with 6 to 8% in all against the limit of 10% (about 760 um2 of the 7,640 um2 of standard cells
+  after the scan swap).
 
-The hold-buffer figure is to be measured from the first routed run by the project's hold-buffer script (planned). The
-crossing macros are clocked from both trees, and their 528-bit buses fan out into the CRC trees, so their pins must
-meet hold at FF against two roots. Hold repair also lands on replay and CRC paths that are short on setup, so the Vt
+The hold-buffer figure is to be measured on the first routed run by the project's hold-buffer script, which is
+written but has not yet run on a routed database. The crossing macros are clocked from both trees, and their 528-bit
+buses fan out into the CRC trees, so their pins must meet hold at FF against two roots. Hold repair also lands on replay and CRC paths that are short on setup, so the Vt
 of repair cells matters there.
 
 Power grid and IR drop
@@ -909,6 +1052,9 @@ Power grid and IR drop
 
 - Standard-cell rails on M1 and M2, a mesh of M8 (horizontal) and M9 (vertical) straps joined to the rails and to the
   macros' M4 power pins by via stacks. No power straps on M3 to M7. Block power pins on M9.
+- pdngen builds no via stack from the rails through a layer that has straps in the same grid, so the M8 straps lie
+  in a second grid over the same domain. In place run 3 every shape of ``VDD`` and ``VSS`` is connected. The via
+  spacing of the stacks against the rule deck is not checked yet.
 - Static IR drop must stay under 3% per rail, 19 mV at 0.63 V. The macro load is 5 mW per fakeram_256x128 and 2 mW per
   fakeregfile_64x64 at full rate. These are estimates, since the views carry no power. The 61 mW in total is about
   97 mA at 0.63 V, and 43 mW of it sits in the south row.
@@ -948,7 +1094,7 @@ Verification
 
 The specification and a Python reference model come before the RTL, and the self-checking testbench is written from
 the specification by a different author than the RTL. Its runs, each selected with ``test=NAME``, stay under 40 s
-together.
+together, and all eleven pass under the bench check of ``signoff`` on the RTL before the clock gates were removed.
 
 .. list-table::
    :header-rows: 1
@@ -963,7 +1109,7 @@ together.
      - ``pclk`` at the ``lclk`` period, no loss and no bubble
    * - ``crc_replay``
      - CRC errors with replay, back-to-back flits behind an error, RETRY.Ack followed at once by the replayed flit,
-       colliding local and remote sequences, retry latency at most 11 cycles
+       colliding local and remote sequences, retry latency at the PHY ports
    * - ``window``
      - Full window then a corrupted RETRY.Req, out-of-window requests
    * - ``retry_timeout``
@@ -982,19 +1128,23 @@ together.
    * - ``link_down``
      - Link-down by the PHY and by the block, link-up with the two ends at different times
 
-The retry and ordering rules are model-checked in Murphi before the retry RTL, with ``make model`` outside CI:
-``link_messages`` (two link layers over a channel that drops and corrupts flits, both retry buffers full, the LLCRD
-reserve, one-domain resets and the 255-flit window) and ``replay_pipeline`` (the cycles above, with the accept-state
-update and the back-to-back RETRY.Ack and replayed flit). What they find, and what their writer had to decide, goes
-into this document, and each counterexample becomes a testbench case.
+The retry and ordering rules are model-checked in Murphi with ``make model``, outside CI: ``link_messages`` (two
+link layers over a channel that drops and corrupts flits, both retry buffers full, the LLCRD reserve, one-domain
+resets and the window) in three runs, and ``replay_pipeline`` (the replay cycles of one block, with the accept-state
+update and the back-to-back RETRY.Ack and replayed flit). The rules that their writer had to decide are in the
+sections above wherever the RTL follows them. Where the specification keeps another rule, and for every
+counterexample with the test that covers it, see *Turbanshell-LL design review*, section *Found by the protocol
+models*. Their results have not been recorded yet.
 
-Beside ``signoff`` the project has its own scripts for a scan shift simulation through every chain, a four-state
-reset simulation in Icarus, insertion delay and skew, hold-buffer area, Vt mix, and the floorplan and scan check in
-CI. All are planned at this stage.
+Beside ``signoff`` the project has its own scripts. The floorplan and scan check runs in CI and passes on the placed
+database, and the early sign-off on the placed database of run 3 passes every check it makes. The insertion and
+skew, clock-pin slew, hold-buffer area, Vt mix, scan shift and four-state reset scripts are written and have no
+recorded result yet, because they need the routed database or the final netlist.
 
 Status
 ======
 
-The RTL is not frozen. The outline above is a first estimate and will be fixed at RTL freeze, when it joins the
-limits. No run has been made yet, so every figure of the floorplan, the clock trees, hold and IR drop is a planning
-figure.
+The RTL is not frozen. The block has been synthesized at each queue depth and placed at depth 4 (place run 3), and
+the outline above comes from that run, which was built from the RTL with clock gates. It will be fixed at RTL
+freeze, when it joins the limits. No routed run has
+been recorded yet, so every figure of the clock trees, hold and IR drop is a planning figure.
