@@ -25,7 +25,7 @@ check-tools:
 
 # SIGN-OFF
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 PLACED_DB := build/flow/results/asap7/turbanshell_ll/base/3_place.odb
 
 bench-signoff: check-tools
