@@ -75,8 +75,8 @@ sends them as freed words, which a correct receiver always drops (see the decisi
 Faults are counted together. A fault is a corrupted flit, a retry timeout while the request or its answer is still
 on its way, a ``pclk`` reset or a link-down. A timeout with nothing on its way is not a fault and can happen at any
 time. A ``pclk`` reset drops any number of flits from the tail of its own channel (its TX FIFO) and from the head of
-the peer's channel (its RX FIFO), sets discard and starts a RETRY.Req sequence (in INIT it only notes a dropped
-flit), and puts the inverted CRC on the next flit written. A link-down empties both channels, clears the link state
+the peer's channel (its RX FIFO), sets discard and starts a RETRY.Req sequence (in INIT it notes a dropped flit
+instead), and puts the inverted CRC on the next flit written. A link-down empties both channels, clears the link state
 of both sides and, after an ``lclk`` reset, the ``rx_queue`` of the side that was reset.
 
 The model deviates from the specification in three rules, each after a counterexample (F6, F7 and F9 below):
@@ -157,7 +157,8 @@ Properties
    * - Credits
      - Credits held never exceed the queue depth and ``rx_queue`` never overflows.
    * - Retry state
-     - Invariant: discard is set exactly while a RETRY.Req is being sent or awaited.
+     - Invariant: discard is set exactly while a RETRY.Req sequence is being sent or awaited (a sequence that a
+       matching RETRY.Ack has overtaken is finished with discard clear).
    * - Deadlock freedom
      - Liveness ``quiescent``: from every reachable state a state can be reached where both links are ACTIVE, the
        channels are empty, no side discards, retries or owes an LLCRD, every message has been delivered, the queues
@@ -248,27 +249,32 @@ Run of ``make model`` (rumur 2025.02.02, two threads, this machine). Times are t
      - Time
      - Result
    * - ``link_messages_retry``
-     - @RETRY_STATES@
-     - @RETRY_RULES@
-     - @RETRY_TIME@
+     - 5,363,489
+     - 14,267,232
+     - 212 s
      - no error, all covers hit
    * - ``link_messages_window``
-     - @WINDOW_STATES@
-     - @WINDOW_RULES@
-     - @WINDOW_TIME@
+     - 5,365,370
+     - 12,626,645
+     - 203 s
      - no error, all covers hit
    * - ``link_messages_reset``
-     - @RESET_STATES@
-     - @RESET_RULES@
-     - @RESET_TIME@
+     - 4,352,550
+     - 14,702,164
+     - 223 s
      - no error, all covers hit
    * - ``replay_pipeline``
-     - @PIPE_STATES@
-     - @PIPE_RULES@
-     - @PIPE_TIME@
+     - 3,237,459
+     - 21,062,456
+     - 98 s
      - no error, all covers hit
 
-Most of each message run is the liveness pass, which rumur runs on one thread after the search.
+Most of each message run is the liveness pass, which rumur runs on one thread after the search. The whole target
+took about 12.5 minutes. The three message runs use 68 to 75% of the 300 s limit, so a slower or busier machine can
+push one of them past it, and ``make model`` then fails.
+
+The target itself was seen to fail three ways: with a broken model in place of ``link_messages.m`` (the checker
+reports the error and ``make`` stops), with the time limit set to 5 s, and with ``rumur`` missing from the path.
 
 Decisions
 =========
@@ -329,11 +335,11 @@ Against the current specification the model found three more.
   frame. B has nothing else to send, so A never sees a bad CRC, never asks for the two flushed LLCRDs, and never
   gets the credit in one of them.
 - **F9**, a stale INIT.Param ends INIT (reset run, 122 states, crossing FIFOs kept at link-down as the specification
-  says). B comes up and sends INIT.Param. The PHY drops the link before A has read it. Both sides come up again and A
-  sends its INIT.Param, then takes B's old one and goes ACTIVE while B is still DOWN. B's flits from before the
-  link-down would then reach A in ACTIVE.
+  says). B comes up and writes INIT.Param, and the PHY drops the link before B's TX FIFO has sent it. Both sides
+  come up again and A sends its INIT.Param, then takes B's old one and goes ACTIVE while B is still DOWN. B's flits
+  from before the link-down would then reach A in ACTIVE.
 
-And the pipeline model found two.
+And the pipeline model found three.
 
 - **P1**, read data lost (489,992 states, first version). With a read every cycle from the pointer load into a
   single replay register, word 1 arrives while word 0 waits for the RETRY.Ack sequence to end. The specification now
@@ -341,6 +347,10 @@ And the pipeline model found two.
 - **P2**, the limit with corrupted look-alikes (720,485 states). A RETRY.Req is taken, and three corrupted flits that
   look like RETRY.Req reach decode while the first replayed flit is due. Each takes one write cycle, so the first
   replayed flit is written in cycle 12. Two such flits still meet the limit (cycle 11).
+- **P3**, an out-of-window request delays the replay. The peer requests word 0, acknowledges word 0 in a flit right
+  behind, and requests 0 again. The second request is now outside the window, and its early frame 1 interrupts the
+  running RETRY.Ack sequence, which starts again from frame 1, so the first replayed flit goes out well after cycle
+  11. A correct peer never sends such a request, so the limit is not checked after one.
 
 Checks seen to fail
 ===================
@@ -356,7 +366,8 @@ Each property was seen to fail once on a rule broken on purpose, in a copy of th
      - Failed check
    * - Window of N: limits one higher, a request equal to the write pointer with N unacknowledged taken as Empty
      - window
-     - liveness: the requester waits for a flit that is never replayed (20,573,635 states, first version)
+     - liveness: the requester waits for a flit that is never replayed (an earlier version of the model, 20,573,635
+       states; on the current model the liveness pass had not ended after 1,500 s and was stopped)
    * - ``ACK_THRESHOLD`` 1
      - window, no faults
      - liveness, LLCRDs never stop (5,080,321 states)
@@ -401,8 +412,8 @@ Each property was seen to fail once on a rule broken on purpose, in a copy of th
      - replay stream out of order
 
 The LLCRD reserve word was not seen to matter. With the LLCRD limit lowered to that of protocol flits, all three
-runs still pass, and so does a window run at N = 5 with no fault (481,319 states) and with one fault (9,770,265
-states). At these sizes each side's first protocol flit carries the ack for the other's credit grant, so both
+runs still passed in earlier versions of the model, and so did a window run at N = 5 with no fault (481,319 states)
+and with one fault (9,770,265 states). These were not repeated on the current model. At these sizes each side's first protocol flit carries the ack for the other's credit grant, so both
 windows never fill with flits that the other side owes acks for. The rule is kept by reasoning: at 256 words a side
 that discards during a long replay can receive 254 flits that it then owes acks for while its own window is full.
 
