@@ -401,6 +401,25 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
      - ``test=window`` (a whole window replayed, counted and checked in order), ``test=crc_replay`` (a RETRY.Req
        sequence between replayed flits)
 
+   * - F9
+     - The crossing FIFOs keep their contents at a link-down. B writes INIT.Param, the PHY drops the link before
+       B's TX FIFO has sent it, and after link-up A takes that old INIT.Param and goes ACTIVE while B is still DOWN.
+     - Not settled. The model carries the rule that no flit written before a link-down is sent after it. The RTL
+       does not implement it.
+     - Not covered. Open.
+   * - P2
+     - Three corrupted flits that look like a RETRY.Req, arriving while the first replayed flit is due, each cost a
+       cycle and push it to cycle 12. Two still meet cycle 11.
+     - The 11-cycle limit is stated for at most two such look-alikes in the window. Open: the plan's wording does
+       not carry the qualifier yet.
+     - ``replay_pipeline`` model. No testbench run.
+   * - P3
+     - An out-of-window RETRY.Req that interrupts a running RETRY.Ack sequence restarts it, and the replay lands well
+       past cycle 11.
+     - A correct peer never sends such a request, so the limit does not hold then. Open: the plan's wording does not
+       say so yet.
+     - ``replay_pipeline`` model. No testbench run.
+
 Open point from F7. A matching RETRY.Ack cancels a RETRY.Req sequence that has not written its first frame. If
 that happens after a ``pclk`` reset and the block then has nothing to send, the inverted CRC waits, and credits that
 were in a flushed LLCRD stay away from the peer until the block sends again. By reasoning the race is narrow. The
@@ -413,9 +432,9 @@ Limits of the models
 --------------------
 
 - The models follow their own rules where the specification differs (F1 to F3 and F6 to F8 above), and
-  ``replay_pipeline`` follows the earlier cycle table (frame 1 in cycle 4, first replayed flit in cycle 10, a replay
-  queue of two words). The RTL's rules and cycles on those points are checked only by the testbench, or not at all
-  where the table says so.
+  ``replay_pipeline`` follows the current cycle table (frame 1 in cycle 3, first replayed flit in cycle 9, reads
+  dropped and issued again). The RTL's rules on those points are checked only by the testbench, or not at all where
+  the table says so.
 - The reserve word for LLCRD is not shown to be needed: with the reserve removed the models still pass at their
   sizes, because each side's first protocol flit carries the ack for the other's credit grant. It is kept by
   reasoning. At 256 words a side that discards during a long replay can receive 254 flits that it then owes acks

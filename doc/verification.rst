@@ -300,11 +300,27 @@ The TX FIFO estimate is the NDR latency above its lightest value in ``pclk`` cyc
 and the surplus of ``lclk`` waits in ``tx_ingress`` as DR4 intended. The largest retry latency comes from the
 saturated case, with 21 flits ahead of the sequence.
 
+Added checks
+============
+
+- ``reset_alone``, ``lrst_n``: ``RX_DROPS`` is at least the number of flits offered from the eighth ``pclk`` edge of
+  ``lrst_n`` to its release (the flush has crossed by then), as well as at most those offered until the FIFOs run.
+- ``reset_alone``, after ``lrst_n``: writes to every other counter leave ``RX_DROPS`` as it was, and a write to
+  ``RX_DROPS`` clears it.
+- ``reset_alone``, ``prst_n``: the PHY offers flits on the first three ``pclk`` edges after the release, before the
+  ports open, and then none for 40 cycles, until the RX FIFO runs. ``RX_DROPS`` must then read 0.
+- ``window``: two out-of-window RETRY.Req in back-to-back flits, the second within the pulse spacing. Both count in
+  ``WINDOW_ERRORS`` and ``REINITS``, and they give two ``phy_reinit_req`` pulses at least 8 ``lclk`` cycles apart.
+- ``parity``: NDR traffic runs on after the flit with the bad parity, so the replay has good words behind the
+  failing one. From the block's first answer to the peer's RETRY.Req (or ``phy_link_down_req``, whichever comes
+  first) until the link is up again no sequenced flit may leave.
+
 Limits
 ======
 
 - The retry latency bound at the ports has about three ``lclk`` cycles of slack (section `Retry latency`_).
-- ``RX_DROPS`` after ``lrst_n`` is checked against an upper bound only, and not after ``prst_n``.
+- ``RX_DROPS`` after ``lrst_n`` is checked between two bounds, not exactly, since the flush crossing is not stated
+  at the ports. After ``prst_n`` it is checked only with no flit offered once the ports open.
 - Counter saturation at 0xFFFF is not reached.
 - The S2M loss window after ``phy_link_up`` falls is our own bound (section `What may be lost`_), and the M2S
   messages in ``rx_queue`` at a link-down are taken as optional although the specification keeps them.

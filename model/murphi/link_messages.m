@@ -97,7 +97,7 @@ var
   resets: 0..RESETS;
   epoch: boolean;                           -- ghost
 
--- HELPERS
+-- FUNCTIONS
 
 function peer(x: side_t): side_t;
 begin

@@ -84,7 +84,7 @@ var
   new_budget: 0..NEW_FLITS;
   timeout_budget: 0..TIMEOUTS;
 
--- HELPERS
+-- FUNCTIONS
 
 function oldest(): seq_t;
 begin
