@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 CONFIG := signoff/turbanshell_ll.toml
 SIGNOFF ?= signoff
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: help ci check-tools bench-signoff early ci-flow signoff
 

@@ -70,6 +70,36 @@ set_input_delay {*}$cfgclk_mean -min 15 $apb_inputs
 set_output_delay {*}$cfgclk_mean -max 5000 $apb_outputs
 set_output_delay {*}$cfgclk_mean -min 0 $apb_outputs
 
+# SCAN PORTS
+# Chain k: 0 to 12 lclk, 13 and 14 pclk, 15 cfgclk. The tester drives scan_in and reads scan_out only in shift
+# (shift.sdc), so in func these ports are asynchronous to every functional clock and have no budget.
+set lclk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
+set lclk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+set pclk_scan_inputs [get_ports {scan_in[13] scan_in[14]}]
+set pclk_scan_outputs [get_ports {scan_out[13] scan_out[14]}]
+set cfgclk_scan_inputs [get_ports {scan_in[15]}]
+set cfgclk_scan_outputs [get_ports {scan_out[15]}]
+
+# lclk chains: bounded to one lclk period like an asynchronous input, no hold check in func
+set_max_delay 941 -ignore_clock_latency -from $lclk_scan_inputs
+set_false_path -hold -from $lclk_scan_inputs
+set_max_delay 941 -ignore_clock_latency -to $lclk_scan_outputs
+set_false_path -hold -to $lclk_scan_outputs
+
+# pclk chains: bounded to one pclk period like an asynchronous input, no hold check in func
+set_max_delay 1000 -ignore_clock_latency -from $pclk_scan_inputs
+set_false_path -hold -from $pclk_scan_inputs
+set_max_delay 1000 -ignore_clock_latency -to $pclk_scan_outputs
+set_false_path -hold -to $pclk_scan_outputs
+
+# cfgclk chain: bounded to one cfgclk period like an asynchronous input, no hold check in func
+set_max_delay 10000 -ignore_clock_latency -from $cfgclk_scan_inputs
+set_false_path -hold -from $cfgclk_scan_inputs
+set_max_delay 10000 -ignore_clock_latency -to $cfgclk_scan_outputs
+set_false_path -hold -to $cfgclk_scan_outputs
+
 # CROSSINGS
 # lclk, pclk and cfgclk are asynchronous. Every crossing ends in a sync_cell or a two-clock macro, so its hold check
 # against an unrelated edge is meaningless and is removed. The setup side is kept as a bound of 941 ps (the shortest

@@ -8,6 +8,8 @@ export PLATFORM = asap7
 
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
+# ORFS unsets SDC_FILE after synthesis, and the hooks read the SDC again once the tree is built.
+export FLOW_SDC = $(FLOW_DIR)/flow.sdc
 
 # The RTL's own RX_QUEUE_DEPTH is the one built and signed off. A value given to make is for trial synthesis only.
 ifneq ($(RX_QUEUE_DEPTH),)
@@ -33,6 +35,13 @@ export ASAP7_USE_VT = LVT SLVT
 
 export NUM_CORES = 8
 
+# With the tree built, the clock muxes select the clock ahead of each port budget's reference pin, and the
+# stock metrics report then never ends.
+export SKIP_REPORT_METRICS = 1
+
 include $(FLOW_DIR)/settings/synth.mk
 include $(FLOW_DIR)/settings/floorplan.mk
 include $(FLOW_DIR)/settings/place.mk
+include $(FLOW_DIR)/settings/cts.mk
+include $(FLOW_DIR)/settings/route.mk
+include $(FLOW_DIR)/settings/final.mk

@@ -12,8 +12,12 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
-# Signal routing and the power mesh would hide the placement: show cells, macros, rails and pins.
-shown = ("M1", "M2", "M4", "OUTLINE", "PR_bndry", "Pin")
+# By default signal routing and the power mesh would hide the placement: show cells, macros, rails and pins.
+# A routed stage names its layers with -rd layers="...".
+try:
+    shown = tuple(layers.split())
+except NameError:
+    shown = ("M1", "M2", "M4", "OUTLINE", "PR_bndry", "Pin")
 for layer in view.each_layer():
     layer.visible = any(key in layer.name or key in layer.source for key in shown)
 

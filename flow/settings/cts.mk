@@ -1,0 +1,11 @@
+# CLOCK TREE
+# SLVT buffers for the tree (flops stay LVT). The hooks put one buffer after each clock mux, hold
+# the macro clock pins off the tree, and repair timing once the SDC has been read again on the built tree.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_DIR)/cts/prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts/repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Sign-off reads each corner's own parasitics and times flat, which costs a few ps of hold against the flow.
+export HOLD_SLACK_MARGIN = 10
