@@ -44,3 +44,21 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - not routed
      - 8,313 with taps
      - `Placement with scan enable free <place_run3.rst>`_
+   * - place run 6 (depth 4, stitched chains, new core)
+     - detailed placement
+     - +31.7
+     - 0
+     - n/a / -14.6 before the tree
+     - n/a
+     - not routed
+     - 53.4% utilization
+     - `First clock trees and global route <tree_run7.rst>`_
+   * - tree run 7 (balanced tree)
+     - global route, detailed route stopped
+     - +2.3 after global-route repair
+     - 0
+     - +10.0 after repair
+     - 0 (25.05% usage)
+     - not reached
+     - 56.0% utilization
+     - `First clock trees and global route <tree_run7.rst>`_
