@@ -1,8 +1,8 @@
 # FLOORPLAN
 # Height to width 4:3 with the flit buses on the long west and east edges. The core is sized from the first
 # synthesis for 53% starting utilization (cells after the scan swap, and macros, over the core).
-export DIE_AREA ?= 0 0 168.75 224.91
-export CORE_AREA ?= 2.16 2.16 166.59 222.75
+export DIE_AREA ?= 0 0 170.532 227.34
+export CORE_AREA ?= 2.16 2.16 168.372 225.18
 
 # Pins are placed with the floorplan, so the IO placer step only copies the database.
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan/pins.tcl
