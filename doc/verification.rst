@@ -216,43 +216,43 @@ also pass. This is our own build, not a ``signoff`` run.
    * - ``test=line_rate``
      - pass
      - 3 us
-     - 0.09 s
+     - 0.08 s
    * - ``test=crc_replay``
      - pass
      - 4 us
-     - 0.10 s
+     - 0.07 s
    * - ``test=window``
      - pass
      - 5 us
-     - 0.09 s
+     - 0.08 s
    * - ``test=retry_timeout``
      - pass
      - 3 us
-     - 0.04 s
+     - 0.06 s
    * - ``test=parity``
      - pass
      - 2 us
      - 0.04 s
    * - ``test=reset_alone +seed=1``
      - pass
-     - 8 us
+     - 11 us
      - 0.18 s
    * - ``test=reset_all +seed=2``
      - pass
      - 4 us
-     - 0.09 s
+     - 0.06 s
    * - ``test=apb``
      - pass
      - 11 us
-     - 0.25 s
+     - 0.18 s
    * - ``test=backpressure +seed=3``
      - pass
      - 3 us
-     - 0.07 s
+     - 0.04 s
    * - ``test=link_down``
      - pass
      - 5 us
-     - 0.11 s
+     - 0.09 s
 
 .. list-table::
    :header-rows: 1
@@ -310,10 +310,12 @@ Added checks
 - ``reset_alone``, ``prst_n``: the PHY offers flits on the first three ``pclk`` edges after the release, before the
   ports open, and then none for 40 cycles, until the RX FIFO runs. ``RX_DROPS`` must then read 0.
 - ``window``: two out-of-window RETRY.Req in back-to-back flits, the second within the pulse spacing. Both count in
-  ``WINDOW_ERRORS`` and ``REINITS``, and they give two ``phy_reinit_req`` pulses at least 8 ``lclk`` cycles apart.
+  ``WINDOW_ERRORS`` and ``REINITS``, and they give two ``phy_reinit_req`` pulses at least 8 ``lclk`` cycles apart,
+  less one ``pclk`` cycle for the step of the crossing.
 - ``parity``: NDR traffic runs on after the flit with the bad parity, so the replay has good words behind the
   failing one. From the block's first answer to the peer's RETRY.Req (or ``phy_link_down_req``, whichever comes
-  first) until the link is up again no sequenced flit may leave.
+  first) until the link is up again no sequenced flit may leave. The PHY stays down for 300 cycles, and
+  ``phy_link_down_req`` must rise exactly once for the one error.
 
 Limits
 ======

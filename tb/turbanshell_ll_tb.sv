@@ -231,6 +231,9 @@ module turbanshell_ll_tb;
   int flits_in_lclk_reset = 0;
   int flits_since_link_fell = 0;
   int rx_offered_in_lclk_reset = 0;
+  int rx_offered_after_flush = 0;
+  int rx_drops_after_lclk_reset = 0;
+  bit rx_hold = 1'b0;
   bit counting_drops = 1'b0;
   realtime ready_low_at[$];
   bit no_flit_expected = 1'b0;
@@ -276,7 +279,7 @@ module turbanshell_ll_tb;
 
       offered = 1'b0;
       flit = '0;
-      if (phy.link_up && !(rx_gap_rate > 0 && $urandom_range(999) < rx_gap_rate)) begin
+      if (phy.link_up && !rx_hold && !(rx_gap_rate > 0 && $urandom_range(999) < rx_gap_rate)) begin
         offered = peer.transmit(flit, pclk_next_edge);
         if (offered) begin
           injected = phy.to_block.injected;
@@ -295,6 +298,9 @@ module turbanshell_ll_tb;
       phy_link_up = phy.link_up;
       if (offered && counting_drops && prst_n)
         rx_offered_in_lclk_reset++;
+      // Flush: from 8 pclk edges into lrst_n until its release every offered flit is dropped and counted.
+      if (offered && counting_drops && prst_n && !lrst_n && pclk_edges_in_lclk_reset >= 8)
+        rx_offered_after_flush++;
       if (!phy_tx_ready && peer.log_enable)
         ready_low_at.push_back(pclk_next_edge);
 
@@ -954,7 +960,25 @@ module turbanshell_ll_tb;
       expect_counter(REG_WINDOW_ERRORS, window_errors + k + 1, "WINDOW_ERRORS");
       expect_counter(REG_REINITS, k + 1, "REINITS after a window error");
     end
-    expect_counter(REG_RETRY_REQS_RECEIVED, peer.retry_req_sent + 2, "RETRY_REQS_RECEIVED with two out-of-window requests");
+    // Merged reinit: two out-of-window requests in back-to-back flits, the second within the pulse spacing.
+    // Each is counted, and the second gives its own pulse at least 8 lclk cycles after the first (less one pclk
+    // cycle, the step of the crossing at the port).
+    acks = peer.retry_ack_seen;
+    reinit_allowed += 2;
+    peer.inject_req_eseq = (peer.eseq_count + 5) & 255;
+    peer.inject_req_pending = 2;
+    wait_ns(600.0);
+    if (peer.retry_ack_seen != acks)
+      bench_fail("back-to-back out-of-window requests were answered with a RETRY.Ack");
+    if (reinit_pulses != reinit_allowed)
+      bench_fail($sformatf("back-to-back out-of-window requests: %0d phy_reinit_req pulses, expected %0d", reinit_pulses,
+                           reinit_allowed));
+    else if (reinit_times[reinit_allowed - 1] - reinit_times[reinit_allowed - 2] < 8.0 * lclk_period - pclk_period - 0.05)
+      bench_fail($sformatf("phy_reinit_req pulses %0.3f ns apart, less than 8 lclk cycles less one pclk crossing step",
+                           reinit_times[reinit_allowed - 1] - reinit_times[reinit_allowed - 2]));
+    expect_counter(REG_WINDOW_ERRORS, window_errors + 4, "WINDOW_ERRORS after back-to-back requests");
+    expect_counter(REG_REINITS, 4, "REINITS after back-to-back window errors");
+    expect_counter(REG_RETRY_REQS_RECEIVED, peer.retry_req_sent + 4, "RETRY_REQS_RECEIVED with four out-of-window requests");
     if (peer.retry_req_seen != requests)
       bench_fail("block sent a RETRY.Req after an out-of-window request");
 
@@ -1071,6 +1095,7 @@ module turbanshell_ll_tb;
     int link_downs;
     int downs;
     int ups;
+    int frames;
     power_up();
     stop_traffic();
     wait_ns(400.0);
@@ -1088,9 +1113,17 @@ module turbanshell_ll_tb;
     #(SAMPLE_DELAY);
     east.ndr_rate = 0;
     `WAIT_FOR(phy.to_peer.pending == 0, 1000.0, "the flit that carries the NDR")
-    sequenced = peer.sequenced_received;
+    // Replay tail: more sequenced flits follow the bad one into the retry buffer, so the replay has good words
+    // behind the failing one, and none of them may leave.
+    east.ndr_rate = 300;
     `WAIT_FOR(peer.retry_req_sent > requests, 2000.0, "the peer's RETRY.Req for the flit with the bad parity")
+    east.ndr_rate = 0;
+    frames = peer.frames_seen;
+    `WAIT_FOR(peer.frames_seen > frames || link_down_requests > link_downs, 500.0,
+              "the block's answer to the RETRY.Req or phy_link_down_req")
+    sequenced = peer.sequenced_received;
     `WAIT_FOR(link_down_requests > link_downs, 500.0, "phy_link_down_req after the parity error")
+    phy.up_delay = 300;
     wait_pclk(16);
     no_flit_expected = 1'b1;
     flits_while_quiet = 0;
@@ -1103,7 +1136,7 @@ module turbanshell_ll_tb;
         if (flits_while_quiet != 0)
           bench_fail($sformatf("block sent %0d flits after phy_link_down_req", flits_while_quiet));
         if (peer.sequenced_received != sequenced)
-          bench_fail($sformatf("block sent %0d sequenced flits after the flit with the bad parity",
+          bench_fail($sformatf("block sent %0d sequenced flits after its answer to the RETRY.Req for the bad parity",
                                peer.sequenced_received - sequenced));
       end
       begin
@@ -1113,9 +1146,13 @@ module turbanshell_ll_tb;
         apb.expect_read(REG_CTRL, 32'h0, 32'h1, "CTRL.inject_parity after the injected write");
       end
     join
+    phy.up_delay = 24;
 
     wait_link_ready(3000.0, "the link to come up again after the parity error");
     expect_link_down = 1'b0;
+    // One error, one request: phy_link_down_req rises once through the long down time.
+    if (link_down_requests != link_downs + 1)
+      bench_fail($sformatf("phy_link_down_req rose %0d times for one parity error", link_down_requests - link_downs));
     moderate_traffic();
     wait_ns(500.0);
     apb.expect_read(REG_STATUS, 32'h8, 32'h8, "STATUS.parity_error is sticky");
@@ -1191,10 +1228,17 @@ module turbanshell_ll_tb;
     @(posedge pclk);
     if (phy_rx_valid !== 1'b1)
       bench_fail("no flit offered at phy_rx in the first cycle after prst_n");
+    // Closed port: flits on edges 1 to 3 after the release come before the ports open and are not counted.
+    // Then nothing is offered until the RX FIFO runs, so RX_DROPS must stay 0.
+    repeat (2) @(posedge pclk);
+    rx_hold = 1'b1;
+    wait_pclk(40);
+    rx_hold = 1'b0;
     `WAIT_FOR(peer.retry_req_seen > requests && peer.retry_ack_seen > acks && peer.idle() &&
               peer.remote_state == REMOTE_IDLE, 4000.0, "both replays after prst_n")
     if (check_inverted_first)
       bench_fail("no flit left the block after prst_n");
+    expect_counter(REG_RX_DROPS, 0, "RX_DROPS after prst_n with flits only before the ports opened");
     wait_ns(200.0);
   endtask
 
@@ -1211,6 +1255,7 @@ module turbanshell_ll_tb;
     apb.check_timing = 1'b0;
     away_from_edges();
     rx_offered_in_lclk_reset = (phy_rx_valid === 1'b1) ? 1 : 0;
+    rx_offered_after_flush = 0;
     counting_drops = 1'b1;
     lrst_n = 1'b0;
     asserted = $realtime;
@@ -1240,6 +1285,10 @@ module turbanshell_ll_tb;
     if (drops > rx_offered_in_lclk_reset)
       bench_fail($sformatf("%s: RX_DROPS reads %0d, only %0d flits were offered during lrst_n", what, drops,
                            rx_offered_in_lclk_reset));
+    if (drops < rx_offered_after_flush)
+      bench_fail($sformatf("%s: RX_DROPS reads %0d, %0d flits were offered during the flush", what, drops,
+                           rx_offered_after_flush));
+    rx_drops_after_lclk_reset = drops;
   endtask
 
   // A write of RETRY_TIMEOUT is crossing to lclk when lrst_n arrives. It completes after the ports open, and
@@ -1283,6 +1332,15 @@ module turbanshell_ll_tb;
     moderate_traffic();
     peer.fill_idle = 1'b1;
     expect_counter(REG_CRC_ERRORS, 0, "CRC_ERRORS after lrst_n");
+    // RX_DROPS clear: a write to another counter keeps it, a write to RX_DROPS clears it.
+    for (logic [11:0] address = REG_CRC_ERRORS; address <= REG_PROTOCOL_ERRORS; address += 4)
+      if (address != REG_RX_DROPS)
+        apb.write(address, 32'h0);
+    wait_ns(100.0);
+    expect_counter(REG_RX_DROPS, rx_drops_after_lclk_reset, "RX_DROPS after writes to the other counters");
+    apb.write(REG_RX_DROPS, 32'h0);
+    wait_ns(100.0);
+    expect_counter(REG_RX_DROPS, 0, "RX_DROPS after a write to it");
     if (phase == 1) begin
       check_timeout_in_use(180, "RETRY_TIMEOUT written across lrst_n");
       apb.write(REG_RETRY_TIMEOUT, 256);

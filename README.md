@@ -63,7 +63,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
 - Detailed routing, GDS, the whole `signoff` run in both modes, and RTL freeze.
 - The tree and global route of run 7 were built before two RTL changes (clock gates taken off, the `rx_unpack`
   chunk fix), so the design must be rebuilt from synthesis before anything is signed.
-- Eight mutant survivors (listed in `doc/verification.rst`) still need better tests.
+- Five mutant survivors (listed in `doc/verification.rst`) still need better tests.
 - The protocol models found three rules that the RTL does not settle yet: a stale INIT.Param across a link-down
   (F9), a RETRY.Ack that cancels the sequence carrying the inverted CRC after a `pclk` reset (F7), and LLCRD-only
   acks at a small window (F6). See `doc/design_review.rst`.
