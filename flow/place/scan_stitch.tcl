@@ -4,12 +4,10 @@
 # west half of its stripe and comes back down the east half, so both ends lie near the south pins.
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set ::scan_clock_ports {lclk pclk cfgclk}
 set ::scan_clock_memo [dict create]
-set ::scan_source_memo [dict create]
 
 # Clock ports behind a net, through buffers and the clock muxes.
 proc scan_clock_roots {net depth} {

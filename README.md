@@ -26,7 +26,7 @@ Figures come from the runs named in the last column (records in `runs/`), built 
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | bench workload |
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.3 / 561.0 Gb/s | bench line_rate |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 9 cycles (28 ns port to port, bound 41.5 ns) | RTL trace, bench crc_replay |
-| Mutants caught (sign-off bars 85% and 70%) | pass | pass, 8 survivors listed | signoff mutants |
+| Mutants caught (sign-off bars 85% and 70%) | pass | pass, 5 survivors listed | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 48,177 at depth 4 | trial synthesis |
 | Outline | 4:3, 53% start | 166.86 x 222.48 um die, 53.2% | place run 3 |
 | Insertion delay lclk / pclk | < 350 ps | 289.7 / 186.4 ps at SS, placement estimate, earlier RTL | tree run 7 |
