@@ -62,3 +62,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - not reached
      - 56.0% utilization
      - `First clock trees and global route <tree_run7.rst>`_
+   * - place run 8 (current RTL, CI build of commit 46bd17d)
+     - detailed placement
+     - +38.7
+     - 0
+     - +22.4 / -15.0 before the tree (609 endpoints at FF)
+     - n/a
+     - not routed
+     - 52.97% starting utilization
+     - `Placement of the current RTL <place_run8.rst>`_

@@ -16,19 +16,19 @@ completed yet. RTL freeze is not declared.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), built from commit STATUS_COMMIT.
+Figures come from the runs named in the last column (records in `runs/`), built from commit 46bd17d (place run 8 and the bench) or the commit named in the run record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | +27.6 ps placed, ideal clocks | place run 3 |
-| pclk setup | WNS >= 0 at 1.0 ns | +104.9 ps placed, ideal clocks | place run 3 |
+| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | +38.7 ps placed, ideal clocks | place run 8 |
+| pclk setup | WNS >= 0 at 1.0 ns | +39.8 ps placed, ideal clocks | place run 8 |
 | Hold, every domain and corner, both modes | >= 0 | open (no tree yet) | |
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | bench workload |
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.3 / 561.0 Gb/s | bench line_rate |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 9 cycles (28 ns port to port, bound 41.5 ns) | RTL trace, bench crc_replay |
 | Mutants caught (sign-off bars 85% and 70%) | pass | pass, 5 survivors listed | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 48,177 at depth 4 | trial synthesis |
-| Outline | 4:3, 53% start | 166.86 x 222.48 um die, 53.2% | place run 3 |
+| Outline | 4:3, 53% start | 170.53 x 227.34 um die, 52.97% | place run 8 |
 | Insertion delay lclk / pclk | < 350 ps | 289.7 / 186.4 ps at SS, placement estimate, earlier RTL | tree run 7 |
 | Skew per domain | < 80 ps | 47.7 / 24.5 / 3.3 ps (lclk, pclk, cfgclk) at SS, same estimate | tree run 7 |
 | Hold buffers | < 10% of cell area | open (5,209 HB cells after the tree, share not measured yet) | tree run 7 |
