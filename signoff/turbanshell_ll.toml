@@ -90,3 +90,11 @@ input_ns = [0.015, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# In func the scan ports stay connected to the chain ends, so they take the south edge's driver and load.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
