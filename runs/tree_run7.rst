@@ -52,3 +52,11 @@ Other jobs held about 14 GB of the 47 GB at the time, and the router's memory gr
 started again from the global-route database. The insertion figures above are placement estimates, not routed
 figures, and the hold-buffer share of the cell area has not been measured. Both runs predate two RTL changes (the
 clock gates taken off, the ``rx_unpack`` chunk fix), so their netlists are not the current design.
+
+Own checks on the global-routed database of run 7: hold buffers 6.16% of the cell area (limit 10%), SLVT 6.76% of
+the cells (limit 25%), and the scan shift simulation flushed all 16 chains with no wrong bit. The four-state reset
+check failed (``phy_tx_valid``, ``scan_out[0]`` and ``scan_out[13]`` unknown after the resets). Detailed routing was
+started a second time with 15 iterations and stopped after pass 1 to land the session: 34,502 violations after
+pass 0 and 10,417 after pass 1, mostly M3 shorts and M2 end-of-line rules, at about 29 GB of memory. M6 and M7 were
+only 19% and 10% used at global route, so the next attempt raises the layer adjustment on M2 and M3, judged at
+global route first.

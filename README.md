@@ -31,8 +31,8 @@ Figures come from the runs named in the last column (records in `runs/`), built 
 | Outline | 4:3, 53% start | 170.53 x 227.34 um die, 52.97% | place run 8 |
 | Insertion delay lclk / pclk | < 350 ps | 289.7 / 186.4 ps at SS, placement estimate, earlier RTL | tree run 7 |
 | Skew per domain | < 80 ps | 47.7 / 24.5 / 3.3 ps (lclk, pclk, cfgclk) at SS, same estimate | tree run 7 |
-| Hold buffers | < 10% of cell area | open (5,209 HB cells after the tree, share not measured yet) | tree run 7 |
-| SLVT share | < 25% of cells | 2.1% placed | place run 3 |
+| Hold buffers | < 10% of cell area | 6.16% after global route, earlier RTL | tree run 7 |
+| SLVT share | < 25% of cells | 6.76% after global route, earlier RTL | tree run 7 |
 | Static IR drop | < 3% per rail | open | |
 
 ## Building and testing
