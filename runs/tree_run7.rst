@@ -60,3 +60,5 @@ started a second time with 15 iterations and stopped after pass 1 to land the se
 pass 0 and 10,417 after pass 1, mostly M3 shorts and M2 end-of-line rules, at about 29 GB of memory. M6 and M7 were
 only 19% and 10% used at global route, so the next attempt raises the layer adjustment on M2 and M3, judged at
 global route first.
+
+The picture ``global_route.png`` shows run 7 after global routing.
