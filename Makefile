@@ -39,3 +39,11 @@ early: place
 ci-flow: place check-floorplan early
 
 ci: check-tools bench-signoff ci-flow
+
+# Full rebuild to GDS, then the whole sign-off run and the project's own checks. Both run to the end so that every
+# miss is reported.
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) -k check-own || status=1; \
+	exit $$status
