@@ -89,6 +89,49 @@ proc scan_cone_has {net target depth} {
   return 0
 }
 
+# Inversions between target and net when net is reached from it through buffers and inverters alone, else -1.
+proc scan_reset_parity {net target depth} {
+  if {$net eq $target} { return 0 }
+  if {$net eq "NULL" || $depth == 0} { return -1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} { return -1 }
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} continue
+      set parity [scan_reset_parity [$term getNet] $target [expr {$depth - 1}]]
+      if {$parity < 0} { return -1 }
+      return [expr {($parity + [string match INV* $master]) % 2}]
+    }
+  }
+  return -1
+}
+
+# True when D is a constant while the logic reset is released: driven by the reset itself, by a NOR2 with the
+# released reset high on one input, or by an AND2 with it low on one input. The reset net is the QN of the
+# staging flop, low once released.
+proc scan_steady {inst reset_net} {
+  set net [[$inst findITerm D] getNet]
+  if {[scan_reset_parity $net $reset_net 8] >= 0} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match NOR2* $master]} {
+      set wanted 1
+    } elseif {[string match AND2* $master]} {
+      set wanted 0
+    } else {
+      return 0
+    }
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [scan_reset_parity [$term getNet] $reset_net 8] == $wanted} { return 1 }
+    }
+  }
+  return 0
+}
+
 # DOMAIN RESETS
 # The synchronous logic reset of each domain, as the staging flop after its reset synchronizer drives it.
 set reset_nets [dict create]
@@ -104,16 +147,21 @@ foreach {domain unit} {lclk u_link_reset pclk u_phy_reset cfgclk u_config_reset}
 }
 
 # SCAN FLOPS BY DOMAIN
-# A chain must end on a flop that its domain's reset clears, so that scan_out is known after a functional
-# reset. Synthesis names a flop with an active-low synchronous reset that wins over its enable $_SDFF_PN?_ or
-# $_SDFFE_PN??_. Of those, a candidate has the domain's logic reset within three cells of its D pin. Those whose
-# data cone comes from another domain, or whose output is already a port, are left out, which also keeps every
-# synchronizer first stage off the chain ends.
+# A chain must end on a flop that stays known after a functional reset, with every data input unknown, so that
+# scan_out is known. A steady flop is held at a constant by the released logic reset (the crossing FIFOs' reset
+# timers), so it stays known whatever its inputs do. A cleared flop is one that synthesis named $_SDFF_PN?_ or
+# $_SDFFE_PN??_ (an active-low synchronous reset that wins over its enable) with the domain's logic reset within
+# three cells of its D pin. It is only known until its inputs reach it, and two cleared ends of run 7 went
+# unknown after the release. Steady ends are used where the domain has one for each chain, cleared ends
+# otherwise. Flops whose data cone comes from another domain, or whose output is already a port, are left out,
+# which also keeps every synchronizer first stage off the chain ends.
 set flops [dict create]
-set ends [dict create]
+set steady [dict create]
+set cleared [dict create]
 foreach domain $::scan_clock_ports {
   dict set flops $domain {}
-  dict set ends $domain {}
+  dict set steady $domain {}
+  dict set cleared $domain {}
 }
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
@@ -124,11 +172,16 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set record [list $inst [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   dict lappend flops $domain $record
-  if {[regexp {\$_SDFFE?_PN[01][PN]?_$} [$inst getName]]
-      && [llength [[[$inst findITerm QN] getNet] getBTerms]] == 0
+  if {[llength [[[$inst findITerm QN] getNet] getBTerms]]} continue
+  if {[scan_steady $inst [dict get $reset_nets $domain]]} {
+    dict lappend steady $domain [$inst getName]
+  } elseif {[regexp {\$_SDFFE?_PN[01][PN]?_$} [$inst getName]]
       && [scan_cone_has [[$inst findITerm D] getNet] [dict get $reset_nets $domain] 3]} {
-    dict lappend ends $domain [$inst getName]
+    dict lappend cleared $domain [$inst getName]
   }
+}
+foreach domain $::scan_clock_ports {
+  utl::info FLW 956 "$domain: [llength [dict get $steady $domain]] steady and [llength [dict get $cleared $domain]] cleared chain ends"
 }
 
 # CHAINS
@@ -151,7 +204,10 @@ proc scan_end_allowed {record domain candidates} {
 foreach {domain count} $plan {
   set members [lsort -real -index 1 [dict get $flops $domain]]
   set total [llength $members]
-  set candidates [dict get $ends $domain]
+  set candidates [dict get $steady $domain]
+  if {[llength $candidates] < $count} {
+    set candidates [dict get $cleared $domain]
+  }
 
   set stripes {}
   set allowed {}
