@@ -26,7 +26,7 @@ check-tools:
 
 # SIGN-OFF
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_DB := build/flow/results/asap7/turbanshell_ll/base/3_place.odb
 
 bench-signoff: check-tools
