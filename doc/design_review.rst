@@ -376,19 +376,26 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
    * - F6
      - With acks for LLCRDs never sent, a side whose unacknowledged words are all LLCRDs reaches the protocol limit
        and stops (window of four words).
-     - Acks owed only for LLCRDs still never trigger an LLCRD, and ``ACK_THRESHOLD`` 0 is taken as 1. At a window
-       of 255 the LLCRDs that one side can add once the other stops sending are far below 253 (section
-       *Sequencing and acknowledgment*). The model instead lets acks owed for LLCRDs alone trigger an LLCRD at
-       ``ACK_THRESHOLD`` and takes 0 and 1 as 2.
-     - Not covered. The bound rests on reasoning, and no test sends LLCRDs alone to the block.
+     - The model's rule. Acks owed for LLCRDs alone trigger an LLCRD once they reach ``ACK_THRESHOLD``, and
+       ``ACK_THRESHOLD`` 0 and 1 are taken as 2 (section *Sequencing and acknowledgment*). In the RTL,
+       ``ack_credit`` no longer requires an owed protocol ack for the threshold, only for ``ACK_TIMEOUT``.
+     - No directed run yet. At the ports: with the link ACTIVE, no S2M traffic and nothing owed, two LLCRDs from the
+       peer (with ``ACK_THRESHOLD`` at 2, or written as 0 or 1) are answered by one LLCRD whose ack field is 2,
+       and a single LLCRD from the peer is not answered. The eleven existing runs pass with the change.
    * - F7
      - A RETRY.Ack for a request made before a ``pclk`` reset arrives after the reset, matches eseq and ends the
        RETRY.Req sequence that the reset started before any flit is sent. With its window full the side sends
        nothing more, so the peer never sees the inverted CRC and never asks for the flits flushed from the TX FIFO.
-     - The inverted CRC goes on the next flit written after the flush, whatever it is. The RTL has no further
-       guard (open point below). The model instead adds a flag for a RETRY.Req sent since discard was set and
-       takes an Ack only after it.
-     - Not covered. ``test=reset_alone`` holds no RETRY.Ack across a ``pclk`` reset. See the open point below.
+     - The model's rule. The inverted CRC goes on the first flit written after the flush, and while it is pending
+       with nothing else due, ``tx_mux`` writes one RETRY.Frame to carry it (section *TX priority*, item 6). In the
+       RTL this is the lowest pick of ``tx_mux``, taken when no retry sequence or replay runs, no INIT.Param is
+       requested and no new flit or LLCRD is picked, with the link INIT or ACTIVE.
+     - No directed run yet. At the ports: after a ``prst_n`` release with the link ACTIVE, nothing to send (no S2M
+       message, ack or credit owed, or a full window) and a RETRY.Ack that matches the block's eseq delivered on
+       ``phy_rx`` before the block's first RETRY.Frame, a flit with an inverted CRC still leaves at ``phy_tx``. With
+       nothing else due it is a RETRY.Frame (header 4'h7, all other payload bits zero, CRC bits the complement of
+       the good CRC), and the peer's RETRY.Req that follows is answered with a replay of the flushed flits. The
+       eleven existing runs pass with the change.
    * - F8
      - A timeout restarts the request, the answer to the first request arrives, is not taken but stops the timer,
        and the side discards with nothing outstanding.
@@ -404,9 +411,16 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
    * - F9
      - The crossing FIFOs keep their contents at a link-down. B writes INIT.Param, the PHY drops the link before
        B's TX FIFO has sent it, and after link-up A takes that old INIT.Param and goes ACTIVE while B is still DOWN.
-     - Not settled. The model carries the rule that no flit written before a link-down is sent after it. The RTL
-       does not implement it.
-     - Not covered. Open.
+     - The model's rule. No flit written before a link-down is sent after it. In every ``pclk`` cycle after an edge
+       that samples ``phy_link_up`` low, ``tx_phy_launch`` holds ``phy_tx_valid`` low, empties its output and skid
+       registers and reads and drops the TX FIFO. ``phy_link_up`` must stay low for at least 80 ``pclk`` cycles
+       (section *Link-down drain*).
+     - No directed run yet. At the ports: ``phy_tx_valid`` is low in every ``pclk`` cycle that follows an edge with
+       ``phy_link_up`` low. With flits waiting in the TX FIFO (``phy_tx_ready`` held low, for example with INIT.Param
+       flits queued in INIT), a low level of 80 cycles and a rise, the first flit at ``phy_tx`` after the rise is
+       written after it (an INIT.Param of the new link), and no flit from before the fall appears. The eleven
+       existing runs pass with the change, but ``test=link_down`` holds the link low for about 40 cycles, below the
+       80 now required.
    * - P2
      - Three corrupted flits that look like a RETRY.Req, arriving while the first replayed flit is due, each cost a
        cycle and push it to cycle 12. Two still meet cycle 11.
@@ -420,18 +434,17 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
        say so yet.
      - ``replay_pipeline`` model. No testbench run.
 
-Open point from F7. A matching RETRY.Ack cancels a RETRY.Req sequence that has not written its first frame. If
-that happens after a ``pclk`` reset and the block then has nothing to send, the inverted CRC waits, and credits that
-were in a flushed LLCRD stay away from the peer until the block sends again. By reasoning the race is narrow. The
-sequence is requested two cycles after the RX FIFO's flush ends, and a RETRY.Ack from the wire cannot cancel it
-before the fifth cycle, so the race needs the TX FIFO's ``lclk`` side to resume at least five cycles after the RX
-FIFO's. In ``test=reset_alone`` the first flit after each ``pclk`` reset was a new protocol flit, so the TX FIFO was
-writable before the sequence started. No test or model checks this case.
+Note on F7. A matching RETRY.Ack can still cancel a RETRY.Req sequence that has not written its first frame, which
+is harmless now that the inverted CRC no longer waits for another flit. By reasoning the race is narrow. The sequence
+is requested two cycles after the RX FIFO's flush ends, and a RETRY.Ack from the wire cannot cancel it before the
+fifth cycle, so the race needs the TX FIFO's ``lclk`` side to resume at least five cycles after the RX FIFO's. In
+``test=reset_alone`` the first flit after each ``pclk`` reset was a new protocol flit, so the carrier frame is not
+exercised there.
 
 Limits of the models
 --------------------
 
-- The models follow their own rules where the specification differs (F1 to F3 and F6 to F8 above), and
+- The models follow their own rules where the specification differs (F1 to F3 and F8 above), and
   ``replay_pipeline`` follows the current cycle table (frame 1 in cycle 3, first replayed flit in cycle 9, reads
   dropped and issued again). The RTL's rules on those points are checked only by the testbench, or not at all where
   the table says so.

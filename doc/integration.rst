@@ -78,16 +78,22 @@ Link-up and link-down with the PHY
      - Raises ``phy_link_up`` when trained and carries flits
    * - Link loss at the PHY
      - Goes DOWN when ``phy_link_up`` falls, raises no request, and restarts at the next rise
-     - Lowers ``phy_link_up``, retrains, raises it again
+     - Lowers ``phy_link_up`` for at least 80 ``pclk`` cycles, retrains, raises it again
    * - Link-down by the block (``lclk`` reset, retry buffer parity error)
      - Raises ``phy_link_down_req`` and holds it until ``phy_link_up`` has been seen low
-     - Must lower ``phy_link_up``, and may raise it again after ``phy_link_down_req`` has fallen
+     - Must lower ``phy_link_up`` for at least 80 ``pclk`` cycles, and may raise it again after
+       ``phy_link_down_req`` has fallen
    * - Reinit
      - Pulses ``phy_reinit_req`` for one ``pclk`` cycle, at least 8 ``lclk`` cycles apart, and keeps all
        link-layer state
      - Retrains. It should keep ``phy_link_up`` high so that the state survives. Because the sequence numbers are
        implicit, it must not drop or repeat a flit silently. A flit lost during the retrain must reach the block
        with a bad CRC, or ``phy_link_up`` must go low. Flits lost in that way are recovered by retry.
+
+While ``phy_link_up`` is low the block sends nothing and drops every flit left in its TX FIFO, so that no flit
+from before a link-down reaches the peer after the next link-up. The 80 cycles cover the flits still written after
+the fall and a full FIFO read at one a cycle (*Turbanshell-LL specification*, section *Link-down drain*). A shorter
+low level can let a stale flit, such as an old INIT.Param, through to the peer.
 
 If a retry is outstanding during a long retrain, the block's retry timer keeps running, so further
 ``phy_reinit_req`` pulses come every ``RETRY_THRESHOLD`` + 1 timeouts. ``phy_tx_ready`` may stay low for as long as

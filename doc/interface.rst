@@ -269,16 +269,19 @@ Handshakes
   between S2M NDR and S2M DRS, is free, because each channel has its own credits. A data message (RwD, DRS) carries
   its header and data in one transfer.
 - **PHY RX.** Each cycle with ``phy_rx_valid`` high carries one flit, back to back in every cycle if the PHY wishes.
-- **PHY TX.** The block holds ``phy_tx_flit`` and ``phy_tx_valid`` until the PHY takes the flit. The PHY may hold
-  ``phy_tx_ready`` low at any time and no flit is lost. When nothing is due, ``phy_tx_valid`` stays low and the PHY
-  fills the line.
+- **PHY TX.** The block holds ``phy_tx_flit`` and ``phy_tx_valid`` until the PHY takes the flit, unless
+  ``phy_link_up`` falls first. The PHY may hold ``phy_tx_ready`` low at any time and no flit is lost. When nothing
+  is due, ``phy_tx_valid`` stays low and the PHY fills the line.
 - **phy_reinit_req.** High for one ``pclk`` cycle per pulse. Pulses are at least 8 ``lclk`` cycles apart, and
   reinit requests that come within that spacing merge into one pulse.
 - **phy_link_down_req.** Rises within 16 ``pclk`` cycles of an ``lrst_n`` assertion or a retry buffer parity error.
   It is held at least until ``lrst_n`` has been released and ``phy_link_up`` has been seen low, and falls within 16
   ``pclk`` cycles of that. It is low while the ``pclk`` domain is in reset.
-- **phy_link_up.** Each level must last at least 4 ``pclk`` cycles to be seen. The block leaves DOWN only after
-  ``phy_link_down_req`` has fallen and ``phy_link_up`` is seen high.
+- **phy_link_up.** A high level must last at least 4 ``pclk`` cycles to be seen, and a low level at least 80
+  ``pclk`` cycles. In every cycle after a ``pclk`` edge that samples ``phy_link_up`` low, ``phy_tx_valid`` is low and
+  the block reads and drops what its TX FIFO holds. With the low level held for 80 cycles, no flit written before the
+  fall appears at ``phy_tx`` after the rise. The block leaves DOWN only after ``phy_link_down_req`` has fallen and
+  ``phy_link_up`` is seen high.
 - **APB.** APB4 with wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle that ``apb_pready`` is
   high, and ``apb_prdata`` is 0 for writes and errors.
 
@@ -431,7 +434,7 @@ Offsets are byte addresses on ``apb_paddr``. Fields not listed read 0 and ignore
      - ``ACK_THRESHOLD``
      - RW
      - 16
-     - [7:0] acks owed that trigger an LLCRD, 1 to 254
+     - [7:0] acks owed that trigger an LLCRD, 2 to 254
    * - 0x018
      - ``ACK_TIMEOUT``
      - RW
@@ -491,7 +494,8 @@ Access rules
 - Byte strobes select the bytes of RW fields. ``CTRL[0]`` and ``STATUS[3]`` need ``apb_pstrb[0]``. A write with any
   strobe set clears a counter whatever the data, and a write with ``apb_pstrb`` = 0 changes nothing.
 - The configuration registers read back what was written. ``lclk`` uses ``CREDIT_INIT`` fields of 0 or above
-  ``RX_QUEUE_DEPTH`` as ``RX_QUEUE_DEPTH``, ``ACK_THRESHOLD`` 0 as 1 and 255 as 254, and ``RETRY_TIMEOUT`` 0 as 1.
+  ``RX_QUEUE_DEPTH`` as ``RX_QUEUE_DEPTH``, ``ACK_THRESHOLD`` 0 and 1 as 2 and 255 as 254, and ``RETRY_TIMEOUT`` 0
+  as 1.
 - ``ID``, unmapped addresses and reads of the configuration registers are answered in ``cfgclk`` and complete
   within 4 ``cfgclk`` cycles of the access phase.
 - Writes, and reads of ``CTRL``, ``STATUS`` and the counters, cross to ``lclk``. They complete within 16 ``cfgclk``

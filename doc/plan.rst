@@ -101,7 +101,8 @@ wrappers: ``sram_256x128`` (fakeram_256x128), ``regfile_64x64`` (fakeregfile_64x
        and ``phy_reinit_req`` towards pclk (a pulse crosses as a toggle, toggles at least 8 cycles apart)
    * - ``tx_phy_launch``
      - pclk
-     - Reads the TX FIFO through a skid register, drives ``phy_tx_*``, honours ``phy_tx_ready``
+     - Reads the TX FIFO through a skid register, drives ``phy_tx_*``, honours ``phy_tx_ready``, drains the TX
+       FIFO while ``phy_link_up`` is low
    * - ``apb_regs``
      - cfgclk, lclk part
      - APB4 slave, configuration transfer to lclk, status and counter snapshots
@@ -318,15 +319,16 @@ Sequencing and acknowledgment
 - An accepted flit moves the oldest unacknowledged word by its ack field. An ack that would move it past the write
   pointer is a protocol error, which is counted and ignored. A replayed flit carries its original ack and credits and
   is accepted once, so every ack and credit is applied exactly once. A RETRY.Req does not move the oldest word.
-- An LLCRD is sent in a cycle with no protocol flit when credits are owed, or when the ack of at least one accepted
-  protocol flit is owed and either the acks owed (for all flits) reach ``ACK_THRESHOLD`` or that ack has waited
-  ``ACK_TIMEOUT`` cycles. Acks owed only for received LLCRDs never trigger an LLCRD, to avoid ping-pong, so an
-  ``ACK_THRESHOLD`` of 1 is safe and 0 is taken as 1. When nothing is due, no flit is sent and ``phy_tx_valid``
-  stays low.
-- Acks owed only for LLCRDs cannot fill a window. A link layer sends an LLCRD only for credits it owes or for the
-  acks of protocol flits it has accepted, and every sequenced flit from the other side acknowledges the LLCRDs
-  accepted before it. Once one side stops sending, the other can add at most one LLCRD for acks and one for each
-  message left in its queues to the flits in flight, far below 253.
+- An LLCRD is sent in a cycle with no protocol flit when credits are owed, when the acks owed reach
+  ``ACK_THRESHOLD`` whatever flits they are for, or when the ack of an accepted protocol flit has waited
+  ``ACK_TIMEOUT`` cycles. ``ACK_THRESHOLD`` 0 and 1 are taken as 2, and 255 as 254. When nothing is due, no flit is
+  sent and ``phy_tx_valid`` stays low.
+- Acks owed for LLCRDs alone count towards the threshold, so a window that fills with LLCRDs is still acknowledged.
+  Without this a side whose unacknowledged words are all LLCRDs can stop for good at a small window. The threshold
+  of at least 2 avoids ping-pong. An LLCRD sent for acks carries at least two of them and leaves the other side
+  owing one, so such LLCRDs die out when neither side has anything else to send. The timeout still counts only from
+  the ack of a protocol flit, so a single LLCRD from the peer is acknowledged by the next sequenced flit or once the
+  threshold is reached.
 
 Accept state
 ------------
@@ -373,9 +375,8 @@ The register holds no record of whether our RETRY.Req has been sent. A matching 
 when it answers a request made before the loss that started the current sequence. On the receive side this is
 harmless, because the replay behind that Ack starts at eseq. The flits lost in our own TX FIFO by a ``pclk`` reset
 are recovered through the inverted CRC, which goes on the next flit written whatever it is and does not depend on
-the RETRY.Req sequence (section `One domain alone`_). If the Ack cancels that sequence before its first frame, the
-recovery waits until the block writes its next flit (*Turbanshell-LL design review*, section *Found by the protocol
-models*).
+the RETRY.Req sequence (section `One domain alone`_). If the Ack cancels that sequence before its first frame and
+nothing else is due, ``tx_mux`` writes a RETRY.Frame of its own to carry the inverted CRC (section `TX priority`_).
 
 retry_local
 -----------
@@ -443,6 +444,13 @@ TX priority
 3. Further replayed flits.
 4. INIT.Param, in INIT and as the answer in ACTIVE.
 5. A new sequenced flit, either a protocol flit from ``tx_crc_gen`` or an LLCRD.
+6. A RETRY.Frame that carries the inverted CRC still pending after a ``pclk`` reset.
+
+The inverted CRC goes on the first flit written after the flush, so the frame of item 6 is written only in a cycle in
+which the link is INIT or ACTIVE, no retry sequence or replay is running, no INIT.Param is requested and no new flit
+is picked. Without it a RETRY.Ack that cancels the RETRY.Req sequence before its first frame leaves the flits lost in
+the TX FIFO unrecovered whenever the block has nothing else to send. The peer treats the frame like any other flit
+with a bad CRC and asks for a replay from its eseq.
 
 Retry latency
 -------------
@@ -563,8 +571,13 @@ Link state
   queue still occupied, and then returns one credit for each message that leaves ``rx_queue`` to the east. If more
   entries are occupied than ``CREDIT_INIT``, the difference is withheld from the returns. A message that leaves while
   the link is not ACTIVE returns no credit, because the grant at the next entry counts the entries still occupied.
-  The peer's credits for NDR and DRS start at 0 and grow with crd0 and crd1. ``tx_pack`` sends an NDR only with an
-  NDR credit and a DRS only with a DRS credit, one credit for the header and its data. A good INIT.Param received in
+  A departure reaches ``ack_credit`` through a register, to keep the M2S ready ports off the credit counters, so its
+  credit is owed one cycle after the message leaves. The count stays exact across ACTIVE entry. A message that left
+  in the cycle before the grant is already missing from the occupied entries, so its registered departure is
+  dropped at the grant, and one that leaves in the grant cycle is still counted as occupied and is returned or
+  withheld in the next cycle. The peer's credits for NDR and DRS start at 0 and grow with crd0 and crd1.
+  ``tx_pack`` sends an NDR only with an NDR credit and a DRS only with a DRS credit, one credit for the header and
+  its data. A good INIT.Param received in
   ACTIVE is answered by one INIT.Param as long as no good sequenced flit has been accepted since this side entered
   ACTIVE, because the peer is then evidently still in INIT and may have missed ours. The INIT.Param that moves the
   link into ACTIVE is not answered. This bounds the exchange to about one round trip and avoids ping-pong when
@@ -578,8 +591,7 @@ The link goes DOWN when ``phy_link_up`` falls, on an ``lclk`` reset and on a ret
 - Kept at DOWN: the ``rx_queue`` contents, which keep draining to the east, the ``tx_ingress`` contents, which are
   sent after the next link-up, the configuration, the counters and ``STATUS.parity_error``. A DRS whose header or
   first chunks were already sent is still at the head of ``tx_ingress`` and is sent again in full. The crossing FIFOs
-  are not flushed. Stale flits in the TX FIFO leave ahead of the next INIT.Param, so a peer built the same way drops
-  them in DOWN or INIT.
+  are not flushed, but no flit written before a link-down is sent after it (section `Link-down drain`_).
 - The fall of ``phy_link_up`` reaches the link state through a ``pclk`` register, a synchronizer and the state
   register, and until then the block can still move messages from ``tx_ingress`` into flits. S2M messages taken at
   the ports up to 4 ``pclk`` plus 5 ``lclk`` cycles after ``phy_link_up`` falls may therefore be lost. Messages taken
@@ -594,6 +606,44 @@ The link goes DOWN when ``phy_link_up`` falls, on an ``lclk`` reset and on a ret
   within that spacing merge into one pulse. Because the sequence numbers survive a retrain, the PHY must not drop or
   repeat a flit silently across it. A lost flit must reach the block as a flit with a bad CRC, or ``phy_link_up``
   must go low.
+
+Link-down drain
+---------------
+
+No flit written before a link-down is sent after it. A stale INIT.Param left in the TX FIFO would otherwise reach the
+peer after the next link-up and move it to ACTIVE while this side is still DOWN, and the sequenced flits behind it
+would follow.
+
+``tx_phy_launch`` samples ``phy_link_up`` in a ``pclk`` register (the one that also feeds ``link_control``). In every
+cycle after an edge that samples it low, ``phy_tx_valid`` is low, the output and skid registers are emptied, and
+the TX FIFO is read whenever it holds a flit, with the read data dropped. A read issued in the last cycle of the
+drain is dropped when it lands in the next one.
+
+The ``lclk`` side goes on writing for a few cycles after the fall, so ``phy_link_up`` must stay low until the last
+of those flits has been read. Counting from the ``pclk`` edge that first samples it low, with L the ``lclk`` period
+and P the ``pclk`` period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - The low level crosses into ``lclk`` (synchronizer counted as three cycles)
+     - 3 L
+   * - ``link_down`` is registered
+     - 1 L
+   * - A flit loaded by ``tx_mux`` in that cycle is written into the TX FIFO
+     - 2 L
+   * - Its write pointer crosses to ``pclk`` and ``read_available`` is registered
+     - 4 P
+   * - At most 64 flits are then in the FIFO, read one a cycle, so the last read is issued 63 cycles after the first
+     - 63 P
+
+That is 6 L + 67 P after the first low sample, 72.6 ns at the nominal clocks, so ``phy_link_up`` must be sampled
+low at 74 consecutive edges. We ask the PHY to hold it low for at least 80 ``pclk`` cycles, which also covers an
+``lclk`` as slow as 500 MHz. After the rise the ``lclk`` side writes again only once it has seen the link up, so no
+new flit is lost to the drain, and every flit at ``phy_tx`` after the rise was written after it.
 
 Clocks and modes
 ================
@@ -743,8 +793,9 @@ One domain alone
      - Both FIFOs are flushed on both sides. ``lclk`` treats it as lost flits both ways. In ACTIVE, discard is set and
        a RETRY.Req sequence starts. The first flit written into the TX FIFO after the flush carries an inverted CRC,
        whatever its type, so the peer asks for a replay from its own eseq. It can be a new protocol flit, a frame,
-       a RETRY.Ack or a replayed flit, and a sequenced flit is stored with its good CRC and comes back good in the
-       replay. Sequence numbers, acks, credits and the retry buffer are kept. East ports keep working.
+       a RETRY.Ack, a replayed flit or, when nothing else is due, a RETRY.Frame written only to carry it. A
+       sequenced flit is stored with its good CRC and comes back good in the replay. Sequence numbers, acks,
+       credits and the retry buffer are kept. East ports keep working.
    * - ``lrst_n``
      - Everything in ``lclk`` is cleared, including ``rx_queue``, ``tx_ingress``, the counters and
        ``STATUS.parity_error``. The configuration is sent again from ``cfgclk`` after the reset.
