@@ -4,6 +4,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/constraints.tcl
 
+# The stock step repairs again on global-route parasitics and reroutes the changed nets incrementally. On this
+# design that reroute stops with GRT-0232 (congestion too high) after a repair that changed nothing, although the
+# full route before it has no overflow, and with raised layer adjustments it stops with GRT-0229 (an edge usage of
+# 65535). The repair after the tree stands, and the last misses are mended on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # DETAILED ROUTE
 # The kit has no antenna rules, so check_antennas passes on its own and no diode is inserted.
 export SKIP_ANTENNA_REPAIR = 1
