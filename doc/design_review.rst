@@ -424,14 +424,14 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
    * - P2
      - Three corrupted flits that look like a RETRY.Req, arriving while the first replayed flit is due, each cost a
        cycle and push it to cycle 12. Two still meet cycle 11.
-     - The 11-cycle limit is stated for at most two such look-alikes in the window. Open: the plan's wording does
-       not carry the qualifier yet.
+     - The 11-cycle limit is stated for at most two such look-alikes during the sequence (specification, section
+       Retry latency).
      - ``replay_pipeline`` model. No testbench run.
    * - P3
      - An out-of-window RETRY.Req that interrupts a running RETRY.Ack sequence restarts it, and the replay lands well
        past cycle 11.
-     - A correct peer never sends such a request, so the limit does not hold then. Open: the plan's wording does not
-       say so yet.
+     - A correct peer never sends such a request, and the specification states that the limit does not hold then
+       (section Retry latency).
      - ``replay_pipeline`` model. No testbench run.
 
 Note on F7. A matching RETRY.Ack can still cancel a RETRY.Req sequence that has not written its first frame, which

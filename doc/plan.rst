@@ -502,6 +502,15 @@ limit.
 These cycles hold whenever the TX FIFO is below its sequence level, which the levels below guarantee while the PHY
 takes flits.
 
+The limit has two qualifiers, both from the replay pipeline model.
+
+- Each corrupted flit that looks like a RETRY.Req and reaches decode while the sequence runs costs one TX FIFO
+  write cycle. The limit therefore holds with at most two such flits during the sequence (the first replayed flit
+  is then written in cycle 11), and each further one adds a cycle.
+- A RETRY.Req outside the window that arrives while a RETRY.Ack sequence runs restarts that sequence from frame 1,
+  so the limit does not hold for the request that was interrupted. A peer that follows the link rules never sends
+  such a request.
+
 Latency at the PHY ports
 ------------------------
 

@@ -79,12 +79,17 @@ the peer's channel (its RX FIFO), sets discard and starts a RETRY.Req sequence (
 instead), and puts the inverted CRC on the next flit written. A link-down empties both channels, clears the link state
 of both sides and, after an ``lclk`` reset, the ``rx_queue`` of the side that was reset.
 
-The model deviates from the specification in three rules, each after a counterexample (F6, F7 and F9 below):
+Three rules of the model were added after counterexamples against the first specification (F6, F7 and F9 below).
+The specification and the RTL now carry them, with the differences of detail noted here.
 
-- An LLCRD is also due when the acks owed reach ``ACK_THRESHOLD``, whatever flits they are for.
+- An LLCRD is also due when the acks owed reach ``ACK_THRESHOLD``, whatever flits they are for. The RTL takes a
+  threshold of 0 or 1 as 2, and the model runs at 2.
 - When a RETRY.Ack ends the RETRY.Req sequence of a ``pclk`` reset before its first frame, ``tx_mux`` writes one
-  RETRY.Frame to carry the inverted CRC.
-- No flit written before a link-down is sent after it.
+  RETRY.Frame to carry the inverted CRC. The RTL writes that frame whenever the inverted CRC is pending and nothing
+  else is due, which covers the model's case.
+- No flit written before a link-down is sent after it. The model drops them at once. The RTL drains the TX path
+  while ``phy_link_up`` is low, which needs the link down for at least 80 ``pclk`` cycles (specification, section
+  Link-down drain). The model has no timing and does not check that bound.
 
 Sizes
 -----
@@ -426,4 +431,4 @@ What the models leave out
   chunks across flits, the TX FIFO levels and APB are not modelled.
 - The pipeline model has no ``pclk`` reset, INIT or parity, treats LLCRD and protocol flits alike, and acknowledges
   at most one word a flit. The TX FIFO always takes a flit.
-- The upper bound of ``ACK_THRESHOLD`` (254) and the LLCRD bound of F6 are argued, not checked.
+- The upper bound of ``ACK_THRESHOLD`` (254) is argued, not checked.
