@@ -819,35 +819,37 @@ Floorplan
 Area
 ----
 
-The figures below come from the trial synthesis at each queue depth and from the first placed run at depth 4 (place
-run 3). Coordinates are in um from the core's south-west corner.
+The figures below come from the synthesis of the frozen RTL (commit ef3df09) at depths 3 and 4, and from the
+floorplan and placement of run 10, which built that RTL at depth 4. Coordinates are in um from the core's
+south-west corner.
 
 ``RX_QUEUE_DEPTH`` is the sizing parameter, and we set it to the depth whose cell count comes nearest the estimate of
-50,000 cells. The trial synthesis (flat, slow corner, before the scan swap) gave these counts.
+50,000 cells. We count as sign-off's size check does, with the buffers and tie cells of synthesis left out (its
+figure ``logic_cells``), because their number follows the synthesis settings rather than the design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - ``RX_QUEUE_DEPTH``
-     - Cells (23 macros included)
+     - Cells without buffers and ties
+     - All cells (23 macros included)
      - Flops
      - Standard-cell area (um2)
+   * - 3
+     - 44,661
+     - 48,137
+     - 11,094
+     - 6,743
    * - 4
-     - 48,177
-     - 11,676
-     - 6,793
-   * - 5
-     - 52,004
-     - 12,351
-     - 7,242
-   * - 6
-     - 53,909
-     - 13,022
-     - 7,626
+     - 49,340
+     - 53,232
+     - 11,769
+     - 7,272
 
-Depth 4 is 1,823 cells below the estimate and depth 5 is 2,004 above, so ``RX_QUEUE_DEPTH`` stays 4. The counts move
-with the RTL, so the choice is checked again at RTL freeze.
+Depth 4 is 660 cells below the estimate and depth 3 is 5,339 below, so ``RX_QUEUE_DEPTH`` stays 4. Counted with the
+buffers, depth 3 would come nearer (1,863 below against 3,232 above). The trial synthesis of earlier RTL (48,177,
+52,004 and 53,909 cells in all at depths 4, 5 and 6) is kept in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -858,13 +860,13 @@ with the RTL, so the choice is checked again at RTL freeze.
      - Each (um2)
      - Area (um2)
    * - Standard cells from synthesis, depth 4
-     - 48,154
+     - 53,209
      -
-     - 6,793
-   * - Scan swap (flops replaced by ``SDFH`` cells)
-     - 11,670
-     - 0.073 more
-     - 851
+     - 7,272
+   * - Scan swap and taps (floorplan, as placed in run 10)
+     -
+     -
+     - 1,144
    * - fakeram_256x128 (16.72 x 84 um)
      - 5
      - 1,404.5
@@ -873,17 +875,34 @@ with the RTL, so the choice is checked again at RTL freeze.
      - 18
      - 234.1
      - 4,213
-   * - Total
+   * - Total in the floorplan
      -
      -
-     - 18,880
+     - 19,652
 
-At 53% starting utilization the core needs 18,880 / 0.53 = 35,620 um2. With height to width 4:3 on the die, the
-first placed run has a core of 162.54 x 218.16 um (35,460 um2) at (2.16, 2.16) in a die of 166.86 x 222.48 um, a
-starting utilization of 53.2%. The margin of 2.16 um and the die corner are multiples of the site (0.054 um), the
-row (0.27 um) and the M4 pitch (0.048 um). The utilization counts the macros, so the standard cells fill about 7,640
-of the 24,220 um2 left between the macros, about 32%, before hold buffers and repair. After the floorplan step's own
-resizing the utilization is 54.0%, and after placement 55.1%.
+The outline is that of the frozen netlist at 53% starting utilization, with height to width 4:3 on the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - Die
+     - 170.532 x 227.34 (ratio 1.333)
+     - 38,769
+   * - Core, at (2.16, 2.16)
+     - 166.212 x 223.02
+     - 37,069
+   * - Starting utilization (cells, taps and macros over the core, floorplan of run 10)
+     - 53.02%
+     -
+
+The margin of 2.16 um and the die corner are multiples of the site (0.054 um), the row (0.27 um) and the M4 pitch
+(0.048 um). The utilization counts the macros, so the standard cells fill about 8,400 of the 25,800 um2 left
+between the macros, about 33%, before hold buffers and repair. After placement the utilization is 53.3%, and after
+the tree and its hold buffers 55.3%.
 
 Macro placement
 ---------------
@@ -1204,7 +1223,6 @@ recorded result yet, because they need the routed database or the final netlist.
 Status
 ======
 
-The RTL is not frozen. The block has been synthesized at each queue depth and placed at depth 4 (place run 3), and
-the outline above comes from that run, which was built from the RTL with clock gates. It will be fixed at RTL
-freeze, when it joins the limits. No routed run has
-been recorded yet, so every figure of the clock trees, hold and IR drop is a planning figure.
+The RTL is frozen at commit ef3df09, and the outline in section Area is that of its netlist. A later RTL change
+needs a reason from a report, a review row or a failing test, and is listed in the run records with that reason.
+Routed figures are in the run records and the README.
