@@ -2,15 +2,20 @@
 Turbanshell-LL integration notes
 ================================
 
-Turbanshell-LL is delivered as one flat hard block, 166.86 x 222.48 um in its first placed run (place run 3), with
-the PHY abutting its west edge, the memory controller across a channel on its east edge, and the APB fabric and the
-scan pins on its south edge. The outline will be fixed at RTL freeze. These notes give what the chip must provide and
-what it receives. Port details are in *Turbanshell-LL ports and registers*, and the function in *Turbanshell-LL
-specification*.
+Turbanshell-LL is delivered as one flat hard block with a die of 170.532 x 227.34 um (core 166.212 x 223.02 um at
+2.16 um from the die edge), the outline of the frozen RTL. The PHY abuts its west edge, the memory controller sits
+across a channel on its east edge, and the APB fabric and the scan pins are on its south edge. These notes give what
+the chip must provide and what it receives. Port details are in *Turbanshell-LL ports and registers*, and the
+function in *Turbanshell-LL specification*.
 
-The block is not signed off. It has been placed, and the early sign-off passes on the placed database, but no routed
-run has been recorded yet. Every figure below that is not a limit is a planning figure, and those that rest on the
-kit's fake SRAM views (abstract and typical only) are estimates.
+The block is flat. It has no partition, abstract or timing view inside it, each clock domain has one tree, and its
+timing is closed and judged flat on its own routed database. The chip can time it flat from the final netlist and
+its SPEF, or from views written from the routed block. Views are not written yet, and when they are, each corner
+needs a session of its own, because with several corners loaded the fast view gets the slow clock-to-output.
+
+The block is not signed off. The run records and the README give the routed figures and what is still open. Figures
+below that are not limits are planning figures, and those that rest on the kit's fake SRAM views (abstract and
+typical only) are estimates.
 
 Clocks
 ======
