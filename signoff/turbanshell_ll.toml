@@ -25,10 +25,12 @@ model = ["views/fakeregfile_64x64.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+corners = ["SS", "TT", "FF"]
 
 # PORTS BEYOND THE LOCKED BUDGETS
 # Clock and reset ports take the driver of their edge.
