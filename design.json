@@ -23,7 +23,7 @@
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=line_rate", "+test=crc_replay", "+test=window", "+test=retry_timeout",
                          "+test=parity", "+test=reset_alone +seed=1", "+test=reset_all +seed=2", "+test=apb",
-                         "+test=backpressure +seed=3", "+test=link_down"]},
+                         "+test=backpressure +seed=3", "+test=link_down", "+test=link_rules"]},
   "spec": "doc/plan.rst",
   "model": "model/reference/turbanshell_ll_reference.py",
   "macros": ["fakeram_256x128", "fakeregfile_64x64"],

@@ -23,7 +23,8 @@ Around the block sit the models of its three neighbours and of the far link laye
      - The host-side link layer. It keeps the block's own link rules with its own 256-word retry buffer, sequence
        numbers, acks, credits, RETRY.Req, RETRY.Ack and RETRY.Frame sequences and INIT.Param, packs M2S Req and RwD
        messages under the block's credits and grants S2M credits from a pool of 64 a channel. It checks every flit
-       the block sends.
+       the block sends. On a test's request it holds its RETRY.Ack, repeats its RETRY.Req, or acts as a faulty
+       peer (S2M and reserved slot formats, Reqs beyond its credits, credits beyond 255).
    * - ``PhyModel``
      - Carries flits both ways while ``phy_link_up`` is high, corrupts chosen flits in either direction (one payload
        bit, by flit kind and count), drives ``phy_tx_ready``, takes the link down when the block asks or when a
@@ -110,6 +111,50 @@ At light load this gives 22.5 to 26.5 ns against 19 to 20 ns measured. The slack
 crossing allowances, which the specification does not state, so a slip of up to about three ``lclk`` cycles inside
 the block would not show at the ports. The internal limit itself is checked by the Murphi model ``replay_pipeline``.
 
+Link rules
+==========
+
+The protocol model found two cases that this RTL does not handle yet, F9 and F7 (*Protocol model*,
+section *Counterexamples*). Their rules are checked by a run of their own, ``test=link_rules``, so that the other
+runs stay clean while the RTL change is pending.
+
+- No flit written before a link-down is sent after it. While ``phy_link_up`` is low the block drops every flit in
+  its TX path and keeps ``phy_tx_valid`` low.
+- After a ``pclk`` reset the inverted CRC is sent even when a RETRY.Ack ends the block's retry before any flit is
+  written. When nothing else is due, a lone RETRY.Frame carries it.
+
+The integration notes do not give the minimum time that ``phy_link_up`` must stay low yet, so the run keeps it low
+for 300 ``pclk`` cycles. The 16 ``pclk`` edges that ``phy_tx_valid`` may take to fall after ``phy_link_up`` are our
+own bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - Sequenced flits held
+     - S2M traffic with ``phy_tx_ready`` low for 200 ns, so that the TX FIFO holds protocol flits and LLCRDs, then
+       the link down for 300 cycles, ``phy_tx_ready`` high 20 cycles after the rise
+     - ``phy_tx_valid`` low while the link is down. From the rise until the peer sends its INIT.Param, every flit
+       from the block is an INIT.Param.
+   * - INIT.Param held
+     - The block in INIT with the peer silent and ``phy_tx_ready`` low for 200 ns, the link down for 300 cycles,
+       ``phy_tx_ready`` high 40 cycles after the rise
+     - As above, and at most one flit in the 8 cycles after ``phy_tx_ready`` rises. Only the INIT.Param sent on
+       entry can be queued then, since the next one is due 64 ``lclk`` cycles later.
+   * - Peer INIT.Param before the drop
+     - The block in INIT, the peer sends INIT.Param while the PHY takes the link down, then stays silent for 500 ns
+       after the rise
+     - ``STATUS`` reads INIT, and the block sends nothing but INIT.Param
+   * - Flushed credits (F7)
+     - A corrupted LLCRD from the peer with one NDR credit, the peer holds its RETRY.Ack, four Reqs leave the queue
+       with ``phy_tx_ready`` low so that their credits wait in the TX path, ``prst_n`` for 64 ``pclk`` cycles, then
+       the RETRY.Ack and the replayed LLCRD. ``RETRY_TIMEOUT`` is 4000, so that no resend hides the case.
+     - A flit with an inverted CRC within 1 us of the RETRY.Ack, and all four Req credits back at the peer once
+       its replay is done
+
 Runs
 ====
 
@@ -155,6 +200,8 @@ Runs
    * - ``parity``
      - ``CTRL.inject_parity``, then a replay of that word: the word is not sent, no flit leaves from 16 cycles after
        ``phy_link_down_req`` until the link is up again, link restart, ``STATUS.parity_error`` sticky and write-1-to-clear, ``CTRL`` cleared.
+       Then ten more parity errors, each with the peer's RETRY.Req repeated 4 to 8 ``pclk`` cycles after the first,
+       and the last flit before the link goes down must be a RETRY.Ack.
      - DR8
      -
    * - ``reset_alone``
@@ -178,7 +225,9 @@ Runs
      - Reset values, fields and bits outside them, ``apb_paddr[1:0]`` ignored, byte strobes, ``apb_pslverr`` for
        unmapped addresses and ``ID``, counters against the events (``CRC_ERRORS``, ``RETRY_REQS_SENT``,
        ``RETRY_REQS_RECEIVED``, ``PROTOCOL_ERRORS`` from a stray data chunk and a reserved ctl), clearing with and
-       without strobes, writes during traffic with clamped values, ``CREDIT_INIT`` at the next ACTIVE entry.
+       without strobes, writes during traffic with clamped values, ``CREDIT_INIT`` at the next ACTIVE entry. A
+       faulty peer: an S2M format and a reserved format in a slot, one Req more than the free entries of the Req
+       queue in four slot patterns, and NDR and DRS credit returns beyond 255, each one ``PROTOCOL_ERRORS`` count.
      -
      -
    * - ``backpressure``
@@ -190,16 +239,23 @@ Runs
      - The PHY drops the link in traffic (no request, INIT.Param every 64 cycles while the peer holds back), no
        answer to an INIT.Param once flits are accepted, the peer coming up late (the block answers its INIT.Param,
        the peer asks from 0), the block missing the peer's INIT.Param (it asks from 0), a link-down with the Req
-       queue full (no Req credit granted at ACTIVE entry), then an ``lclk`` reset.
+       queue full (no Req credit granted at ACTIVE entry), a link-down with four entries in each queue and
+       ``CREDIT_INIT`` 2 for both (nothing granted, two returns withheld on each), ``phy_tx_ready`` low for 1.2 us
+       in INIT (INIT.Param waits behind the full TX FIFO), then an ``lclk`` reset.
      - DR12, SP1, SP2, SP5
+     -
+   * - ``link_rules``
+     - The rules added after the protocol model's F9 and F7 (section `Link rules`_). Expected to fail until the
+       RTL carries them.
+     - F7, F9
      -
 
 Results
 =======
 
-All eleven runs of ``design.json`` on the RTL, built with Verilator 5.046 (``--binary --timing``), with the kit's
-behavioural cell models and a ``fakeram_256x128`` model that writes rather than ORs. Seeds 1 to 13 of every run
-also pass. This is our own build, not a ``signoff`` run.
+The bench check of ``signoff`` on this RTL (run folder ``build/s_tb/bench``, Verilator 5.046) passes eleven of the
+twelve runs. ``test=link_rules`` fails, as expected until the RTL carries the rules of section `Link rules`_. The
+twelve runs take 0.90 s of CPU time together, against the 40 s that all runs may take.
 
 .. list-table::
    :header-rows: 1
@@ -208,51 +264,73 @@ also pass. This is our own build, not a ``signoff`` run.
    * - Run
      - Result
      - Simulated
-     - Wall time
+     - CPU time
    * - ``test=workload``
      - pass
-     - 3 us
-     - 0.08 s
+     - 3.0 us
+     - 0.03 s
    * - ``test=line_rate``
      - pass
-     - 3 us
-     - 0.08 s
+     - 3.1 us
+     - 0.04 s
    * - ``test=crc_replay``
      - pass
-     - 4 us
-     - 0.07 s
+     - 3.8 us
+     - 0.06 s
    * - ``test=window``
      - pass
-     - 5 us
+     - 5.5 us
      - 0.08 s
    * - ``test=retry_timeout``
      - pass
-     - 3 us
-     - 0.06 s
+     - 2.9 us
+     - 0.05 s
    * - ``test=parity``
      - pass
-     - 2 us
-     - 0.04 s
+     - 8.7 us
+     - 0.12 s
    * - ``test=reset_alone +seed=1``
      - pass
-     - 11 us
-     - 0.18 s
+     - 10.8 us
+     - 0.11 s
    * - ``test=reset_all +seed=2``
      - pass
-     - 4 us
-     - 0.06 s
+     - 3.8 us
+     - 0.04 s
    * - ``test=apb``
      - pass
-     - 11 us
-     - 0.18 s
+     - 13.6 us
+     - 0.12 s
    * - ``test=backpressure +seed=3``
      - pass
-     - 3 us
-     - 0.04 s
+     - 2.7 us
+     - 0.05 s
    * - ``test=link_down``
      - pass
-     - 5 us
-     - 0.09 s
+     - 7.0 us
+     - 0.11 s
+   * - ``test=link_rules``
+     - fail (expected)
+     - 6.7 us
+     - 0.10 s
+
+``test=link_rules`` fails with six errors, each one of the rules it checks:
+
+- ``phy_tx_valid`` is still high 16 ``pclk`` edges after ``phy_link_up`` falls, in the first two cases.
+- An LLCRD from before the link-down leaves after the link comes up, before the peer's INIT.Param.
+- Four flits leave in the 8 cycles after ``phy_tx_ready`` rises, where only one INIT.Param was due.
+- No flit with an inverted CRC follows within 1 us of the held RETRY.Ack.
+- The peer holds 0 of its 4 Req credits after the queue has drained, because the LLCRDs that carried them were
+  flushed by ``prst_n`` and never asked for again.
+
+The third case (the peer's INIT.Param before the drop) passes on this RTL. Seeds 1 to 13 of every run give the
+same results in our own Verilator build. The figures come from the bench run above.
+
+The flushed credit case needs no narrow race on this RTL. The block is already discarding when ``prst_n``
+arrives, so the flush starts no new RETRY.Req sequence and nothing is written after it (the trace shows no flit from
+the block between the flush and the end of the case). The held RETRY.Ack then ends the retry before the timer
+would resend, and the inverted CRC and the flushed LLCRDs wait for a flit that never comes. Any ``pclk`` reset
+during a retry, with the peer's answer still on its way and nothing else due, loses them the same way.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +378,99 @@ The TX FIFO estimate is the NDR latency above its lightest value in ``pclk`` cyc
 and the surplus of ``lclk`` waits in ``tx_ingress`` as DR4 intended. The largest retry latency comes from the
 saturated case, with 21 flits ahead of the sequence.
 
+Coverage
+========
+
+``signoff`` measures line and branch coverage of the RTL over all runs, with a bar of 90% for each. The figures
+below are from its coverage check on the eleven runs that pass on this RTL. ``test=link_rules`` is left out, because
+the check stops on a run that fails. The exclusions are in ``signoff/coverage.toml``, each with its reason, and the
+last row was run with that file included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Run folder
+     - Lines
+     - Branches
+   * - ``build/s_tb/cov``, before the cases below (since overwritten)
+     - 99.54% (860 of 864)
+     - 96.87% (371 of 383)
+   * - ``build/s_tb/cov_tests``, with the cases
+     - 99.77% (862 of 864)
+     - 99.22% (380 of 383)
+   * - ``build/s_tb/cov``, with the cases and the exclusions
+     - 100% (856 of 856)
+     - 99.73% (374 of 375)
+
+The cases added for coverage are in ``test=apb`` (strobes without byte 0 on ``RETRY_THRESHOLD``,
+``ACK_THRESHOLD`` and ``CREDIT_INIT``, an S2M and a reserved slot format, credit returns beyond 255),
+``test=link_down`` (both queues above ``CREDIT_INIT`` at ACTIVE entry, INIT.Param waiting behind a full TX FIFO) and
+``test=parity`` (a RETRY.Req in the cycle after the parity error).
+
+Two places are excluded because no legal stimulus reaches them.
+
+- ``ack_credit``, acks owed saturating at 255. The block owes acks only for flits the peer has sent and not yet
+  seen acknowledged, and the peer sends a sequenced flit only while at most 254 are unacknowledged.
+- ``retry_local``, a start in the same cycle as a matching RETRY.Ack. Both come together only when the RX FIFO
+  flush ends with a RETRY.Ack at decode, or when ACTIVE entry after flits dropped in INIT meets one. The FIFO is
+  empty and the CRC stages have drained through the whole flush, and at ACTIVE entry the block has not sent the
+  RETRY.Req that a RETRY.Ack would answer. The check matches by line text, so this exclusion also takes the
+  covered ``else if (ack_received)`` line of the same block.
+
+One branch stays uncovered: the ack timer holding at 0xFFFF. It needs an ack owed for 65,535 ``lclk`` cycles
+(about 62 us) with no flit to carry it, which is longer than a run should take.
+
+Mutants
+=======
+
+``signoff`` draws 30 mutants over all modules and 20 more in control logic. On the eleven runs
+(``build/s_tb/mut``) it catches 29 of 30 (96.7%, bar 85%) and 18 of 20 (90%, bar 70%). Two of the five survivors
+of the earlier run are caught by the new cases, and we show by reasoning that the other three change nothing at
+the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Mutant
+     - Status
+     - Test or reason
+   * - ``rx_queue``, ``lane_accept`` offset bit 0 stuck at 0 (``u_req_queue``)
+     - caught
+     - ``test=apb``. A full Req queue lets one or three entries go, then gets one Req more than its free entries
+       in slots 0 and 1, 0 and 2, 0 and 3, or all four. The queue must keep exactly as many as it has room for and
+       count one protocol error each time.
+   * - ``tx_mux``, ``halted`` stuck at 0 in its own hold term
+     - caught
+     - ``test=parity``. The peer repeats its RETRY.Req 4 to 8 ``pclk`` cycles after the first, and no flit may
+       follow the last RETRY.Ack before the link goes down. The mutant lets a repeat that reaches decode in the
+       cycle after the parity error write a RETRY.Frame. Whether a round hits that cycle depends on the phase of
+       the two clocks, so the delays of 6 to 8 cycles are tried several times. Seeds 1 to 12 all caught it in a
+       copy of the RTL with the mutation made by hand.
+   * - ``rx_phy_capture``, ``port_enable`` stuck at 1 in the capture valid
+     - not observable
+     - ``port_enable`` is low while the logic reset is still high on one ``pclk`` edge only, the first after
+       ``prst_n`` arrives. A flit captured on that edge is written on the next edge, on which the logic reset is
+       low and the RX FIFO write side moves to FROZEN. The new write pointer and the FROZEN phase cross to
+       ``lclk`` through synchronizers of equal depth and arrive on the same edge, so the read side freezes before
+       it can read the flit, and the flush then clears both pointers. The drop counter is cleared by the same
+       reset edge, so ``RX_DROPS`` is unchanged.
+   * - ``tx_mux``, ``replay_active`` stuck at 1 in ``pick_replay``
+     - not observable
+     - ``replay_valid`` is set only while the replay session runs. Every event that ends the session (the last
+       word taken, a parity stop, a restart with an empty replay, a link-down, a reset) clears the replay register
+       on the same edge, and no read is in flight when the last word is taken, because reads stop at the write
+       pointer. So ``replay_valid`` implies ``replay_active``, and the term changes nothing. The equivalence
+       proof of ``signoff`` did not decide it in its time.
+   * - TX FIFO, ``read_settle_count[1]`` stuck at 1
+     - not observable
+     - The ``pclk`` side leaves CLEARED after one cycle of its settle condition instead of three. The count is a
+       margin for skew between the synchronized bits of the phase code and of the zero pointer, and in a
+       zero-delay simulation they arrive on the same edge. The only effect is that the TX FIFO runs again about
+       two ``pclk`` cycles sooner after a flush, and the specification bounds that time only from above (32
+       cycles), so no test from the specification can tell.
+
 Added checks
 ============
 
@@ -317,6 +488,33 @@ Added checks
   first) until the link is up again no sequenced flit may leave. The PHY stays down for 300 cycles, and
   ``phy_link_down_req`` must rise exactly once for the one error.
 
+The checks added for coverage, for the mutants and for the link rules were each seen to fail once, in copies of
+the RTL changed by hand and run with our own build (the RTL in ``rtl`` is unchanged):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change to the RTL copy
+     - Check that failed
+   * - ``RETRY_THRESHOLD`` written without ``apb_pstrb[0]``
+     - ``test=apb``, register after a write with strobes 1110
+   * - Slot formats 3 and 6 not flagged in ``rx_unpack``
+     - ``test=apb``, ``PROTOCOL_ERRORS`` after each format, and the scoreboard on the Req beside it
+   * - NDR credit overflow not counted
+     - ``test=apb``, ``PROTOCOL_ERRORS`` after NDR credits beyond 255
+   * - Excess Req entries not withheld from the returns
+     - ``test=link_down``, Req credits returned with the queues above ``CREDIT_INIT``
+   * - ``param_received`` kept across a link-down
+     - ``test=link_rules``, ``STATUS`` still INIT 500 ns after link-up with the peer silent
+   * - The ``rx_queue`` and ``halted`` mutants of section `Mutants`_
+     - ``test=apb`` overflow cases, ``test=parity`` repeat rounds
+   * - None (this RTL lacks the F9 and F7 rules)
+     - every other check of ``test=link_rules`` (section `Results`_)
+
+One added check was not seen to fail: that several INIT.Param flits leave once ``phy_tx_ready`` rises after 1.2 us
+low in INIT (``test=link_down``). That case is there for coverage of the waiting INIT.Param.
+
 Limits
 ======
 
@@ -326,6 +524,13 @@ Limits
 - Counter saturation at 0xFFFF is not reached.
 - The S2M loss window after ``phy_link_up`` falls is our own bound (section `What may be lost`_), and the M2S
   messages in ``rx_queue`` at a link-down are taken as optional although the specification keeps them.
-- Line coverage of the RTL from all runs, measured with Verilator on an earlier build, misses two lines: the
-  ``ACK_THRESHOLD`` 255 clamp (written by ``test=apb`` since) and a RETRY.Req start meeting a RETRY.Ack in one cycle.
-  Branch coverage, mutants and the netlist runs are judged by ``signoff`` and have not been run here.
+- The ack timer saturation is not covered, and three mutants survive as not observable (sections `Coverage`_ and
+  `Mutants`_).
+- A RETRY.Req in the cycle after a parity error is reached only when the clock phase allows it, so that case is
+  covered by repetition, not by construction.
+- ``test=link_rules`` fails on this RTL (section `Results`_). While it does, the bench, coverage and mutant checks of
+  ``signoff`` fail or stop with it in ``design.json``, and the coverage and mutant figures above come from the other
+  eleven runs.
+- Most link-downs outside ``test=link_rules`` keep ``phy_link_up`` low for about 40 ``pclk`` cycles, not 300. If the
+  integration notes set a minimum above that, the PHY model's default must follow it.
+- The netlist runs are judged by ``signoff`` and have not been run here.

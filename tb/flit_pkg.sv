@@ -20,6 +20,7 @@ package flit_pkg;
   localparam int FMT_S2M_NDR = 3;
   localparam int FMT_S2M_DRS = 4;
   localparam int FMT_DATA = 5;
+  localparam int FMT_RESERVED = 6;
 
   localparam int INIT_VERSION = 1;
 

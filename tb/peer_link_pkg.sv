@@ -42,6 +42,9 @@ package peer_link_pkg;
     int next_credit_init_req;                   // CREDIT_INIT written to the block, used from the next ACTIVE entry
     int next_credit_init_rwd;
     bit check_back_to_back;
+    bit allow_restart;                          // a RETRY.Frame may follow a RETRY.Ack when a request restarts it
+    bit hold_remote;                            // take a RETRY.Req but send its RETRY.Ack sequence only when released
+    int echo_delay;                             // pclk cycles from our own RETRY.Req to a repeat of it, 0 for none
     bit log_enable;
     realtime pclk_period;
 
@@ -115,6 +118,12 @@ package peer_link_pkg;
     int inject_init_pending;
     int inject_reserved_pending;
     int inject_bad_slot_pending;
+    int inject_format_pending;
+    int inject_format;
+    int inject_overflow_pending;
+    logic [3:0] inject_overflow_slots;
+    int echo_countdown;
+    int echo_eseq;
     realtime req_entered_at[$];
     logged_flit_t rx_log[$];
 
@@ -130,6 +139,7 @@ package peer_link_pkg;
     int retry_ack_empty_seen;
     int stale_ack_seen;
     int init_param_seen;
+    int init_param_sent;
     int frames_seen;
     int llcrd_seen;
     int replays_started;
@@ -165,6 +175,9 @@ package peer_link_pkg;
       next_credit_init_req = RX_QUEUE_DEPTH;
       next_credit_init_rwd = RX_QUEUE_DEPTH;
       check_back_to_back = 1'b0;
+      allow_restart = 1'b0;
+      hold_remote = 1'b0;
+      echo_delay = 0;
       log_enable = 1'b0;
       pclk_period = 1.0;
       next_tag = 0;
@@ -178,6 +191,12 @@ package peer_link_pkg;
       inject_init_pending = 0;
       inject_reserved_pending = 0;
       inject_bad_slot_pending = 0;
+      inject_format_pending = 0;
+      inject_format = 0;
+      inject_overflow_pending = 0;
+      inject_overflow_slots = 4'b0011;
+      echo_countdown = 0;
+      echo_eseq = 0;
       links_up = 0;
       flits_sent = 0;
       flits_received = 0;
@@ -189,6 +208,7 @@ package peer_link_pkg;
       retry_ack_empty_seen = 0;
       stale_ack_seen = 0;
       init_param_seen = 0;
+      init_param_sent = 0;
       frames_seen = 0;
       llcrd_seen = 0;
       replays_started = 0;
@@ -245,6 +265,7 @@ package peer_link_pkg;
       local_count = 0;
       remote_state = REMOTE_IDLE;
       remote_index = 0;
+      echo_countdown = 0;
     endfunction
 
     function void go_init();
@@ -328,6 +349,15 @@ package peer_link_pkg;
       if (state == LINK_DOWN)
         return 1'b0;
 
+      if (echo_countdown > 0 && state == LINK_ACTIVE) begin
+        echo_countdown--;
+        if (echo_countdown == 0) begin
+          flit = retry_req_flit(echo_eseq, 0);
+          requested[echo_eseq] = 1'b1;
+          req_entered_at.push_back(edge_at);
+          return sent(flit, edge_at);
+        end
+      end
       if (inject_req_pending > 0 && state == LINK_ACTIVE) begin
         inject_req_pending--;
         flit = retry_req_flit(inject_req_eseq, 0);
@@ -342,7 +372,7 @@ package peer_link_pkg;
         return sent(flit, edge_at);
       end
 
-      if (remote_state == REMOTE_SEQUENCE) begin
+      if (remote_state == REMOTE_SEQUENCE && !hold_remote) begin
         if (remote_index < RETRY_FRAMES) begin
           flit = retry_frame_flit();
           remote_index++;
@@ -374,6 +404,10 @@ package peer_link_pkg;
           local_timer = 0;
           retry_req_sent++;
           req_entered_at.push_back(edge_at);
+          if (echo_delay > 0) begin
+            echo_countdown = echo_delay;
+            echo_eseq = eseq_count & 255;
+          end
         end
         return sent(flit, edge_at);
       end
@@ -384,7 +418,9 @@ package peer_link_pkg;
           flit = init_param_flit();
           return sent(flit, edge_at);
         end
-        if (proactive_init && init_timer >= 64) begin
+        if (inject_init_pending > 0 || (proactive_init && init_timer >= 64)) begin
+          if (inject_init_pending > 0)
+            inject_init_pending--;
           init_timer = 0;
           flit = init_param_flit();
           return sent(flit, edge_at);
@@ -426,6 +462,8 @@ package peer_link_pkg;
 
     function bit sent(flit_t flit, realtime edge_at);
       flits_sent++;
+      if (is_control(flit) && ctl_of(flit) == CTL_INIT_PARAM)
+        init_param_sent++;
       if (last_sent_seq >= 0)
         last_sequenced_seq = last_sent_seq;
       return 1'b1;
@@ -453,6 +491,30 @@ package peer_link_pkg;
           inject_bad_slot_pending--;
           fmt[1] = FMT_DATA;
           area[1] = random128();
+          carries = 1'b1;
+        end else if (inject_format_pending > 0 && rwd_chunks_left == 0) begin
+          // An S2M or reserved format, which the block drops and counts, with a Req beside it that is dropped too.
+          inject_format_pending--;
+          fmt[2] = inject_format;
+          area[2] = {99'h0, 29'($urandom())};
+          fmt[0] = FMT_M2S_REQ;
+          area[0] = {49'h0, m2s_req_message($urandom_range(15), 0, 0, 0, next_tag, 46'($urandom()), 0, 0)};
+          next_tag = (next_tag + 1) & 65535;
+          carries = 1'b1;
+        end else if (inject_overflow_pending > 0 && req_credits > 0 && rwd_chunks_left == 0) begin
+          // One Req more than the credits, in the chosen slots. The queue keeps as many as it has free entries
+          // and counts the rest as a protocol error, so each of them may be lost.
+          inject_overflow_pending--;
+          req_credits = 0;
+          for (int slot = 0; slot < 4; slot++)
+            if (inject_overflow_slots[slot]) begin
+              logic [78:0] req;
+              req = m2s_req_message($urandom_range(15), 0, 0, 0, next_tag, 46'({$urandom(), $urandom()}), 0, 0);
+              next_tag = (next_tag + 1) & 65535;
+              fmt[slot] = FMT_M2S_REQ;
+              area[slot] = {49'h0, req};
+              scoreboard.expect_message(M2S_REQ, {512'h0, 1'b0, req}, 1'b1, edge_at);
+            end
           carries = 1'b1;
         end else begin
           for (int slot = 0; slot < 4; slot++)
@@ -539,6 +601,8 @@ package peer_link_pkg;
       if (replay_expected) begin
         replay_expected = 1'b0;
         if (corrupted)
+          ;
+        else if (allow_restart && good && is_control(flit) && ctl_of(flit) == CTL_RETRY_FRAME)
           ;
         else if (!good || !is_sequenced(flit))
           bench_fail($sformatf("RETRY.Ack with a replay was followed by %s%s, not by the replayed flit",

@@ -13,6 +13,8 @@ module turbanshell_ll_tb;
   localparam realtime LRST_MIN = 64;            // minimum reset lengths, in cycles of each clock
   localparam realtime PRST_MIN = 64;
   localparam realtime CFGRST_MIN = 16;
+  localparam int LINK_LOW_MIN = 300;            // pclk cycles that phy_link_up stays low in the link rule tests
+  localparam int LINK_DOWN_GRACE = 16;          // pclk edges after phy_link_up falls before phy_tx_valid must be low
 
   // CLOCKS AND RESETS
 
@@ -243,6 +245,16 @@ module turbanshell_ll_tb;
   int rx_gap_rate = 0;
   int corrupted_seq = -1;
 
+  // LINK RULE CHECKS
+  bit check_new_epoch = 1'b0;                   // after a link rise, only INIT.Param until the peer sends its own
+  bit init_only = 1'b0;
+  bit init_only_reported = 1'b0;
+  int init_only_peer_sent = 0;
+  bit quiet_while_down = 1'b0;
+  bit valid_while_down_reported = 1'b0;
+  bit tx_tap_enable = 1'b0;
+  flit_t tx_tap[$];
+
   // MEASUREMENT WINDOW
 
   bit measuring = 1'b0;
@@ -262,7 +274,13 @@ module turbanshell_ll_tb;
       change = phy.step(link_down_req_seen);
       if (change > 0) begin
         peer.go_init();
+        if (check_new_epoch) begin
+          init_only = 1'b1;
+          init_only_reported = 1'b0;
+          init_only_peer_sent = peer.init_param_sent;
+        end
       end else if (change < 0) begin
+        valid_while_down_reported = 1'b0;
         peer.go_down();
         scoreboard.mark_optional(0, CHANNELS - 1);
         flits_since_link_fell = 0;
@@ -354,8 +372,24 @@ module turbanshell_ll_tb;
       bench_fail("phy_link_down_req still high 19 cycles after lrst_n ended and phy_link_up went low");
     link_down_req_seen = phy_link_down_req === 1'b1;
 
+    // No flit from before a link-down leaves after it, so phy_tx_valid stays low while the link is down.
+    if (quiet_while_down && !phy_link_up && pclk_edges_link_low >= LINK_DOWN_GRACE && phy_tx_valid === 1'b1 &&
+        !valid_while_down_reported) begin
+      valid_while_down_reported = 1'b1;
+      bench_fail($sformatf("phy_tx_valid high %0d pclk edges after phy_link_up fell", pclk_edges_link_low));
+    end
+    if (init_only && peer.init_param_sent > init_only_peer_sent)
+      init_only = 1'b0;
+
     if (phy_tx_valid === 1'b1 && phy_tx_ready) begin
       flit = phy_tx_flit;
+      if (tx_tap_enable)
+        tx_tap.push_back(flit);
+      if (init_only && flit !== init_param_flit() && !init_only_reported) begin
+        init_only_reported = 1'b1;
+        bench_fail($sformatf("%s flit%s left after the link came up, before the peer's INIT.Param (a flit from before the link-down)",
+                             flit_name(flit), pick(crc_good(flit), "", " with a bad CRC")));
+      end
       if (check_inverted_first) begin
         check_inverted_first = 1'b0;
         if (flit[527:512] !== ~crc16(flit[511:0]))
@@ -1159,6 +1193,76 @@ module turbanshell_ll_tb;
     apb.write(REG_STATUS, 32'h8);
     apb.expect_read(REG_STATUS, 32'h0, 32'h8, "STATUS.parity_error after write 1 to clear");
     drain(3000.0);
+
+    foreach (PARITY_REPEAT_DELAYS[k])
+      parity_repeat_round(PARITY_REPEAT_DELAYS[k]);
+    apb.write(REG_STATUS, 32'h8);
+    moderate_traffic();
+    wait_ns(300.0);
+    drain(3000.0);
+  endtask
+
+  // The peer repeats its RETRY.Req for the word with the bad parity a few pclk cycles after the first one. Over
+  // the rounds the repeat reaches the block before the parity error, with it, and in the cycles after it, before
+  // the link is down. Whatever the timing, the last flit to leave is a RETRY.Ack: the failing word and every flit
+  // after it stay in the block. Only delays of 6 to 8 pclk cycles can bring the repeat to decode in the cycle
+  // after the error, and whether they do depends on the phase of the two clocks, so they are tried several times.
+  localparam int PARITY_REPEAT_DELAYS[10] = '{4, 7, 6, 7, 8, 7, 6, 7, 8, 7};
+
+  task automatic parity_repeat_round(int delay);
+    int requests;
+    int link_downs;
+    int downs;
+    int acks;
+    flit_t last;
+    string what;
+    what = $sformatf("parity error with the RETRY.Req repeated %0d pclk cycles later", delay);
+    stop_traffic();
+    wait_ns(300.0);
+    apb.write(REG_CTRL, 32'h1);
+    wait_ns(100.0);
+    expect_link_down = 1'b1;
+    requests = peer.retry_req_sent;
+    link_downs = link_down_requests;
+    downs = phy.downs;
+    peer.echo_delay = delay;
+    peer.allow_restart = 1'b1;
+    tx_tap.delete();
+    tx_tap_enable = 1'b1;
+    phy.to_peer.request(KIND_SEQUENCED, 0, 1);
+    east.ndr_rate = 1000;
+    @(negedge lclk);
+    #(SAMPLE_DELAY);
+    east.ndr_rate = 0;
+    `WAIT_FOR(phy.to_peer.pending == 0, 1000.0, {what, ": the flit that carries the NDR"})
+    `WAIT_FOR(peer.retry_req_sent > requests, 2000.0, {what, ": the peer's RETRY.Req"})
+    `WAIT_FOR(link_down_requests > link_downs, 1000.0, {what, ": phy_link_down_req"})
+    `WAIT_FOR(phy.downs > downs, 1000.0, {what, ": the PHY to take the link down"})
+    wait_pclk(30);
+    tx_tap_enable = 1'b0;
+    peer.echo_delay = 0;
+    peer.allow_restart = 1'b0;
+
+    acks = 0;
+    foreach (tx_tap[k])
+      if (crc_good(tx_tap[k]) && is_control(tx_tap[k]) && ctl_of(tx_tap[k]) == CTL_RETRY_ACK)
+        acks++;
+    if (tx_tap.size() == 0) begin
+      bench_fail({what, ": no flit left the block"});
+    end else begin
+      last = tx_tap[$];
+      if (!crc_good(last) || !is_control(last) || ctl_of(last) != CTL_RETRY_ACK)
+        bench_fail($sformatf("%s: %s%s left after the last RETRY.Ack", what, flit_name(last),
+                             pick(crc_good(last), "", " with a bad CRC")));
+    end
+    bench_note($sformatf("%s: %0d RETRY.Ack before the link went down", what, acks));
+
+    wait_link_ready(3000.0, {what, ": the link to come up again"});
+    expect_link_down = 1'b0;
+    if (link_down_requests != link_downs + 1)
+      bench_fail($sformatf("%s: phy_link_down_req rose %0d times for one parity error", what,
+                           link_down_requests - link_downs));
+    apb.expect_read(REG_CTRL, 32'h0, 32'h1, {what, ": CTRL.inject_parity after the injected write"});
   endtask
 
   // RESETS OF ONE DOMAIN
@@ -1598,6 +1702,15 @@ module turbanshell_ll_tb;
     apb.write(REG_ACK_TIMEOUT, 32'h00FF);
     write_strobe(REG_ACK_TIMEOUT, 32'h7700, 4'b1110, 1'b0, "pstrb 1110");
     apb.expect_read(REG_ACK_TIMEOUT, 32'h77FF, 32'hFFFF_FFFF, "ACK_TIMEOUT after pstrb 1110");
+    apb.write(REG_RETRY_THRESHOLD, 32'h06);
+    apb.write(REG_ACK_THRESHOLD, 32'h21);
+    apb.write(REG_CREDIT_INIT, 32'h32);
+    write_strobe(REG_RETRY_THRESHOLD, 32'hFFFF_FF55, 4'b1110, 1'b0, "pstrb 1110");
+    write_strobe(REG_ACK_THRESHOLD, 32'hFFFF_FF55, 4'b1110, 1'b0, "pstrb 1110");
+    write_strobe(REG_CREDIT_INIT, 32'hFFFF_FF55, 4'b1110, 1'b0, "pstrb 1110");
+    apb.expect_read(REG_RETRY_THRESHOLD, 32'h06, 32'hFFFF_FFFF, "RETRY_THRESHOLD after pstrb 1110");
+    apb.expect_read(REG_ACK_THRESHOLD, 32'h21, 32'hFFFF_FFFF, "ACK_THRESHOLD after pstrb 1110");
+    apb.expect_read(REG_CREDIT_INIT, 32'h32, 32'hFFFF_FFFF, "CREDIT_INIT after pstrb 1110");
     restore_defaults();
 
     // The low address bits are ignored
@@ -1648,6 +1761,7 @@ module turbanshell_ll_tb;
     clear_counters();
     for (logic [11:0] address = REG_CRC_ERRORS; address <= REG_PROTOCOL_ERRORS; address += 4)
       apb.expect_read(address, 32'h0, 32'hFFFF, $sformatf("counter 0x%03h after a write", address));
+    faulty_peer_cases();
 
     // Writes during traffic
     moderate_traffic();
@@ -1676,6 +1790,80 @@ module turbanshell_ll_tb;
     credit_init_case(8'h70);
     credit_init_case(8'h44);
     drain(3000.0);
+  endtask
+
+  task automatic overflow_case(int leave, logic [3:0] slots);
+    int delivered;
+    string what;
+    what = $sformatf("%0d Reqs in slots %04b with %0d queue entries free", $countones(slots), slots, leave);
+    east.req_ready_rate = 0;
+    peer.req_rate = 1000;
+    `WAIT_FOR(peer.req_credits == 0 && scoreboard.expected[M2S_REQ].size() >= RX_QUEUE_DEPTH, 2000.0,
+              {what, ": the Req queue to fill"})
+    peer.req_rate = 0;
+    wait_ns(50.0);
+    delivered = scoreboard.delivered[M2S_REQ];
+    @(posedge lclk);
+    east.req_ready_rate = 1000;
+    repeat (leave) @(posedge lclk);
+    east.req_ready_rate = 0;
+    wait_ns(10.0);
+    if (scoreboard.delivered[M2S_REQ] != delivered + leave)
+      bench_fail($sformatf("%s: %0d Reqs left the full queue in %0d ready cycles", what,
+                           scoreboard.delivered[M2S_REQ] - delivered, leave));
+    `WAIT_FOR(peer.req_credits == leave, 1000.0, {what, ": the credits of the Reqs that left"})
+    peer.inject_overflow_slots = slots;
+    peer.inject_overflow_pending = 1;
+    `WAIT_FOR(peer.inject_overflow_pending == 0, 1000.0, {what, ": the flit with one Req too many"})
+    wait_ns(100.0);
+    east.req_ready_rate = 1000;
+    // The Req that was dropped never arrives, so wait for the count before the drain takes it off the scoreboard.
+    `WAIT_FOR(scoreboard.delivered[M2S_REQ] >= delivered + leave + RX_QUEUE_DEPTH, 1000.0, {what, ": the queued Reqs"})
+    wait_ns(100.0);
+    drain(3000.0);
+    if (scoreboard.delivered[M2S_REQ] != delivered + leave + RX_QUEUE_DEPTH)
+      bench_fail($sformatf("%s: %0d Reqs delivered, expected %0d", what, scoreboard.delivered[M2S_REQ] - delivered,
+                           leave + RX_QUEUE_DEPTH));
+    `WAIT_FOR(peer.req_credits == RX_QUEUE_DEPTH, 1000.0, {what, ": every Req credit back"})
+  endtask
+
+  // A faulty peer: S2M and reserved slot formats, a Req beyond the free entries of its queue, and credit returns
+  // beyond 255. Each is one protocol error, and the link runs on.
+  task automatic faulty_peer_cases();
+    int errors_before;
+    stop_traffic();
+    drain(3000.0);
+    read_counter(REG_PROTOCOL_ERRORS, errors_before);
+
+    for (int k = 0; k < 2; k++) begin
+      peer.inject_format = (k == 0) ? FMT_S2M_NDR : FMT_RESERVED;
+      peer.inject_format_pending = 1;
+      `WAIT_FOR(peer.inject_format_pending == 0, 1000.0, "a flit with a bad slot format")
+      wait_ns(100.0);
+      expect_counter(REG_PROTOCOL_ERRORS, errors_before + k + 1,
+                     $sformatf("PROTOCOL_ERRORS after slot format %0d", peer.inject_format));
+    end
+    errors_before += 2;
+
+    // A full Req queue lets one or three entries go, and then gets one Req more than it has room for, in the
+    // slots given, so that every lane of the queue input meets the end of the free entries.
+    for (int k = 0; k < 4; k++) begin
+      overflow_case((k == 3) ? 3 : 1, (k == 3) ? 4'b1111 : ((4'b0001 << (k + 1)) | 4'b0001));
+      errors_before++;
+      expect_counter(REG_PROTOCOL_ERRORS, errors_before, "PROTOCOL_ERRORS after a Req beyond the queue");
+    end
+
+    // Credits held by the block saturate at 255. It holds the peer's pool of 64 a channel when nothing is owed.
+    `WAIT_FOR(peer.ndr_return == 0 && peer.drs_return == 0, 1000.0, "the peer's credit returns")
+    wait_ns(100.0);
+    peer.ndr_return += 256 - peer.ndr_pool;
+    `WAIT_FOR(peer.ndr_return == 0, 1000.0, "NDR credits beyond 255")
+    wait_ns(100.0);
+    expect_counter(REG_PROTOCOL_ERRORS, errors_before + 1, "PROTOCOL_ERRORS after NDR credits beyond 255");
+    peer.drs_return += 256 - peer.drs_pool;
+    `WAIT_FOR(peer.drs_return == 0, 1000.0, "DRS credits beyond 255")
+    wait_ns(100.0);
+    expect_counter(REG_PROTOCOL_ERRORS, errors_before + 2, "PROTOCOL_ERRORS after DRS credits beyond 255");
   endtask
 
   // BACK-PRESSURE
@@ -1806,10 +1994,223 @@ module turbanshell_ll_tb;
     wait_link_ready(3000.0, "the Req credits once the queue drains");
     wait_ns(500.0);
 
+    // Both queues holding more entries than CREDIT_INIT at ACTIVE entry: nothing is granted, and the excess is
+    // withheld from the returns, so the peer ends with CREDIT_INIT credits.
+    stop_traffic();
+    east.req_ready_rate = 0;
+    east.rwd_ready_rate = 0;
+    peer.req_rate = 1000;
+    peer.rwd_rate = 1000;
+    `WAIT_FOR(peer.req_credits == 0 && peer.rwd_credits == 0 && scoreboard.expected[M2S_REQ].size() >= RX_QUEUE_DEPTH &&
+              scoreboard.expected[M2S_RWD].size() >= RX_QUEUE_DEPTH, 2000.0, "both queues to fill")
+    stop_traffic();
+    apb.write(REG_CREDIT_INIT, 32'h22);
+    peer.next_credit_init_req = 2;
+    peer.next_credit_init_rwd = 2;
+    wait_ns(100.0);
+    link_cycle("queues above CREDIT_INIT");
+    `WAIT_FOR(peer.state == LINK_ACTIVE, 3000.0, "INIT with the queues above CREDIT_INIT")
+    wait_ns(200.0);
+    if (peer.req_granted_total != 0 || peer.rwd_granted_total != 0)
+      bench_fail($sformatf("block granted %0d Req and %0d RwD credits at ACTIVE entry with 4 entries each queued and CREDIT_INIT 2",
+                           peer.req_granted_total, peer.rwd_granted_total));
+    east.req_ready_rate = 1000;
+    east.rwd_ready_rate = 1000;
+    `WAIT_FOR(scoreboard.expected[M2S_REQ].size() == 0 && scoreboard.expected[M2S_RWD].size() == 0, 1000.0,
+              "the queues to drain")
+    wait_ns(200.0);
+    if (peer.req_granted_total != 2 || peer.rwd_granted_total != 2)
+      bench_fail($sformatf("block returned %0d Req and %0d RwD credits for 4 queued entries each with CREDIT_INIT 2, expected 2",
+                           peer.req_granted_total, peer.rwd_granted_total));
+    apb.write(REG_CREDIT_INIT, 32'h44);
+    peer.next_credit_init_req = RX_QUEUE_DEPTH;
+    peer.next_credit_init_rwd = RX_QUEUE_DEPTH;
+
+    // PHY not ready through INIT: INIT.Param flits fill the TX FIFO to its stop level and the next one waits.
+    peer.init_reply_delay = 100000;
+    link_cycle("phy_tx_ready low in INIT");
+    phy.ready_rate = 0;
+    wait_ns(1200.0);
+    seen = peer.init_param_seen;
+    phy.ready_rate = 1000;
+    peer.init_reply_delay = 2;
+    peer.init_reply_pending = 1'b0;
+    wait_link_ready(3000.0, "INIT after phy_tx_ready low");
+    if (peer.init_param_seen - seen < 2)
+      bench_fail($sformatf("%0d INIT.Param flits left once phy_tx_ready rose after 1.2 us in INIT, expected several",
+                           peer.init_param_seen - seen));
+    moderate_traffic();
+    wait_ns(500.0);
+
     // An lclk reset takes the link down from the block's side.
     lclk_reset($urandom_range(PHASES - 1), "lclk reset in traffic");
     wait_ns(400.0);
     drain(3000.0);
+  endtask
+
+  // LINK RULES
+  // Rules added after the protocol model found F9 and F7. No flit written before a link-down is sent after it,
+  // and the inverted CRC after a pclk reset is sent even when a RETRY.Ack ends the block's retry first.
+
+  // The PHY keeps phy_link_up low for LINK_LOW_MIN cycles, and phy_tx_ready stays low for ready_low pclk cycles
+  // after the rise.
+  task automatic link_low_cycle(int ready_low, string what);
+    int downs;
+    int ups;
+    downs = phy.downs;
+    ups = phy.ups;
+    phy.down_hold = LINK_LOW_MIN;
+    phy.force_down_pending = 1;
+    `WAIT_FOR(phy.downs > downs, 1000.0, {what, ": the PHY to drop the link"})
+    `WAIT_FOR(phy.ups > ups, 2000.0, {what, ": the PHY to bring the link up"})
+    phy.down_hold = 16;
+    wait_pclk(ready_low);
+    phy.ready_rate = 1000;
+  endtask
+
+  // Sequenced flits held in the TX FIFO by phy_tx_ready low when the PHY drops the link.
+  task automatic stale_flit_case();
+    east.ndr_rate = 1000;
+    east.drs_rate = 300;
+    phy.ready_rate = 0;
+    wait_ns(200.0);
+    link_low_cycle(20, "sequenced flits held by phy_tx_ready");
+    wait_link_ready(3000.0, "INIT after a link-down with sequenced flits held");
+    moderate_traffic();
+    peer.fill_idle = 1'b1;
+    wait_ns(300.0);
+  endtask
+
+  // The block is in INIT with its INIT.Param held by phy_tx_ready low when the link drops again. After the next
+  // rise the TX FIFO holds at most the one new INIT.Param when phy_tx_ready rises 40 cycles later.
+  task automatic stale_init_param_case();
+    peer.init_reply_delay = 100000;
+    link_low_cycle(0, "INIT with the peer silent");
+    wait_ns(30.0);
+    phy.ready_rate = 0;
+    wait_ns(200.0);
+    peer.init_reply_delay = 20;
+    link_low_cycle(40, "INIT.Param held by phy_tx_ready");
+    tx_tap.delete();
+    tx_tap_enable = 1'b1;
+    wait_pclk(8);
+    tx_tap_enable = 1'b0;
+    if (tx_tap.size() > 1)
+      bench_fail($sformatf("%0d flits left in the 8 pclk cycles after phy_tx_ready rose, at most one INIT.Param was due",
+                           tx_tap.size()));
+    peer.init_reply_delay = 2;
+    wait_link_ready(3000.0, "INIT after a link-down with INIT.Param held");
+    wait_ns(300.0);
+  endtask
+
+  // The peer sends INIT.Param while the PHY is taking the link down. After the rise the peer stays silent, and the
+  // block must stay in INIT.
+  task automatic peer_init_param_case();
+    logic [31:0] status;
+    int downs;
+    int ups;
+    peer.init_reply_delay = 100000;
+    link_low_cycle(0, "INIT with the peer silent");
+    wait_ns(200.0);
+    downs = phy.downs;
+    ups = phy.ups;
+    phy.down_hold = LINK_LOW_MIN;
+    phy.force_down_pending = 1;
+    peer.inject_init_pending = 1;
+    `WAIT_FOR(phy.downs > downs, 1000.0, "the PHY to drop the link after the peer's INIT.Param")
+    if (peer.inject_init_pending != 0)
+      bench_fail("the peer's INIT.Param was not offered before the link went down");
+    peer.inject_init_pending = 0;
+    `WAIT_FOR(phy.ups > ups, 2000.0, "the PHY to bring the link up")
+    phy.down_hold = 16;
+    wait_ns(500.0);
+    apb.read(REG_STATUS, status);
+    if (status[1:0] != 2'd1)
+      bench_fail($sformatf("STATUS 0x%08h 500 ns after link-up with the peer silent, expected INIT", status));
+    peer.init_reply_delay = 2;
+    peer.init_reply_pending = 1'b0;
+    wait_link_ready(3000.0, "INIT once the peer answers");
+    moderate_traffic();
+    peer.fill_idle = 1'b1;
+    wait_ns(300.0);
+  endtask
+
+  // F7: the block asks for a replay of a corrupted LLCRD and the peer holds its RETRY.Ack. LLCRDs with the credits
+  // of four Reqs wait behind phy_tx_ready low, and prst_n flushes them. The held RETRY.Ack then ends the block's
+  // retry with nothing else to send. The block must still send a flit with an inverted CRC, so that the peer asks
+  // for the flushed LLCRDs and gets its credits back.
+  task automatic flushed_credit_case();
+    int requests;
+    int inverted;
+    realtime released;
+    apb.write(REG_RETRY_TIMEOUT, 4000);
+    stop_traffic();
+    drain(3000.0);
+    `WAIT_FOR(peer.ndr_return == 0 && peer.drs_return == 0, 1000.0, "the peer's credit returns")
+    wait_ns(300.0);
+
+    east.req_ready_rate = 0;
+    peer.req_rate = 1000;
+    `WAIT_FOR(peer.req_credits == 0 && scoreboard.expected[M2S_REQ].size() >= RX_QUEUE_DEPTH, 2000.0, "the Req queue to fill")
+    peer.req_rate = 0;
+    `WAIT_FOR(peer.unacked_protocol() == 0, 1000.0, "the acks of the Req flits")
+    wait_ns(100.0);
+
+    requests = peer.retry_req_seen;
+    corrupted_seq = -1;
+    peer.hold_remote = 1'b1;
+    phy.to_block.request(KIND_SEQUENCED, 0, 1);
+    peer.ndr_return += 1;
+    `WAIT_FOR(phy.to_block.pending == 0, 1000.0, "an LLCRD from the peer to corrupt")
+    `WAIT_FOR(peer.retry_req_seen > requests, 1000.0, "the block's RETRY.Req for the corrupted LLCRD")
+    if (peer.last_retry_req_eseq != corrupted_seq)
+      bench_fail($sformatf("block asked for a replay from %0d, the corrupted LLCRD was %0d", peer.last_retry_req_eseq,
+                           corrupted_seq));
+    wait_ns(20.0);
+
+    phy.ready_rate = 0;
+    east.req_ready_rate = 1000;
+    `WAIT_FOR(scoreboard.expected[M2S_REQ].size() == 0, 1000.0, "the queued Reqs to leave")
+    wait_ns(100.0);
+    away_from_edges();
+    prst_n = 1'b0;
+    #(PRST_MIN * pclk_period);
+    away_from_edges();
+    check_inverted_first = 1'b1;
+    prst_n = 1'b1;
+    phy.ready_rate = 1000;
+    wait_pclk(60);
+
+    inverted = peer.inverted_crc_seen;
+    released = $realtime;
+    peer.hold_remote = 1'b0;
+    `WAIT_FOR(peer.inverted_crc_seen > inverted, 1000.0, "a flit with an inverted CRC after the held RETRY.Ack")
+    if (peer.inverted_crc_seen > inverted)
+      bench_note($sformatf("inverted CRC %0.3f ns after the held RETRY.Ack was released", $realtime - released));
+    check_inverted_first = 1'b0;
+    `WAIT_FOR(peer.idle() && peer.remote_state == REMOTE_IDLE, 2000.0, "both retries after prst_n")
+    wait_ns(300.0);
+    drain(3000.0);
+    if (peer.req_credits != RX_QUEUE_DEPTH)
+      bench_fail($sformatf("peer holds %0d Req credits after the queue drained, expected %0d: credits flushed by prst_n were lost",
+                           peer.req_credits, RX_QUEUE_DEPTH));
+    apb.write(REG_RETRY_TIMEOUT, 256);
+  endtask
+
+  task automatic test_link_rules();
+    power_up();
+    moderate_traffic();
+    peer.fill_idle = 1'b1;
+    wait_ns(300.0);
+    check_new_epoch = 1'b1;
+    quiet_while_down = 1'b1;
+    stale_flit_case();
+    stale_init_param_case();
+    peer_init_param_case();
+    check_new_epoch = 1'b0;
+    quiet_while_down = 1'b0;
+    flushed_credit_case();
+    drain(4000.0);
   endtask
 
   // MAIN
@@ -1855,6 +2256,7 @@ module turbanshell_ll_tb;
       "apb": test_apb();
       "backpressure": test_backpressure();
       "link_down": test_link_down();
+      "link_rules": test_link_rules();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
