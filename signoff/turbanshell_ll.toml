@@ -1,4 +1,4 @@
-include = "signoff/turbanshell_ll.limits.toml"
+include = ["signoff/turbanshell_ll.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 

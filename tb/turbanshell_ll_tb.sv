@@ -335,10 +335,14 @@ module turbanshell_ll_tb;
       if (phy_rx_valid)
         rx_window_flits++;
     end
-    if (!prst_n && pclk_edges_in_reset >= 1 &&
-        (phy_tx_valid === 1'b1 || phy_link_down_req === 1'b1 || phy_reinit_req === 1'b1))
-      bench_fail("a PHY output is high while prst_n is low");
-    if (!lrst_n && pclk_edges_in_lclk_reset >= 1 && phy_reinit_req === 1'b1)
+    // A reset that meets an edge too closely is seen one edge later, and from a random start it is seen at the
+    // first edge. port_enable then falls by the second edge and the logic reset acts by the third. A reinit
+    // toggle already in the synchronizer when lrst_n falls can still give its pulse within three more edges.
+    if (!prst_n && pclk_edges_in_reset >= 2 && phy_tx_valid === 1'b1)
+      bench_fail("phy_tx_valid is high while prst_n is low");
+    if (!prst_n && pclk_edges_in_reset >= 3 && (phy_link_down_req === 1'b1 || phy_reinit_req === 1'b1))
+      bench_fail("a PHY request is high while prst_n is low");
+    if (!lrst_n && pclk_edges_in_lclk_reset >= 6 && phy_reinit_req === 1'b1)
       bench_fail("phy_reinit_req pulses while lrst_n is low");
 
     if (phy_reinit_req === 1'b1 && prst_n) begin
@@ -425,7 +429,8 @@ module turbanshell_ll_tb;
     if (lrst_n)
       flits_in_lclk_reset = 0;
 
-    if (tx_waiting && prst_n && lrst_n && (phy_tx_valid !== 1'b1 || phy_tx_flit !== tx_held))
+    // The block drops a waiting flit once an edge has sampled phy_link_up low (link-down drain).
+    if (tx_waiting && prst_n && lrst_n && pclk_edges_link_low == 0 && (phy_tx_valid !== 1'b1 || phy_tx_flit !== tx_held))
       bench_fail("phy_tx_valid or phy_tx_flit changed before phy_tx_ready");
     tx_waiting = phy_tx_valid === 1'b1 && !phy_tx_ready;
     tx_held = phy_tx_flit;
@@ -450,7 +455,7 @@ module turbanshell_ll_tb;
       m2s_req_ready = east.req_ready;
       m2s_rwd_ready = east.rwd_ready;
       #(SAMPLE_DELAY);
-      if (!lrst_n && lclk_edges_in_reset >= 1 &&
+      if (!lrst_n && lclk_edges_in_reset >= 2 &&
           (s2m_ndr_ready === 1'b1 || s2m_drs_ready === 1'b1 || m2s_req_valid === 1'b1 || m2s_rwd_valid === 1'b1))
         bench_fail("an east port valid or ready is high while lrst_n is low");
       // The ports open on the third edge after lrst_n rises, the fourth if the release meets the first edge.
@@ -467,7 +472,7 @@ module turbanshell_ll_tb;
 
   always @(negedge cfgclk) begin : cfgclk_cycle
     #(SAMPLE_DELAY);
-    if (!cfgrst_n && cfgclk_edges_in_reset >= 1 && apb_pready === 1'b1)
+    if (!cfgrst_n && cfgclk_edges_in_reset >= 2 && apb_pready === 1'b1)
       bench_fail("apb_pready is high while cfgrst_n is low");
   end
 
@@ -2177,16 +2182,17 @@ module turbanshell_ll_tb;
     #(PRST_MIN * pclk_period);
     away_from_edges();
     check_inverted_first = 1'b1;
-    prst_n = 1'b1;
-    phy.ready_rate = 1000;
-    wait_pclk(60);
-
     inverted = peer.inverted_crc_seen;
     released = $realtime;
+    prst_n = 1'b1;
+    phy.ready_rate = 1000;
+
+    // The block owes the inverted CRC from the flush on, so it may go out before the held RETRY.Ack is let go.
+    wait_pclk(60);
     peer.hold_remote = 1'b0;
-    `WAIT_FOR(peer.inverted_crc_seen > inverted, 1000.0, "a flit with an inverted CRC after the held RETRY.Ack")
+    `WAIT_FOR(peer.inverted_crc_seen > inverted, 1000.0, "a flit with an inverted CRC after the prst_n release")
     if (peer.inverted_crc_seen > inverted)
-      bench_note($sformatf("inverted CRC %0.3f ns after the held RETRY.Ack was released", $realtime - released));
+      bench_note($sformatf("inverted CRC seen within %0.3f ns of the prst_n release", $realtime - released));
     check_inverted_first = 1'b0;
     `WAIT_FOR(peer.idle() && peer.remote_state == REMOTE_IDLE, 2000.0, "both retries after prst_n")
     wait_ns(300.0);
