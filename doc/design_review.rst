@@ -390,7 +390,8 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
        with nothing else due, ``tx_mux`` writes one RETRY.Frame to carry it (section *TX priority*, item 6). In the
        RTL this is the lowest pick of ``tx_mux``, taken when no retry sequence or replay runs, no INIT.Param is
        requested and no new flit or LLCRD is picked, with the link INIT or ACTIVE.
-     - No directed run yet. At the ports: after a ``prst_n`` release with the link ACTIVE, nothing to send (no S2M
+     - ``test=link_rules`` (held RETRY.Ack around a ``prst_n`` pulse: the inverted CRC leaves on a lone RETRY.Frame
+       before the Ack is let go, and the peer gets back every Req credit). Rule as seen at the ports: after a ``prst_n`` release with the link ACTIVE, nothing to send (no S2M
        message, ack or credit owed, or a full window) and a RETRY.Ack that matches the block's eseq delivered on
        ``phy_rx`` before the block's first RETRY.Frame, a flit with an inverted CRC still leaves at ``phy_tx``. With
        nothing else due it is a RETRY.Frame (header 4'h7, all other payload bits zero, CRC bits the complement of
@@ -415,7 +416,8 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
        that samples ``phy_link_up`` low, ``tx_phy_launch`` holds ``phy_tx_valid`` low, empties its output and skid
        registers and reads and drops the TX FIFO. ``phy_link_up`` must stay low for at least 80 ``pclk`` cycles
        (section *Link-down drain*).
-     - No directed run yet. At the ports: ``phy_tx_valid`` is low in every ``pclk`` cycle that follows an edge with
+     - ``test=link_rules`` (flits and an INIT.Param held by ``phy_tx_ready`` across a 300-cycle link-down, and the
+       peer's INIT.Param sent just before the drop). Rule as seen at the ports: ``phy_tx_valid`` is low in every ``pclk`` cycle that follows an edge with
        ``phy_link_up`` low. With flits waiting in the TX FIFO (``phy_tx_ready`` held low, for example with INIT.Param
        flits queued in INIT), a low level of 80 cycles and a rise, the first flit at ``phy_tx`` after the rise is
        written after it (an INIT.Param of the new link), and no flit from before the fall appears. The eleven
