@@ -71,3 +71,21 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - not routed
      - 52.97% starting utilization
      - `Placement of the current RTL <place_run8.rst>`_
+   * - run 9 (trial of commit 600b881)
+     - global route, three trials; detailed route pass 0
+     - +7.6 after the tree
+     - 0
+     - +8.3 FF after the tree
+     - 0 before the incremental reroute, which stopped (GRT-0229, GRT-0232)
+     - router: 37,562 after pass 0, then stopped
+     - 55.4% utilization
+     - `Global-route trials on the crossing-FIFO fix <route_run9.rst>`_
+   * - run 10 (frozen RTL, commit 5802bab)
+     - detailed route iteration 16, killed for memory
+     - +22.7 after the tree
+     - 0
+     - +8.8 FF after the tree
+     - 0 (680,214 um)
+     - router: 57 from iteration 13 (M3)
+     - 55.3% utilization after the tree
+     - `Frozen RTL through the tree and detailed route <route_run10.rst>`_
