@@ -9,38 +9,42 @@ holds timeouts, thresholds, credits and error counters. The block is hardened fl
 
 ![Placed layout](runs/placed.png)
 
-**Status: not signed off.** The RTL, testbench, protocol models and constraints are in. Sign-off's lock, design,
-bench and mutant checks pass, and the design is placed at the real clock with timing met before the tree. A clock
-tree and global route have been built on an earlier RTL; detailed routing, GDS and the whole sign-off run have not
-completed yet. RTL freeze is not declared.
+**Status: not signed off.** The RTL is frozen at commit ef3df09 (outline below). Sign-off's lock, design, bench,
+coverage and mutant checks pass and run in CI, with the floorplan and scan check and the early sign-off on the
+placed database. The frozen RTL has been built through the clock tree and global route with timing and hold met
+on placement estimates. Detailed routing of run 10 stalled at 57 M3 violations and was killed for memory, and run 11
+repeats it with the router stopped after iteration 15. The routed GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), built from commit 46bd17d (place run 8 and the bench) or the commit named in the run record.
+Figures come from the runs named in the last column (records in `runs/`). The bench figures come from commit 1b93f59,
+and those of runs 10 and 11 from the frozen RTL built at commit 5802bab.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | +38.7 ps placed, ideal clocks | place run 8 |
-| pclk setup | WNS >= 0 at 1.0 ns | +39.8 ps placed, ideal clocks | place run 8 |
-| Hold, every domain and corner, both modes | >= 0 | open (no tree yet) | |
+| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | +22.7 ps after the tree, placement estimates | run 10 |
+| pclk setup | WNS >= 0 at 1.0 ns | +74.3 ps after the tree, placement estimates | run 10 |
+| Hold, every domain and corner, both modes | >= 0 | +8.8 ps at FF after the tree (flow's repair, placement estimates); routed figure open | run 10 |
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | bench workload |
-| RX / TX flit rate, line rate | >= 561 Gb/s | 561.3 / 561.0 Gb/s | bench line_rate |
+| RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | bench line_rate |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 9 cycles (28 ns port to port, bound 41.5 ns) | RTL trace, bench crc_replay |
-| Mutants caught (sign-off bars 85% and 70%) | pass | pass, 5 survivors listed | signoff mutants |
-| Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 48,177 at depth 4 | trial synthesis |
-| Outline | 4:3, 53% start | 170.53 x 227.34 um die, 52.97% | place run 8 |
-| Insertion delay lclk / pclk | < 350 ps | 289.7 / 186.4 ps at SS, placement estimate, earlier RTL | tree run 7 |
-| Skew per domain | < 80 ps | 47.7 / 24.5 / 3.3 ps (lclk, pclk, cfgclk) at SS, same estimate | tree run 7 |
-| Hold buffers | < 10% of cell area | 6.16% after global route, earlier RTL | tree run 7 |
-| SLVT share | < 25% of cells | 6.76% after global route, earlier RTL | tree run 7 |
+| Coverage (sign-off bar 90%) | lines and branches | 100% lines, 99.7% branches (11 runs, two justified exclusions) | signoff coverage |
+| Mutants caught (sign-off bars 85% and 70%) | pass | pass, 3 survivors listed | signoff mutants |
+| Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,340 at depth 4 without buffers and ties (53,232 in all) | synthesis of run 10 |
+| Outline | 4:3, 53% start | die 170.532 x 227.34 um, core 166.212 x 223.02 um, 53.02% | run 10 |
+| Insertion delay lclk / pclk | < 350 ps | 225.5 / 185.6 ps at SS, placement estimate | run 10 |
+| Skew per domain | < 80 ps | 24.9 / 24.7 / 3.3 ps (lclk, pclk, cfgclk) at SS, same estimate | run 10 |
+| Hold buffers | < 10% of cell area | open on the current run (6.16% on run 7) | |
+| SLVT share | < 25% of cells | 6.2% after the tree | run 10 |
 | Static IR drop | < 3% per rail | open | |
+| Routing and DRC | no violation | open: 57 router violations on M3 at iteration 15 | run 10 |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off tool), OpenROAD-flow-scripts with the ASAP7
 platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
 
-- `make ci` is the test command. It runs `signoff` on the lock, design and testbench checks, takes the flow through
+- `make ci` is the test command. It runs `signoff` on the lock, design, testbench, coverage and mutant checks, takes the flow through
   placement, holds the placed design to the floorplan and scan targets, and runs `signoff --early` on it.
   `.ci/run` installs what it needs and calls it.
 - `make model` runs the Murphi protocol models (outside CI).
@@ -60,13 +64,16 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
 
 ## Open items
 
-- Detailed routing, GDS, the whole `signoff` run in both modes, and RTL freeze.
-- The tree and global route of run 7 were built before two RTL changes (clock gates taken off, the `rx_unpack`
-  chunk fix), so the design must be rebuilt from synthesis before anything is signed.
-- Five mutant survivors (listed in `doc/verification.rst`) still need better tests.
-- The protocol models found three rules that the RTL does not settle yet: a stale INIT.Param across a link-down
-  (F9), a RETRY.Ack that cancels the sequence carrying the inverted CRC after a `pclk` reset (F7), and LLCRD-only
-  acks at a small window (F6). See `doc/design_review.rst`.
-- The four-state reset check fails on the synthesized netlist: the crossing FIFO's flush phase registers have no
-  reset and stay unknown (`signoff/pending`, key `reset_xcheck`).
-- Coverage is not yet in CI.
+- The routed database and GDS (run 11), the final stage, and the whole `signoff` run in both modes with
+  runs/signoff.csv. Until then the hold, IR drop, clock-pin slew, hold-buffer and SLVT figures of the routed
+  design are open, and so are the project's scripts on the final netlist (`make check-own`).
+- The router leaves 57 violations on M3 in run 10's build. They are to be read from the router's report and mended
+  on the routed database.
+- The global-route stage's incremental repair is skipped (`flow/settings/route.mk`), because its reroute stopped
+  the stage on this design. Timing rests on the repair after the tree until the routed figures are read.
+- Three mutant survivors are argued, not proved, to be unobservable at the ports (`doc/verification.rst`).
+- `test=link_down` holds the link low for about 40 `pclk` cycles, below the 80 that the interface now requires.
+  Only `test=link_rules` keeps the link down for longer.
+- The four-state reset check passes on the synthesized netlist of the frozen RTL and has not run on a final
+  netlist (`signoff/pending`, key `reset_xcheck`).
+- No timing views (Liberty, abstract) of the block are written yet.
