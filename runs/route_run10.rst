@@ -106,6 +106,21 @@ router from 27.6 GB to 44.7 GB within four minutes, and the kernel killed it::
     elapsed time = 00:04:24, memory = 44728.56 (MB).
     Command terminated by signal 9
 
-The router writes its database only at the end, so run 10 left none. Run 11 sets ``DETAILED_ROUTE_END_ITERATION =
-16`` so that the router stops after iteration 15 and writes the database with the violations left, which are then
-read from its report and mended on the routed database.
+The router writes its database only at the end, so run 10 left none. Run 11 set ``DETAILED_ROUTE_END_ITERATION =
+16``, read the same global route (680,214 um), and went the same way, 58 and then 57 violations, until the same
+stubborn-tiles iteration, where it was killed again after 1:19 hours (peak 49.0 GB). The router's last iteration is
+inclusive, so 16 still ran that step. The flow now sets 14.
+
+The router's report after iteration 15 (``5_route_drc.rpt-15.rpt``) names the cause. All 57 markers pair a signal
+net with VDD or VSS on M3 (46 with VSS, 11 with VDD), spread over the core::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net11841
+        bbox = (11.5920, 83.7170) - (11.6100, 83.7310) on Layer M3
+
+The power grid joins the M1 and M2 rails to the M9 straps with via stacks at every crossing (4.32 um apart on each
+net), and every stack lands a pad on M3. Signal wires on M3 that pass between such pads are left without room, and
+a detailed router cannot move a supply shape. The fix is in the grid: fewer or sparser stacks through M3 (for
+example straps joined to the rails on every second row, or a stack pitch that leaves whole M3 tracks free), which
+restarts the flow from the floorplan. Not run in this session: the final stage, GDS, the own checks on a final
+netlist, and the whole sign-off run.

@@ -80,12 +80,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - router: 37,562 after pass 0, then stopped
      - 55.4% utilization
      - `Global-route trials on the crossing-FIFO fix <route_run9.rst>`_
-   * - run 10 (frozen RTL, commit 5802bab)
-     - detailed route iteration 16, killed for memory
+   * - runs 10 and 11 (frozen RTL, commit 5802bab)
+     - detailed route iteration 16, killed for memory in both
      - +22.7 after the tree
      - 0
      - +8.8 FF after the tree
      - 0 (680,214 um)
-     - router: 57 from iteration 13 (M3)
+     - router: 57 from iteration 13, all signal to supply on M3
      - 55.3% utilization after the tree
      - `Frozen RTL through the tree and detailed route <route_run10.rst>`_

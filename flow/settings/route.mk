@@ -12,8 +12,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 # Run 10's router reached 57 violations (all on M3) by iteration 13, kept them through iteration 15, and was then
-# killed for memory in the first stubborn-tiles iteration (44.7 GB at 30%, against 29 GB before). The router stops
-# after iteration 15, before that step, and the rest is mended on the routed database.
-export DETAILED_ROUTE_END_ITERATION = 16
+# killed for memory in the first stubborn-tiles iteration (44.7 GB at 30%, against 29 GB before). The last
+# iteration is inclusive (run 11 set 16 and still reached that step), so the router stops after iteration 14,
+# with the 57 violations left for the routed database.
+export DETAILED_ROUTE_END_ITERATION = 14
 # The kit has no antenna rules, so check_antennas passes on its own and no diode is inserted.
 export SKIP_ANTENNA_REPAIR = 1
