@@ -12,8 +12,9 @@ holds timeouts, thresholds, credits and error counters. The block is hardened fl
 **Status: not signed off.** The RTL is frozen at commit ef3df09 (outline below). Sign-off's lock, design, bench,
 coverage and mutant checks pass and run in CI, with the floorplan and scan check and the early sign-off on the
 placed database. The frozen RTL has been built through the clock tree and global route with timing and hold met
-on placement estimates. Detailed routing of run 10 stalled at 57 M3 violations and was killed for memory, and run 11
-repeats it with the router stopped after iteration 15. The routed GDS and the whole sign-off run are still open.
+on placement estimates. Detailed routing (runs 10 and 11) converged to 57 violations, all between signal wires and the
+power grid's via stacks on M3, and was then killed for memory in the router's stubborn-tiles step, so no routed
+database exists yet. The routed GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ and those of runs 10 and 11 from the frozen RTL built at commit 5802bab.
 | Hold buffers | < 10% of cell area | open on the current run (6.16% on run 7) | |
 | SLVT share | < 25% of cells | 6.2% after the tree | run 10 |
 | Static IR drop | < 3% per rail | open | |
-| Routing and DRC | no violation | open: 57 router violations on M3 at iteration 15 | run 10 |
+| Routing and DRC | no violation | open: 57 router violations on M3 (signal to supply) at iteration 15 | runs 10, 11 |
 
 ## Building and testing
 
@@ -67,8 +68,9 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
 - The routed database and GDS (run 11), the final stage, and the whole `signoff` run in both modes with
   runs/signoff.csv. Until then the hold, IR drop, clock-pin slew, hold-buffer and SLVT figures of the routed
   design are open, and so are the project's scripts on the final netlist (`make check-own`).
-- The router leaves 57 violations on M3 in run 10's build. They are to be read from the router's report and mended
-  on the routed database.
+- The router leaves 57 violations on M3, every one between a signal wire and a VDD or VSS via-stack pad of the
+  grid (M2 rails to M9 straps at every crossing). The grid needs sparser stacks through M3, which restarts the
+  flow from the floorplan. The router now stops after iteration 14, before the step that ran out of memory.
 - The global-route stage's incremental repair is skipped (`flow/settings/route.mk`), because its reroute stopped
   the stage on this design. Timing rests on the repair after the tree until the routed figures are read.
 - Three mutant survivors are argued, not proved, to be unobservable at the ports (`doc/verification.rst`).
