@@ -124,3 +124,31 @@ a detailed router cannot move a supply shape. The fix is in the grid: fewer or s
 example straps joined to the rails on every second row, or a stack pitch that leaves whole M3 tracks free), which
 restarts the flow from the floorplan. Not run in this session: the final stage, GDS, the own checks on a final
 netlist, and the whole sign-off run.
+
+Checks on the tree database
+---------------------------
+
+With no routed database, the checks that need a final netlist ran on run 10's ``4_cts.odb`` in its place (sign-off
+with ``-D results=`` pointing at a folder where ``6_final.odb`` is that database, and the project's scripts on a
+netlist written from it). These are figures of the tree, not of the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - signoff gatesim (synthesized and tree netlists, three random starts and all ones, 12 runs)
+     - PASS, 24 of 24
+   * - signoff size, structure, equiv, crossings, rtl
+     - PASS (49,317 logic cells; rtl rests 213 of 40,414 compare points in ``u_rx_crc`` on random cycles)
+   * - check-reset-x (four-state, inputs unknown)
+     - pass, every control output known in reset and for 64 lclk cycles after
+   * - check-scan-shift
+     - pass, 16 chains flushed, 64 bits compared on each, 0 wrong
+   * - check-hold-buffers
+     - pass, 3,272 hold cells, 333.6 um2, 3.58% of 9,304.8 um2
+   * - check-vt
+     - pass, SLVT 6.10% of the standard cells
+
+The first gate simulation (before commit 1b93f59) failed every run at the first or second edge, because the bench
+judged the PHY outputs from the first edge in reset, where a random start still shows the state from before it.

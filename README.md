@@ -35,8 +35,8 @@ and those of runs 10 and 11 from the frozen RTL built at commit 5802bab.
 | Outline | 4:3, 53% start | die 170.532 x 227.34 um, core 166.212 x 223.02 um, 53.02% | run 10 |
 | Insertion delay lclk / pclk | < 350 ps | 225.5 / 185.6 ps at SS, placement estimate | run 10 |
 | Skew per domain | < 80 ps | 24.9 / 24.7 / 3.3 ps (lclk, pclk, cfgclk) at SS, same estimate | run 10 |
-| Hold buffers | < 10% of cell area | open on the current run (6.16% on run 7) | |
-| SLVT share | < 25% of cells | 6.2% after the tree | run 10 |
+| Hold buffers | < 10% of cell area | 3.58% after the tree (routed figure open) | run 10 |
+| SLVT share | < 25% of cells | 6.10% after the tree | run 10 |
 | Static IR drop | < 3% per rail | open | |
 | Routing and DRC | no violation | open: 57 router violations on M3 (signal to supply) at iteration 15 | runs 10, 11 |
 
@@ -76,6 +76,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
 - Three mutant survivors are argued, not proved, to be unobservable at the ports (`doc/verification.rst`).
 - `test=link_down` holds the link low for about 40 `pclk` cycles, below the 80 that the interface now requires.
   Only `test=link_rules` keeps the link down for longer.
-- The four-state reset check passes on the synthesized netlist of the frozen RTL and has not run on a final
-  netlist (`signoff/pending`, key `reset_xcheck`).
+- The four-state reset check and the scan shift simulation pass on the synthesized and tree netlists of the frozen
+  RTL, and sign-off's gate simulation and logic checks pass with the tree database standing in for the final one.
+  None has run on a routed netlist (`signoff/pending`, key `reset_xcheck`).
 - No timing views (Liberty, abstract) of the block are written yet.
