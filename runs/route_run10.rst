@@ -118,11 +118,15 @@ net with VDD or VSS on M3 (46 with VSS, 11 with VDD), spread over the core::
         srcs: net:VSS net:net11841
         bbox = (11.5920, 83.7170) - (11.6100, 83.7310) on Layer M3
 
-The power grid joins the M1 and M2 rails to the M9 straps with via stacks at every crossing (4.32 um apart on each
-net), and every stack lands a pad on M3. Signal wires on M3 that pass between such pads are left without room, and
-a detailed router cannot move a supply shape. The fix is in the grid: fewer or sparser stacks through M3 (for
-example straps joined to the rails on every second row, or a stack pitch that leaves whole M3 tracks free), which
-restarts the flow from the floorplan. Not run in this session: the final stage, GDS, the own checks on a final
+The power grid joins the M1 and M2 rails to the M9 straps with via stacks at every crossing
+(``add_pdn_connect -layers {M2 M9}`` in ``flow/floorplan/pdn.tcl``). Each stack is as wide as the 0.8 um strap, so
+at every rail it puts a pad on M3 to M8 across the whole strap. With two straps in each 4.32 um, that is 1.6 um in
+4.32 of the vertical M3 tracks, about 37%, blocked at every row, and a signal wire on M3 can pass a strap only
+between two rails. The detailed router cannot move a supply shape, so the last markers stay. The fix is in the
+grid, and restarts the flow from the floorplan: a via array limited to a few columns (``add_pdn_connect
+-max_columns``), narrower M9 straps, or stacks on fewer rails. None has been tried yet.
+
+Not run in this session: the final stage, GDS, the own checks on a final
 netlist, and the whole sign-off run.
 
 Checks on the tree database

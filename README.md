@@ -69,8 +69,8 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
   runs/signoff.csv. Until then the hold, IR drop, clock-pin slew, hold-buffer and SLVT figures of the routed
   design are open, and so are the project's scripts on the final netlist (`make check-own`).
 - The router leaves 57 violations on M3, every one between a signal wire and a VDD or VSS via-stack pad of the
-  grid (M2 rails to M9 straps at every crossing). The grid needs sparser stacks through M3, which restarts the
-  flow from the floorplan. The router now stops after iteration 14, before the step that ran out of memory.
+  grid. The M2-to-M9 stacks are as wide as the 0.8 um straps and stand at every rail, which blocks about 37% of the
+  M3 tracks at each row. The grid needs narrower or sparser stacks, which restarts the flow from the floorplan. The router now stops after iteration 14, before the step that ran out of memory.
 - The global-route stage's incremental repair is skipped (`flow/settings/route.mk`), because its reroute stopped
   the stage on this design. Timing rests on the repair after the tree until the routed figures are read.
 - Three mutant survivors are argued, not proved, to be unobservable at the ports (`doc/verification.rst`).
