@@ -13,9 +13,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
 
-# The default via arrays above M6 break the deck's cut spacing, so every stack uses a wider cut pitch.
+# The default via arrays above M6 break the deck's cut spacing, so every stack uses a wider cut pitch. A rail meets
+# each strap of its net every 0.54 um, so a stack as wide as the strap (seven cuts) closed about a third of the
+# M3 tracks along the whole core height, and the router was left with spacing violations there. One cut per stack,
+# on the routing tracks of M3 to M7, blocks one M3 track in 120 under each strap pair. Each stack then carries the
+# current of a 4.32 um rail segment, some microamperes.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 1 -ongrid {M3 M4 M5 M6 M7}
 
 # MESH
 # pdngen builds no stack from the rails through a layer that has straps in the same grid, so the horizontal M8
