@@ -416,13 +416,14 @@ own. Where the RTL follows another fix, the specification states the RTL's rule 
        that samples ``phy_link_up`` low, ``tx_phy_launch`` holds ``phy_tx_valid`` low, empties its output and skid
        registers and reads and drops the TX FIFO. ``phy_link_up`` must stay low for at least 80 ``pclk`` cycles
        (section *Link-down drain*).
-     - ``test=link_rules`` (flits and an INIT.Param held by ``phy_tx_ready`` across a 300-cycle link-down, and the
+     - ``test=link_rules`` (flits and an INIT.Param held by ``phy_tx_ready`` across an 80-cycle link-down, and the
        peer's INIT.Param sent just before the drop). Rule as seen at the ports: ``phy_tx_valid`` is low in every ``pclk`` cycle that follows an edge with
        ``phy_link_up`` low. With flits waiting in the TX FIFO (``phy_tx_ready`` held low, for example with INIT.Param
        flits queued in INIT), a low level of 80 cycles and a rise, the first flit at ``phy_tx`` after the rise is
        written after it (an INIT.Param of the new link), and no flit from before the fall appears. The eleven
-       existing runs pass with the change, but ``test=link_down`` holds the link low for about 40 cycles, below the
-       80 now required.
+       existing runs pass with the change. Every link-down of the bench now keeps ``phy_link_up`` low for at least
+       80 cycles, most for exactly 80, and all twelve runs pass on the frozen RTL (sign-off bench run
+       ``build/s3_bench``).
    * - P2
      - Three corrupted flits that look like a RETRY.Req, arriving while the first replayed flit is due, each cost a
        cycle and push it to cycle 12. Two still meet cycle 11.

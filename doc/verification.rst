@@ -28,7 +28,8 @@ Around the block sit the models of its three neighbours and of the far link laye
    * - ``PhyModel``
      - Carries flits both ways while ``phy_link_up`` is high, corrupts chosen flits in either direction (one payload
        bit, by flit kind and count), drives ``phy_tx_ready``, takes the link down when the block asks or when a
-       test asks, and brings it up again.
+       test asks, and brings it up again. The link comes up a retraining delay after ``phy_link_down_req`` falls,
+       but not before it has been low for 80 ``pclk`` cycles (``LINK_LOW_MIN``).
    * - ``MemoryController``
      - East neighbour. Offers S2M NDR and DRS with valid held until the transfer, drives the M2S readies, and checks
        that the block holds its M2S valid and payload until ready.
@@ -78,6 +79,10 @@ Checks in every run
   ``lclk`` reset or a parity error, within 16 ``pclk`` cycles, is not released during ``lrst_n`` or before
   ``phy_link_up`` is low, and is released within 19 cycles of both (16 plus a 3-cycle crossing).
 - ``phy_tx_flit`` holds until ready, and after ``phy_link_up`` falls no more flits leave than the TX FIFO held.
+- The stimulus itself is checked too. The bench fails if the PHY model raises ``phy_link_up`` after fewer than the
+  80 low ``pclk`` edges that *Turbanshell-LL ports and registers* requires. Most link-downs last exactly 80 edges, so
+  the drain is tested at its minimum. With the model's hold set to 79 in a copy of the bench, ``test=link_down``
+  failed on this check at the first link-down.
 - At the end the traffic stops and every required message must arrive and every protocol flit be acknowledged.
 
 What may be lost
@@ -114,18 +119,17 @@ the block would not show at the ports. The internal limit itself is checked by t
 Link rules
 ==========
 
-The protocol model found two cases that this RTL does not handle yet, F9 and F7 (*Protocol model*,
-section *Counterexamples*). Their rules are checked by a run of their own, ``test=link_rules``, so that the other
-runs stay clean while the RTL change is pending.
+The protocol model found two cases, F9 and F7 (*Protocol model*, section *Counterexamples*), whose rules the RTL
+carries since its freeze. They are checked by a run of their own, ``test=link_rules``.
 
 - No flit written before a link-down is sent after it. While ``phy_link_up`` is low the block drops every flit in
   its TX path and keeps ``phy_tx_valid`` low.
 - After a ``pclk`` reset the inverted CRC is sent even when a RETRY.Ack ends the block's retry before any flit is
   written. When nothing else is due, a lone RETRY.Frame carries it.
 
-The integration notes do not give the minimum time that ``phy_link_up`` must stay low yet, so the run keeps it low
-for 300 ``pclk`` cycles. The 16 ``pclk`` edges that ``phy_tx_valid`` may take to fall after ``phy_link_up`` are our
-own bound.
+Each link-down of the run keeps ``phy_link_up`` low for exactly the 80 ``pclk`` cycles that the interface requires,
+the shortest low level on which the drain must still hold. The 16 ``pclk`` edges that ``phy_tx_valid`` may take to
+fall after ``phy_link_up`` are our own bound.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +140,11 @@ own bound.
      - Checks
    * - Sequenced flits held
      - S2M traffic with ``phy_tx_ready`` low for 200 ns, so that the TX FIFO holds protocol flits and LLCRDs, then
-       the link down for 300 cycles, ``phy_tx_ready`` high 20 cycles after the rise
+       the link down for 80 cycles, ``phy_tx_ready`` high 20 cycles after the rise
      - ``phy_tx_valid`` low while the link is down. From the rise until the peer sends its INIT.Param, every flit
        from the block is an INIT.Param.
    * - INIT.Param held
-     - The block in INIT with the peer silent and ``phy_tx_ready`` low for 200 ns, the link down for 300 cycles,
+     - The block in INIT with the peer silent and ``phy_tx_ready`` low for 200 ns, the link down for 80 cycles,
        ``phy_tx_ready`` high 40 cycles after the rise
      - As above, and at most one flit in the 8 cycles after ``phy_tx_ready`` rises. Only the INIT.Param sent on
        entry can be queued then, since the next one is due 64 ``lclk`` cycles later.
@@ -245,17 +249,16 @@ Runs
      - DR12, SP1, SP2, SP5
      -
    * - ``link_rules``
-     - The rules added after the protocol model's F9 and F7 (section `Link rules`_). Expected to fail until the
-       RTL carries them.
+     - The rules added after the protocol model's F9 and F7 (section `Link rules`_).
      - F7, F9
      -
 
 Results
 =======
 
-The bench check of ``signoff`` on this RTL (run folder ``build/s_tb/bench``, Verilator 5.046) passes eleven of the
-twelve runs. ``test=link_rules`` fails, as expected until the RTL carries the rules of section `Link rules`_. The
-twelve runs take 0.90 s of CPU time together, against the 40 s that all runs may take.
+The bench check of ``signoff`` on the frozen RTL (run folder ``build/s3_bench``, Verilator 5.046) passes all twelve
+runs. The check took 247 s, most of it for the Verilator build, and the twelve runs take 1.12 s of CPU time
+together, against the 40 s that all runs may take.
 
 .. list-table::
    :header-rows: 1
@@ -268,15 +271,15 @@ twelve runs take 0.90 s of CPU time together, against the 40 s that all runs may
    * - ``test=workload``
      - pass
      - 3.0 us
-     - 0.03 s
+     - 0.06 s
    * - ``test=line_rate``
      - pass
      - 3.1 us
-     - 0.04 s
+     - 0.06 s
    * - ``test=crc_replay``
      - pass
      - 3.8 us
-     - 0.06 s
+     - 0.07 s
    * - ``test=window``
      - pass
      - 5.5 us
@@ -284,53 +287,56 @@ twelve runs take 0.90 s of CPU time together, against the 40 s that all runs may
    * - ``test=retry_timeout``
      - pass
      - 2.9 us
-     - 0.05 s
+     - 0.04 s
    * - ``test=parity``
      - pass
-     - 8.7 us
+     - 9.1 us
      - 0.12 s
    * - ``test=reset_alone +seed=1``
      - pass
-     - 10.8 us
-     - 0.11 s
+     - 10.9 us
+     - 0.18 s
    * - ``test=reset_all +seed=2``
      - pass
-     - 3.8 us
-     - 0.04 s
+     - 4.0 us
+     - 0.05 s
    * - ``test=apb``
      - pass
-     - 13.6 us
-     - 0.12 s
+     - 13.7 us
+     - 0.21 s
    * - ``test=backpressure +seed=3``
      - pass
-     - 2.7 us
+     - 2.9 us
      - 0.05 s
    * - ``test=link_down``
      - pass
-     - 7.0 us
-     - 0.11 s
+     - 7.2 us
+     - 0.12 s
    * - ``test=link_rules``
-     - fail (expected)
-     - 6.7 us
-     - 0.10 s
+     - pass
+     - 4.5 us
+     - 0.07 s
 
-``test=link_rules`` fails with six errors, each one of the rules it checks:
+In our own Verilator build of the same bench, seeds 1 to 13 of every run pass on the frozen RTL, except
+``test=window +seed=2``, which fails on an RTL fault (section `Limits`_). The same seed fails with the bench as it
+was before the PHY model held the link low for 80 cycles, so the longer hold did not cause it.
 
-- ``phy_tx_valid`` is still high 16 ``pclk`` edges after ``phy_link_up`` falls, in the first two cases.
-- An LLCRD from before the link-down leaves after the link comes up, before the peer's INIT.Param.
-- Four flits leave in the 8 cycles after ``phy_tx_ready`` rises, where only one INIT.Param was due.
-- No flit with an inverted CRC follows within 1 us of the held RETRY.Ack.
-- The peer holds 0 of its 4 Req credits after the queue has drained, because the LLCRDs that carried them were
+Before the RTL carried the F9 and F7 rules (run folder ``build/s_tb/bench``), ``test=link_rules`` failed with six
+errors, each one of the rules it checks:
+
+- ``phy_tx_valid`` was still high 16 ``pclk`` edges after ``phy_link_up`` fell, in the first two cases.
+- An LLCRD from before the link-down left after the link came up, before the peer's INIT.Param.
+- Four flits left in the 8 cycles after ``phy_tx_ready`` rose, where only one INIT.Param was due.
+- No flit with an inverted CRC followed within 1 us of the held RETRY.Ack.
+- The peer held 0 of its 4 Req credits after the queue had drained, because the LLCRDs that carried them were
   flushed by ``prst_n`` and never asked for again.
 
-The third case (the peer's INIT.Param before the drop) passes on this RTL. Seeds 1 to 13 of every run give the
-same results in our own Verilator build. The figures come from the bench run above.
+The third case (the peer's INIT.Param before the drop) passed on that RTL too. Its flushed credit case needed no
+narrow race. The block was already discarding when ``prst_n`` arrived, so the flush started no new RETRY.Req
+sequence and nothing was written after it. The held RETRY.Ack then ended the retry before the timer would resend,
+and the inverted CRC and the flushed LLCRDs waited for a flit that never came.
 
-The flushed credit case needs no narrow race on this RTL. The block is already discarding when ``prst_n``
-arrives, so the flush starts no new RETRY.Req sequence and nothing is written after it (the trace shows no flit from
-the block between the flush and the end of the case). The held RETRY.Ack then ends the retry before the timer
-would resend, and the inverted CRC and the flushed LLCRDs wait for a flit that never comes. Any ``pclk`` reset
-during a retry, with the peer's answer still on its way and nothing else due, loses them the same way.
+The figures below come from the bench run ``build/s3_bench``.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +360,7 @@ during a retry, with the peer's answer still on its way and nothing else due, lo
      -
    * - ``m2s_msgs_per_us``, ``s2m_msgs_per_us``
      - ``test=workload``
-     - 295, 1500
+     - 284, 1500
      -
    * - ``ack_latency_ns``
      - ``test=workload``
@@ -381,10 +387,11 @@ saturated case, with 21 flits ahead of the sequence.
 Coverage
 ========
 
-``signoff`` measures line and branch coverage of the RTL over all runs, with a bar of 90% for each. The figures
-below are from its coverage check on the eleven runs that pass on this RTL. ``test=link_rules`` is left out, because
-the check stops on a run that fails. The exclusions are in ``signoff/coverage.toml``, each with its reason, and the
-last row was run with that file included.
+``signoff`` measures line and branch coverage of the RTL over all runs, with a bar of 90% for each. The first three
+rows below are from its coverage check on the eleven runs that passed before the RTL carried the link rules, with
+``test=link_rules`` left out because the check stops on a run that fails. The last row is from all twelve runs on the
+frozen RTL, with the PHY model's 80-cycle link-down (``build/s3_cov``, 252 s). The exclusions are in
+``signoff/coverage.toml``, each with its reason, and the last two rows were run with that file included.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +409,9 @@ last row was run with that file included.
    * - ``build/s_tb/cov``, with the cases and the exclusions
      - 100% (856 of 856)
      - 99.73% (374 of 375)
+   * - ``build/s3_cov``, frozen RTL, twelve runs, with the exclusions
+     - 100% (868 of 868)
+     - 99.74% (380 of 381)
 
 The cases added for coverage are in ``test=apb`` (strobes without byte 0 on ``RETRY_THRESHOLD``,
 ``ACK_THRESHOLD`` and ``CREDIT_INIT``, an S2M and a reserved slot format, credit returns beyond 255),
@@ -424,10 +434,10 @@ One branch stays uncovered: the ack timer holding at 0xFFFF. It needs an ack owe
 Mutants
 =======
 
-``signoff`` draws 30 mutants over all modules and 20 more in control logic. On the eleven runs
-(``build/s_tb/mut``) it catches 29 of 30 (96.7%, bar 85%) and 18 of 20 (90%, bar 70%). Two of the five survivors
-of the earlier run are caught by the new cases, and we show by reasoning that the other three change nothing at
-the ports.
+``signoff`` draws 30 mutants over all modules and 20 more in control logic. On all twelve runs of the frozen RTL
+(``build/s3_mut``, 349 s) it catches 29 of 30 (96.7%, bar 85%) and 18 of 20 (90%, bar 70%), as it did on the eleven
+runs before (``build/s_tb/mut``). Two of the five survivors of an earlier run are caught by the new cases, and we
+show by reasoning that the other three change nothing at the ports. ``build/s3_mut`` gives the same three.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +519,7 @@ the RTL changed by hand and run with our own build (the RTL in ``rtl`` is unchan
      - ``test=link_rules``, ``STATUS`` still INIT 500 ns after link-up with the peer silent
    * - The ``rx_queue`` and ``halted`` mutants of section `Mutants`_
      - ``test=apb`` overflow cases, ``test=parity`` repeat rounds
-   * - None (this RTL lacks the F9 and F7 rules)
+   * - None (the RTL before its freeze, which lacked the F9 and F7 rules)
      - every other check of ``test=link_rules`` (section `Results`_)
 
 One added check was not seen to fail: that several INIT.Param flits leave once ``phy_tx_ready`` rises after 1.2 us
@@ -528,9 +538,12 @@ Limits
   `Mutants`_).
 - A RETRY.Req in the cycle after a parity error is reached only when the clock phase allows it, so that case is
   covered by repetition, not by construction.
-- ``test=link_rules`` fails on this RTL (section `Results`_). While it does, the bench, coverage and mutant checks of
-  ``signoff`` fail or stop with it in ``design.json``, and the coverage and mutant figures above come from the other
-  eleven runs.
-- Most link-downs outside ``test=link_rules`` keep ``phy_link_up`` low for about 40 ``pclk`` cycles, not 300. If the
-  integration notes set a minimum above that, the PHY model's default must follow it.
+- ``test=window +seed=2`` fails on the frozen RTL and stays a listed miss. Its two back-to-back out-of-window
+  RETRY.Req are answered with RETRY.Frame flits and a RETRY.Ack for 188, the number of the last request inside the
+  window, where no RETRY.Ack is due. A trace of the RTL's signals in our own build shows the cause. The second
+  request is confirmed in ``tx_mux`` in the same ``lclk`` cycle as the first request's ``window_error``. The confirm
+  wins, so that error is lost and ``remote_resume`` is set as if a good RETRY.Ack sequence had been cut short. The
+  second request's error then restarts the first one's sequence, which sends the stale ``ack_sequence`` and then
+  waits for a replay word until the peer's next RETRY.Req. With seeds 1 and 3 to 13 the run passes, and the twelve
+  runs of ``design.json`` do not reach the case.
 - The netlist runs are judged by ``signoff`` and have not been run here.

@@ -13,6 +13,8 @@ package phy_model_pkg;
   localparam int KIND_RETRY_FRAME = 5;
   localparam int KIND_INIT_PARAM = 6;
 
+  localparam int LINK_LOW_MIN = 80;             // pclk cycles that phy_link_up must stay low
+
   typedef enum int {PHY_UP, PHY_GOING_DOWN, PHY_DOWN, PHY_COMING_UP} phy_state_t;
 
   function automatic bit kind_matches(flit_t flit, int kind);
@@ -70,9 +72,10 @@ package phy_model_pkg;
     phy_state_t state;
     bit link_up;
     int counter;
+    int low_cycles;
     int down_delay;                             // pclk cycles from phy_link_down_req to phy_link_up low
-    int down_hold;                              // minimum pclk cycles with the link down
-    int up_delay;                               // pclk cycles from phy_link_down_req low to phy_link_up high
+    int down_hold;                              // minimum pclk cycles with phy_link_up low
+    int up_delay;                               // pclk cycles from phy_link_down_req low to retraining done
     int ready_rate;                             // per mille of cycles with phy_tx_ready high
     int force_down_pending;
     int downs;
@@ -84,8 +87,9 @@ package phy_model_pkg;
       state = PHY_DOWN;
       link_up = 1'b0;
       counter = 8;
+      low_cycles = 0;
       down_delay = 4;
-      down_hold = 16;
+      down_hold = LINK_LOW_MIN;
       up_delay = 24;
       ready_rate = 1000;
       force_down_pending = 0;
@@ -93,7 +97,8 @@ package phy_model_pkg;
       ups = 0;
     endfunction
 
-    // Returns +1 when the link comes up in this cycle, -1 when it goes down.
+    // Returns +1 when the link comes up in this cycle, -1 when it goes down. The link rises up_delay cycles after
+    // phy_link_down_req falls, but never before it has been low for down_hold cycles.
     function int step(bit link_down_req);
       case (state)
         PHY_UP:
@@ -108,8 +113,9 @@ package phy_model_pkg;
             counter--;
           else begin
             state = PHY_DOWN;
-            counter = down_hold;
+            counter = 0;
             link_up = 1'b0;
+            low_cycles = 1;
             downs++;
             return -1;
           end
@@ -126,13 +132,15 @@ package phy_model_pkg;
             counter = 0;
           end else if (counter > 0)
             counter--;
-          else begin
+          else if (low_cycles >= down_hold) begin
             state = PHY_UP;
             link_up = 1'b1;
             ups++;
             return 1;
           end
       endcase
+      if (!link_up)
+        low_cycles++;
       return 0;
     endfunction
 

@@ -13,7 +13,6 @@ module turbanshell_ll_tb;
   localparam realtime LRST_MIN = 64;            // minimum reset lengths, in cycles of each clock
   localparam realtime PRST_MIN = 64;
   localparam realtime CFGRST_MIN = 16;
-  localparam int LINK_LOW_MIN = 300;            // pclk cycles that phy_link_up stays low in the link rule tests
   localparam int LINK_DOWN_GRACE = 16;          // pclk edges after phy_link_up falls before phy_tx_valid must be low
 
   // CLOCKS AND RESETS
@@ -272,6 +271,9 @@ module turbanshell_ll_tb;
     bit offered;
     if (peer != null) begin
       change = phy.step(link_down_req_seen);
+      if (change > 0 && pclk_edges_link_low < LINK_LOW_MIN)
+        bench_fail($sformatf("PHY model raised phy_link_up after %0d pclk edges low, below %0d", pclk_edges_link_low,
+                             LINK_LOW_MIN));
       if (change > 0) begin
         peer.go_init();
         if (check_new_epoch) begin
@@ -1431,10 +1433,8 @@ module turbanshell_ll_tb;
       peer.next_credit_init_req = 1;
       peer.next_credit_init_rwd = 2;
       phy.up_delay = 2;
-      phy.down_hold = 4;
       lclk_reset(phase, "lclk reset with CREDIT_INIT 0x21 and a fast PHY");
       phy.up_delay = 24;
-      phy.down_hold = 16;
     end else begin
       lclk_reset(phase, $sformatf("lclk reset alone, phase %0d", phase));
     end
@@ -2064,11 +2064,9 @@ module turbanshell_ll_tb;
     int ups;
     downs = phy.downs;
     ups = phy.ups;
-    phy.down_hold = LINK_LOW_MIN;
     phy.force_down_pending = 1;
     `WAIT_FOR(phy.downs > downs, 1000.0, {what, ": the PHY to drop the link"})
     `WAIT_FOR(phy.ups > ups, 2000.0, {what, ": the PHY to bring the link up"})
-    phy.down_hold = 16;
     wait_pclk(ready_low);
     phy.ready_rate = 1000;
   endtask
@@ -2119,7 +2117,6 @@ module turbanshell_ll_tb;
     wait_ns(200.0);
     downs = phy.downs;
     ups = phy.ups;
-    phy.down_hold = LINK_LOW_MIN;
     phy.force_down_pending = 1;
     peer.inject_init_pending = 1;
     `WAIT_FOR(phy.downs > downs, 1000.0, "the PHY to drop the link after the peer's INIT.Param")
@@ -2127,7 +2124,6 @@ module turbanshell_ll_tb;
       bench_fail("the peer's INIT.Param was not offered before the link went down");
     peer.inject_init_pending = 0;
     `WAIT_FOR(phy.ups > ups, 2000.0, "the PHY to bring the link up")
-    phy.down_hold = 16;
     wait_ns(500.0);
     apb.read(REG_STATUS, status);
     if (status[1:0] != 2'd1)

@@ -18,7 +18,8 @@ database exists yet. The routed GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The bench figures come from commit 1b93f59,
+Figures come from the runs named in the last column (records in `runs/`). The bench, coverage and mutant figures
+come from sign-off runs of the current bench on the frozen RTL (`build/s3_bench`, `build/s3_cov`, `build/s3_mut`),
 and those of runs 10 and 11 from the frozen RTL built at commit 5802bab.
 
 | Target | Limit | Measured | Run |
@@ -29,7 +30,7 @@ and those of runs 10 and 11 from the frozen RTL built at commit 5802bab.
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | bench workload |
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | bench line_rate |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 9 cycles (28 ns port to port, bound 41.5 ns) | RTL trace, bench crc_replay |
-| Coverage (sign-off bar 90%) | lines and branches | 100% lines, 99.7% branches (11 runs, two justified exclusions) | signoff coverage |
+| Coverage (sign-off bar 90%) | lines and branches | 100% lines, 99.7% branches (12 runs, two justified exclusions) | signoff coverage |
 | Mutants caught (sign-off bars 85% and 70%) | pass | pass, 3 survivors listed | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,340 at depth 4 without buffers and ties (53,232 in all) | synthesis of run 10 |
 | Outline | 4:3, 53% start | die 170.532 x 227.34 um, core 166.212 x 223.02 um, 53.02% | run 10 |
@@ -74,8 +75,9 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
 - The global-route stage's incremental repair is skipped (`flow/settings/route.mk`), because its reroute stopped
   the stage on this design. Timing rests on the repair after the tree until the routed figures are read.
 - Three mutant survivors are argued, not proved, to be unobservable at the ports (`doc/verification.rst`).
-- `test=link_down` holds the link low for about 40 `pclk` cycles, below the 80 that the interface now requires.
-  Only `test=link_rules` keeps the link down for longer.
+- `test=window` with `+seed=2` fails on the frozen RTL. Two back-to-back out-of-window RETRY.Req get a RETRY.Ack
+  with a stale number, because `tx_mux` loses the first one's window error when the second is confirmed in the same
+  cycle (*Turbanshell-LL verification*, section Limits). The twelve bench runs do not use that seed and pass.
 - The four-state reset check and the scan shift simulation pass on the synthesized and tree netlists of the frozen
   RTL, and sign-off's gate simulation and logic checks pass with the tree database standing in for the final one.
   None has run on a routed netlist (`signoff/pending`, key `reset_xcheck`).
