@@ -23,9 +23,12 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 
 # MESH
 # pdngen builds no stack from the rails through a layer that has straps in the same grid, so the horizontal M8
-# straps form a grid of their own over the same M9 straps.
+# straps form a grid of their own over the same M9 straps. That grid's straps are not obstructions to the rail
+# stacks, so each M8 strap is centred on a rail of its own net and kept narrow enough to clear the other net's
+# rails 0.27 um away. A VSS rail lies 1.08 um above the core edge and a VDD rail 2.43 um above that.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid mesh -layer M8 -width 0.4 -pitch 4.32 -offset 1.08 -nets VSS
+add_pdn_stripe -grid mesh -layer M8 -width 0.4 -pitch 4.32 -offset 3.51 -nets VDD
 add_pdn_stripe -grid mesh -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
