@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 help:
 	@echo "make ci        checks run on every landing (sign-off function groups, flow to global placement, early sign-off)"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make views     hand-off views of the routed block (GDS, LEF, Liberty by corner, netlist, SPEF, SDC)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
 
 # TOOLS
@@ -40,9 +41,9 @@ ci-flow: place check-floorplan early
 
 ci: check-tools bench-signoff ci-flow
 
-# Full rebuild to GDS, then the whole sign-off run and the project's own checks. Both run to the end so that every
-# miss is reported.
-signoff: final
+# Full rebuild to GDS and the hand-off views, then the whole sign-off run and the project's own checks. Both run
+# to the end so that every miss is reported.
+signoff: final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) -k check-own || status=1; \

@@ -10,8 +10,8 @@ function in *Turbanshell-LL specification*.
 
 The block is flat. It has no partition, abstract or timing view inside it, each clock domain has one tree, and its
 timing is closed and judged flat on its own routed database. The chip can time it flat from the final netlist and
-its SPEF, or from views written from the routed block. Views are not written yet, and when they are, each corner
-needs a session of its own, because with several corners loaded the fast view gets the slow clock-to-output.
+its SPEF, or from the views that ``make views`` writes from the routed block. Each corner's Liberty view is written
+in a session of its own, because with several corners loaded the fast view gets the slow clock-to-output.
 
 The block is not signed off. The run records and the README give the routed figures and what is still open. Figures
 below that are not limits are planning figures, and those that rest on the kit's fake SRAM views (abstract and
@@ -123,8 +123,9 @@ the chip budget must leave the block its 3%.
 Hand-off views
 ==============
 
-The Makefile is to build these from the routed database, and its targets for them are still to be written. None of
-them is committed.
+``make views`` builds these from the routed database into ``build/flow/views/base``. None of them is committed.
+The Liberty views are written from the ``func`` constraints without ``set_driving_cell``, since the timing model
+would otherwise count the port's driver into every arc and show the chip better hold than the block has.
 
 .. list-table::
    :header-rows: 1
@@ -132,18 +133,18 @@ them is committed.
 
    * - View
      - Content
-   * - GDS
+   * - GDS (``turbanshell_ll.gds``)
      - The routed block. The macro cells are empty, because the kit's fake views carry no layout.
-   * - LEF
-     - Abstract with pins, obstructions and power pins
-   * - Liberty
-     - Timing model of the block at the sign-off corners (SS, TT, FF)
-   * - Netlist
+   * - LEF (``turbanshell_ll.lef``)
+     - Abstract with pins and obstructions, occupied layers covered to the outline
+   * - Liberty (``turbanshell_ll_SS.lib``, ``_TT``, ``_FF``)
+     - Timing model of the block at the sign-off corners, ``func`` mode
+   * - Netlist (``turbanshell_ll.v``)
      - The final netlist, scan chains stitched
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints for both modes, ``func`` and ``shift``, with a reason beside every exception
+   * - SPEF (``turbanshell_ll.spef``)
+     - Extracted parasitics of the routed block (one rule set serves every corner)
+   * - SDC (``turbanshell_ll_func.sdc``, ``turbanshell_ll_shift.sdc``)
+     - Constraints for both modes, with a reason beside every exception
 
 The hold-buffer figure (hold cells as a share of standard-cell area, limit 10%, planned at 6 to 8%) is to be measured
 on the first routed run by the project's hold-buffer script, which is written but has not yet run on a routed

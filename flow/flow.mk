@@ -31,6 +31,8 @@ FLOORPLAN_INPUTS := $(FLOW_PROJECT)/flow/settings/floorplan.mk $(wildcard $(FLOW
 PLACE_INPUTS := $(FLOW_PROJECT)/flow/settings/place.mk $(wildcard $(FLOW_PROJECT)/flow/place/*.tcl $(FLOW_PROJECT)/flow/report/*)
 CTS_INPUTS := $(FLOW_PROJECT)/flow/settings/cts.mk $(wildcard $(FLOW_PROJECT)/flow/cts/*.tcl)
 ROUTE_INPUTS := $(FLOW_PROJECT)/flow/settings/route.mk $(wildcard $(FLOW_PROJECT)/flow/route/*.tcl)
+ECO_INPUTS := $(FLOW_PROJECT)/flow/settings/route.mk $(FLOW_PROJECT)/constraints/shift.sdc \
+	$(wildcard $(FLOW_PROJECT)/flow/eco/*.tcl $(FLOW_PROJECT)/flow/report/summary.tcl)
 FINAL_INPUTS := $(FLOW_PROJECT)/flow/settings/final.mk $(wildcard $(FLOW_PROJECT)/flow/final/*.tcl)
 
 # STAMP CHECK
@@ -48,7 +50,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final FORCE
+.PHONY: synth floorplan place cts route eco final FORCE
 FORCE:
 
 synth: $(FLOW_STAMPS)/synth
@@ -56,6 +58,7 @@ floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
 cts: $(FLOW_STAMPS)/cts
 route: $(FLOW_STAMPS)/route
+eco: $(FLOW_STAMPS)/eco
 final: $(FLOW_STAMPS)/final
 
 $(FLOW_STAMPS)/synth: FORCE
@@ -74,6 +77,17 @@ $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place FORCE
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts FORCE
 	$(call flow_stage,route,cts,$(ROUTE_INPUTS),do-grt do-route,$(ORFS) do-route)
 
+# Repair on the routed database with extracted parasitics, in func and then in shift, and the changed nets routed
+# again. It reads the router's database and writes 5_route.odb, so it can run again on its own. It is not part
+# of the build yet: its detailed route of the 2,191 changed nets (run 13) rose past a million violations in the
+# first iteration, and the final stage reads the router's database.
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route FORCE
+	$(call flow_stage,eco,route,$(ECO_INPUTS),run eco,\
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco/repair_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func && \
+	  grep -q 'FLW-0973' $(FLOW_LOGS)/5_4_eco_func.log && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco/repair_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift && \
+	  grep -q 'FLW-0971' $(FLOW_LOGS)/5_4_eco_shift.log)
+
 $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route FORCE
 	$(call flow_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(ORFS) do-finish && $(ORFS) do-gds && $(call flow_picture,6_final,M3 M4 M5 M6 M7 OUTLINE PR_bndry))
 
@@ -86,3 +100,30 @@ flow_picture = mkdir -p $(FLOW_OBJECTS) && \
 	openroad -exit -no_init $(FLOW_OBJECTS)/$(1)_def.tcl > $(FLOW_LOGS)/$(1)_def.log && \
 	klayout -zz -r $(FLOW_PROJECT)/flow/report/image.py -rd def_file=$(FLOW_OBJECTS)/$(1).def \
 		-rd png=$(FLOW_REPORTS)/$(1).png -rd lefs="$(FLOW_LEFS)" $(if $(2),-rd layers="$(2)")
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF, the constraints of both modes, and a Liberty view a corner in func mode. The
+# views' SDC leaves out set_driving_cell, since write_timing_model would count the driver into every arc of the
+# clock and data ports and so show the integrator better hold than the block has.
+VIEWS := $(FLOW_WORK)/views/$(FLOW_VARIANT)
+VIEW_CORNERS := SS TT FF
+
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/turbanshell_ll.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/turbanshell_ll.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/turbanshell_ll.spef
+	cp $(FLOW_PROJECT)/constraints/func.sdc $(VIEWS)/turbanshell_ll_func.sdc
+	cp $(FLOW_PROJECT)/constraints/shift.sdc $(VIEWS)/turbanshell_ll_shift.sdc
+	grep -v '^set_driving_cell' $(FLOW_PROJECT)/constraints/func.sdc > $(VIEWS)/model_func.sdc
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb LEF_FILE=$(VIEWS)/turbanshell_ll.lef \
+	  openroad -no_splash -exit $(FLOW_PROJECT)/scripts/write_abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	  ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef SDC_FILE=$(VIEWS)/model_func.sdc \
+	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner VIEW_FILE=$(VIEWS)/turbanshell_ll_$$corner.lib \
+	    openroad -no_splash -exit $(FLOW_PROJECT)/scripts/write_views.tcl > $(VIEWS)/view_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/view_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(VIEWS)
