@@ -89,3 +89,21 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - router: 57 from iteration 13, all signal to supply on M3
      - 55.3% utilization after the tree
      - `Frozen RTL through the tree and detailed route <route_run10.rst>`_
+   * - run 12 (frozen RTL, one-cut rail stacks, commit 0246df2)
+     - GDS; first whole sign-off run
+     - +16.0 routed (pclk -37.7)
+     - -678.6 (pclk)
+     - +2.0 / -12.7 routed, 56 endpoints at FF
+     - 0 (648,390 um)
+     - router 0 after iteration 6; sign-off: a VDD-VSS short, 6,256 markers in 4 judged rules
+     - 55.2% utilization after the tree
+     - `Routed runs 12 and 13 <route_run12.rst>`_
+   * - run 13 (frozen RTL, M8 straps on their own rails, commit 1d457e1)
+     - GDS, views, whole sign-off run (FAIL on drc, slack, clocks, electrical, all pending)
+     - +16.4 routed (pclk -38.0)
+     - -679.8 (pclk)
+     - +1.6 / -12.7 routed, 63 endpoints at FF
+     - 0 (648,390 um)
+     - router 0; sign-off: 4,786 markers in 3 judged rules, no short
+     - 55.2% utilization, hold cells 3.42%, SLVT 6.15%
+     - `Routed runs 12 and 13 <route_run12.rst>`_
