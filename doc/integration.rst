@@ -146,9 +146,8 @@ would otherwise count the port's driver into every arc and show the chip better 
    * - SDC (``turbanshell_ll_func.sdc``, ``turbanshell_ll_shift.sdc``)
      - Constraints for both modes, with a reason beside every exception
 
-The hold-buffer figure (hold cells as a share of standard-cell area, limit 10%, planned at 6 to 8%) is to be measured
-on the first routed run by the project's hold-buffer script, which is written but has not yet run on a routed
-database.
+Hold cells are 3.42% of standard-cell area in run 13 (limit 10%), measured by the project's hold-buffer script on
+the routed database. That database still misses hold by 12.7 ps in func and 78 ps in shift (README, open items).
 
 Scan
 ====

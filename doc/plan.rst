@@ -1064,7 +1064,8 @@ Clock trees
 ===========
 
 The project's insertion and skew script measures every sink, including the macro clock pins, per domain, mode and
-corner. It is written but has not yet run on a routed database.
+corner. On run 13's routed database it fails at SS (lclk insertion 360.1 ps, lclk and pclk skew 84.8 and 85.9 ps)
+and passes at TT and FF. The latest sinks are crossing FIFO macro clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -1121,8 +1122,7 @@ These figures rest on the fake macro views, which are abstract and typical only,
   synthesis. We plan with 6 to 8% in all against the limit of 10% (about 760 um2 of the 7,640 um2 of standard cells
   after the scan swap).
 
-The hold-buffer figure is to be measured on the first routed run by the project's hold-buffer script, which is
-written but has not yet run on a routed database. The crossing macros are clocked from both trees, and their 528-bit
+Run 13's routed database has hold cells on 3.42% of the standard-cell area, by the project's hold-buffer script. The crossing macros are clocked from both trees, and their 528-bit
 buses fan out into the CRC trees, so their pins must meet hold at FF against two roots. Hold repair also lands on replay and CRC paths that are short on setup, so the Vt
 of repair cells matters there.
 
@@ -1132,12 +1132,13 @@ Power grid and IR drop
 - Standard-cell rails on M1 and M2, a mesh of M8 (horizontal) and M9 (vertical) straps joined to the rails and to the
   macros' M4 power pins by via stacks. No power straps on M3 to M7. Block power pins on M9.
 - pdngen builds no via stack from the rails through a layer that has straps in the same grid, so the M8 straps lie
-  in a second grid over the same domain. In place run 3 every shape of ``VDD`` and ``VSS`` is connected. The via
-  spacing of the stacks against the rule deck is not checked yet.
+  in a second grid over the same domain. pdngen then builds rail stacks through that grid's straps unchecked, so
+  each M8 strap is 0.4 um wide and centred on a rail of its own net, clear of the other net's rails. Each rail stack
+  has one cut. Three rules of the deck still fail on the stacks (run 13, README).
 - Static IR drop must stay under 3% per rail, 19 mV at 0.63 V. The macro load is 5 mW per fakeram_256x128 and 2 mW per
   fakeregfile_64x64 at full rate. These are estimates, since the views carry no power. The 61 mW in total is about
   97 mA at 0.63 V, and 43 mW of it sits in the south row.
-- The standard-cell power comes from the workload's activity and is to be measured on the first routed run.
+- Power on the workload's activity is 226.9 mW by sign-off on run 13, with the macro estimates above.
 
 Vt and layers
 =============
@@ -1217,8 +1218,9 @@ models*. Their results have not been recorded yet.
 
 Beside ``signoff`` the project has its own scripts. The floorplan and scan check runs in CI and passes on the placed
 database, and the early sign-off on the placed database of run 3 passes every check it makes. The insertion and
-skew, clock-pin slew, hold-buffer area, Vt mix, scan shift and four-state reset scripts are written and have no
-recorded result yet, because they need the routed database or the final netlist.
+skew, clock-pin slew, hold-buffer area, Vt mix, scan shift and four-state reset scripts ran on run 13's routed
+database and final netlist. All pass but the insertion and skew script at SS, and the clock-pin slew script has
+nothing to measure, since neither SDC limits clock-path slew.
 
 Status
 ======

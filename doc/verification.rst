@@ -544,6 +544,13 @@ Limits
   request is confirmed in ``tx_mux`` in the same ``lclk`` cycle as the first request's ``window_error``. The confirm
   wins, so that error is lost and ``remote_resume`` is set as if a good RETRY.Ack sequence had been cut short. The
   second request's error then restarts the first one's sequence, which sends the stale ``ack_sequence`` and then
-  waits for a replay word until the peer's next RETRY.Req. With seeds 1 and 3 to 13 the run passes, and the twelve
+  waits for a replay word until the peer's next RETRY.Req. Of seeds 1 to 30, seeds 2 and 27 fail, and the twelve
   runs of ``design.json`` do not reach the case.
-- The netlist runs are judged by ``signoff`` and have not been run here.
+- The same trace work found two more faults of the frozen RTL near it. A request confirmed while the previous one's
+  window check is under way takes ``remote_resume`` from a request not yet checked, so an owed RETRY.Ack can be
+  lost, and a single out-of-window request that cuts into a good RETRY.Ack sequence frees the error cycle, so a
+  replayed or new flit can be written ahead of the repeated RETRY.Ack. The bench reaches neither as a failure. An
+  RTL change in which the newest confirmed request owns the remote sequence passes every seed above and sign-off's
+  bench, coverage and mutant checks, but it is not part of the frozen build, so no layout or netlist of it exists.
+- The netlist runs are judged by ``signoff`` (gate simulation of the synthesized and routed netlists of run 13
+  passes, 24 of 24).

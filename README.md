@@ -7,39 +7,43 @@ last 256 transmitted flits in a retry buffer of five SRAM macros, and replays th
 64-flit crossing FIFOs of nine two-clock macros each sit between `pclk` and `lclk`, and an APB4 slave on `cfgclk`
 holds timeouts, thresholds, credits and error counters. The block is hardened flat in ASAP7 at 1.0625 GHz.
 
-![Placed layout](runs/placed.png)
+![Routed layout, run 13](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit ef3df09 (outline below). Sign-off's lock, design, bench,
 coverage and mutant checks pass and run in CI, with the floorplan and scan check and the early sign-off on the
-placed database. The frozen RTL has been built through the clock tree and global route with timing and hold met
-on placement estimates. Detailed routing (runs 10 and 11) converged to 57 violations, all between signal wires and the
-power grid's via stacks on M3, and was then killed for memory in the router's stubborn-tiles step, so no routed
-database exists yet. The routed GDS and the whole sign-off run are still open.
+placed database. Run 13 (built at commit 1d457e1) is the first routed, GDS-complete build of the frozen RTL: the
+router ends with no violation, and the whole `signoff` run passes 24 checks, among them LVS, routing, IR drop,
+power and gate simulation. It fails on DRC (three rules from the power grid's via stacks), timing (setup -11.3 ps,
+hold -12.7 ps in func, -78 ps between domains in shift), one clock net's pin slew and signal slew, each listed in
+`signoff/pending` with its figure. The repair that closed those timing and slew misses on the routed database
+cannot be rerouted yet, so it is not part of the build.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The bench, coverage and mutant figures
-come from sign-off runs of the current bench on the frozen RTL (`build/s3_bench`, `build/s3_cov`, `build/s3_mut`),
-and those of runs 10 and 11 from the frozen RTL built at commit 5802bab.
+Routed figures are from run 13, built at commit 1d457e1 (records in `runs/`, sign-off figures in
+`runs/signoff.csv`). The bench, coverage and mutant figures come from sign-off on the current bench and the frozen
+RTL, in the same sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | +22.7 ps after the tree, placement estimates | run 10 |
-| pclk setup | WNS >= 0 at 1.0 ns | +74.3 ps after the tree, placement estimates | run 10 |
-| Hold, every domain and corner, both modes | >= 0 | +8.8 ps at FF after the tree (flow's repair, placement estimates); routed figure open | run 10 |
-| RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | bench workload |
-| RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | bench line_rate |
+| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | +16.4 ps routed | run 13, flow report |
+| pclk setup | WNS >= 0 at 1.0 ns | -11.3 ps (sign-off), 15 endpoints from `phy_tx_ready`; open | run 13, signoff slack |
+| Hold, every domain and corner, both modes | >= 0 | func -12.7 ps at FF (27 endpoints), shift -78.4 ps (400, paths between domains); open | run 13, signoff slack |
+| RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | signoff bench |
+| RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | signoff bench |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 9 cycles (28 ns port to port, bound 41.5 ns) | RTL trace, bench crc_replay |
 | Coverage (sign-off bar 90%) | lines and branches | 100% lines, 99.7% branches (12 runs, two justified exclusions) | signoff coverage |
 | Mutants caught (sign-off bars 85% and 70%) | pass | pass, 3 survivors listed | signoff mutants |
-| Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,340 at depth 4 without buffers and ties (53,232 in all) | synthesis of run 10 |
+| Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,317 logic cells at depth 4 (53,209 from synthesis in all) | signoff size |
 | Outline | 4:3, 53% start | die 170.532 x 227.34 um, core 166.212 x 223.02 um, 53.02% | run 10 |
-| Insertion delay lclk / pclk | < 350 ps | 225.5 / 185.6 ps at SS, placement estimate | run 10 |
-| Skew per domain | < 80 ps | 24.9 / 24.7 / 3.3 ps (lclk, pclk, cfgclk) at SS, same estimate | run 10 |
-| Hold buffers | < 10% of cell area | 3.58% after the tree (routed figure open) | run 10 |
-| SLVT share | < 25% of cells | 6.10% after the tree | run 10 |
-| Static IR drop | < 3% per rail | open | |
-| Routing and DRC | no violation | open: 57 router violations on M3 (signal to supply) at iteration 15 | runs 10, 11 |
+| Insertion delay lclk / pclk | < 350 ps | 360.1 / 297.0 ps at SS, routed; lclk open | run 13, check-clock-tree |
+| Skew per domain | < 80 ps | 84.8 / 85.9 / 28.0 ps (lclk, pclk, cfgclk) at SS, routed; open | run 13, check-clock-tree |
+| Clock-pin slew at TT | <= 60 ps | 82.4 ps on one cfgclk leaf (11 registers); open | run 13, signoff clocks |
+| Hold buffers | < 10% of cell area | 3.42% | run 13, check-hold-buffers |
+| SLVT share | < 25% of cells | 6.15% | run 13, check-vt |
+| Static IR drop | < 3% per rail | sign-off's ir check passes; the flow's analysis reads 1.46% VDD, 1.14% VSS | run 13 |
+| Routing, LVS | no violation | router 0 violations, LVS and routing pass | run 13 |
+| DRC | no judged rule | 4,786 markers in 3 rules in 83 of 414 windows (via stacks of the grid); open | run 13, signoff drc |
 
 ## Building and testing
 
@@ -50,8 +54,8 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
   placement, holds the placed design to the floorplan and scan targets, and runs `signoff --early` on it.
   `.ci/run` installs what it needs and calls it.
 - `make model` runs the Murphi protocol models (outside CI).
-- `make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the project's
-  own checks.
+- `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`) and runs
+  the whole sign-off and the project's own checks. The layout picture above is drawn by `make final`.
 
 `build/` holds every result and is never committed.
 
@@ -66,19 +70,19 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
 
 ## Open items
 
-- The routed database and GDS (run 11), the final stage, and the whole `signoff` run in both modes with
-  runs/signoff.csv. Until then the hold, IR drop, clock-pin slew, hold-buffer and SLVT figures of the routed
-  design are open, and so are the project's scripts on the final netlist (`make check-own`).
-- The router leaves 57 violations on M3, every one between a signal wire and a VDD or VSS via-stack pad of the
-  grid. The M2-to-M9 stacks are as wide as the 0.8 um straps and stand at every rail, which blocks about 37% of the
-  M3 tracks at each row. The grid needs narrower or sparser stacks, which restarts the flow from the floorplan. The router now stops after iteration 14, before the step that ran out of memory.
-- The global-route stage's incremental repair is skipped (`flow/settings/route.mk`), because its reroute stopped
-  the stage on this design. Timing rests on the repair after the tree until the routed figures are read.
+All are listed in `signoff/pending`, with the records in `runs/route_run12.rst`.
+
+- DRC: the one-cut rail stacks bend M5 and leave V7 without M7 enclosure (`-ongrid`), and the macros' stacks are
+  wider than M7 allows. A trial grid cleared those rules and broke two others, so the grid is still open.
+- Timing, slew and port buffers: the routed-database repair in `flow/eco` fixed setup, func and shift hold, the
+  long clock net and the scan port buffers on run 13, but its reroute of the 2,191 changed nets did not converge, so
+  `make final` does not use it yet (`make eco` runs it alone).
+- Clock trees on routed parasitics miss at SS: lclk insertion 360.1 ps, skew 84.8 ps (lclk) and 85.9 ps (pclk),
+  with crossing FIFO macro clock pins last.
+- `test=window` with `+seed=2` or `+seed=27` fails on the frozen RTL. Two back-to-back out-of-window RETRY.Req get
+  a RETRY.Ack with a stale number, because `tx_mux` loses the first one's window error when the second is confirmed
+  in the same cycle (*Turbanshell-LL verification*, section Limits). Two related faults were found by reasoning. An
+  RTL change passes the bench, coverage and mutants but is not in the frozen build.
 - Three mutant survivors are argued, not proved, to be unobservable at the ports (`doc/verification.rst`).
-- `test=window` with `+seed=2` fails on the frozen RTL. Two back-to-back out-of-window RETRY.Req get a RETRY.Ack
-  with a stale number, because `tx_mux` loses the first one's window error when the second is confirmed in the same
-  cycle (*Turbanshell-LL verification*, section Limits). The twelve bench runs do not use that seed and pass.
-- The four-state reset check and the scan shift simulation pass on the synthesized and tree netlists of the frozen
-  RTL, and sign-off's gate simulation and logic checks pass with the tree database standing in for the final one.
-  None has run on a routed netlist (`signoff/pending`, key `reset_xcheck`).
-- No timing views (Liberty, abstract) of the block are written yet.
+- The global-route stage's incremental repair is skipped (`flow/settings/route.mk`), because its reroute stopped
+  the stage on this design.
