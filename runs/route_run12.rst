@@ -145,7 +145,9 @@ in ``signoff/pending``:
    * - electrical
      - slew over 0.32 ns on 9 pins at SS and 47 at FF, 17 scan ports with no buffer
 
-Power on the workload activity is 226.9 mW, and ``ir`` passes. The project's own checks on run 13's final
+Power on the workload activity is 226.9 mW, and ``ir`` passes with 1.33% on VDD and 2.26% on VSS (15.8 mV at a TX
+FIFO macro), fed over the M9 pins. A second whole run with these items in ``signoff/pending`` ended ``SIGNOFF
+OPEN``, 25 checks passed (``record`` among them) and drc, slack, clocks and electrical open. The project's own checks on run 13's final
 netlist and SPEF (``make check-own``):
 
 .. list-table::

@@ -16,7 +16,8 @@ router ends with no violation, and the whole `signoff` run passes 24 checks, amo
 power and gate simulation. It fails on DRC (three rules from the power grid's via stacks), timing (setup -11.3 ps,
 hold -12.7 ps in func, -78 ps between domains in shift), one clock net's pin slew and signal slew, each listed in
 `signoff/pending` with its figure. The repair that closed those timing and slew misses on the routed database
-cannot be rerouted yet, so it is not part of the build.
+cannot be rerouted yet, so it is not part of the build. With every miss listed, the whole run ends `SIGNOFF OPEN`
+(25 checks passed, 4 open).
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ RTL, in the same sign-off run.
 | Clock-pin slew at TT | <= 60 ps | 82.4 ps on one cfgclk leaf (11 registers); open | run 13, signoff clocks |
 | Hold buffers | < 10% of cell area | 3.42% | run 13, check-hold-buffers |
 | SLVT share | < 25% of cells | 6.15% | run 13, check-vt |
-| Static IR drop | < 3% per rail | sign-off's ir check passes; the flow's analysis reads 1.46% VDD, 1.14% VSS | run 13 |
+| Static IR drop | < 3% per rail | 1.33% VDD, 2.26% VSS (15.8 mV at a TX FIFO macro), fed over the M9 pins | run 13, signoff ir |
 | Routing, LVS | no violation | router 0 violations, LVS and routing pass | run 13 |
 | DRC | no judged rule | 4,786 markers in 3 rules in 83 of 414 windows (via stacks of the grid); open | run 13, signoff drc |
 
