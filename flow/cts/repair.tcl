@@ -165,6 +165,67 @@ foreach net [$block getNets] {
 }
 utl::info FLW 964 "$moved leaf buffers moved to the centre of their registers"
 
+# BRANCH BUFFERS AT THEIR LOADS
+# On release run 1.0's pclk tree two branch buffers of the tree builder stood at (101, 87) and (90, 87) um while
+# their leaf buffers lay 60 to 90 um west, beside the TX FIFO macros. One 110 to 134 um wire carried each branch's
+# fifteen leaf inputs, so those leaves' registers took the clock 60 ps after the rest (pclk skew 88.1 ps at SS).
+# A buffer whose loads are all leaf or macro clock buffers (the builder's dummy loads aside), and whose loads'
+# centre lies more than 30 um away, is moved to that centre, so that the long wire is on its input with one load.
+# The root buffer after each clock mux stays where the builder put it.
+source $::env(PROJECT_DIR)/scripts/clock_network.tcl
+proc leaf_level_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || ![string match BUF* [$master getName]]} { return 0 }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+set branches_moved 0
+foreach tree {lclk pclk cfgclk} {
+  set walk [clock_tree_walk $block $tree]
+  set parent [dict get $walk parent]
+  foreach cell [dict get $walk cells] {
+    if {![leaf_level_buffer $cell]} continue
+    set driver [dict get $parent $cell]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set dummies {}
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [$cell getLocation] cell_x cell_y
+    set distance [expr {abs($centre_x - $cell_x) + abs($centre_y - $cell_y)}]
+    if {$distance <= 30 * $dbu} continue
+    utl::info FLW 985 [format "%s branch %s moved %.1f um to the centre of its %d loads (%.1f, %.1f)" $tree \
+      [$cell getName] [expr {double($distance) / $dbu}] $count [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+    $cell setLocation $centre_x $centre_y
+    # The builder's dummy loads on the branch stay beside it.
+    foreach dummy $dummies {
+      $dummy setLocation $centre_x $centre_y
+    }
+    incr branches_moved
+  }
+}
+utl::info FLW 986 "$branches_moved branch buffers moved to the centre of their leaf buffers"
+
 # PROPAGATED CONSTRAINTS
 # Port budgets count from the mean clock arrival, which needs the built tree.
 set ::clock_tree_built 1
@@ -176,7 +237,6 @@ estimate_parasitics -placement
 # One level above the leaves suited the lclk macros on the trial build's global route, but set pclk's about 20 ps
 # ahead of its earliest register. A macro buffer whose pin comes earlier than its tree's mean register arrival by
 # more than half a leaf stage is moved down to the leaf buffer's input net.
-source $::env(PROJECT_DIR)/scripts/clock_network.tcl
 set means [dict create]
 set tree_of [dict create]
 foreach tree {lclk pclk cfgclk} {
@@ -217,7 +277,41 @@ utl::info FLW 966 "$lowered of [llength $::macro_levels] macro clock buffers mov
 # TIMING REPAIR
 # The HB delay cells are freed for hold alone: one cell then serves a macro input that needs 50 ps.
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# scan_mode is held at 0 by case analysis in func, and the resizer then leaves its net alone: on release run 1.0
+# its port buffer drove the clock muxes' selects and the reset bypasses over the whole die with a slew of 0.357 ns
+# at SS. Its case value is lifted while the design is repaired, since slew and load don't depend on it.
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
+# MACRO PIN MARGINS
+# From this estimate to the routed database, release run 1.0 lost 17 ps of setup on phy_tx_ready into the TX FIFO
+# read enables and 13 ps of hold at the RX FIFO write data. The repair here sees 10 ps more hold uncertainty at
+# every macro clock pin and 15 ps more setup uncertainty at the TX FIFO read clocks. An uncertainty set on a pin
+# replaces its clock's, so each pin gets both values. These margins live only in this session, not in the SDC.
+# The clocks' own setup uncertainties are read from the functional SDC, which the timer does not report.
+set sdc_text [read [set sdc_channel [open $::env(PROJECT_DIR)/constraints/func.sdc]]]
+close $sdc_channel
+set macro_margins 0
+foreach tree {lclk pclk cfgclk} {
+  if {![regexp "set_clock_uncertainty -setup (\\S+) \\\[get_clocks $tree\\\]" $sdc_text -> setup]} {
+    utl::error FLW 988 "no setup uncertainty for $tree in constraints/func.sdc"
+  }
+  foreach sink [dict get [clock_tree_walk $block $tree] sinks] {
+    set inst [$sink getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins [pin_name $sink]]
+    set pin_setup $setup
+    if {[string match u_tx_fifo.* [$inst getName]] && [[$sink getMTerm] getName] eq "rclk"} {
+      set pin_setup [expr {$setup + 15.0}]
+    }
+    set_clock_uncertainty -setup $pin_setup $pin
+    set_clock_uncertainty -hold 18.0 $pin
+    incr macro_margins
+  }
+}
+utl::info FLW 987 "$macro_margins macro clock pins repaired with 10 ps more hold uncertainty (15 ps more setup at the TX FIFO read clocks)"
 repair_timing_helper -setup
 unset_dont_use $hold_cells
 repair_timing_helper -hold

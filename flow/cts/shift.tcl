@@ -16,7 +16,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/report/summary.tcl
 
-# Mean scan_clk arrival at the registers of each tree, late, at the slow corner.
+# Mean scan_clk arrival at the registers of each tree, late, at the slow corner, less the amount by which the
+# placement estimate over-reads that tree against the extracted route. On release run 1.0 the estimate read the
+# lclk and pclk means 46.5 and 48.9 ps later than sign-off's SS extraction did (410.3 against 363.8, 416.6 against
+# 367.7), since their long tree wires come out faster when routed, while it read cfgclk, whose scan_clk leg is
+# mostly delay cells, 3.2 ps early (422.1 against 425.3). Balanced on the raw estimate, the cfgclk registers took
+# scan_clk about 60 ps after the lclk registers on the routed database, and shift hold failed by 34.7 ps at SS.
+set ::estimate_offsets {lclk 46.0 pclk 49.0 cfgclk 0.0}
 proc tree_means {} {
   set means [dict create]
   foreach tree {lclk pclk cfgclk} {
@@ -30,7 +36,7 @@ proc tree_means {} {
       incr count
     }
     if {!$count} { utl::error FLW 980 "no register of $tree is clocked by scan_clk" }
-    dict set means $tree [expr {$sum / $count}]
+    dict set means $tree [expr {$sum / $count - [dict get $::estimate_offsets $tree]}]
   }
   return $means
 }
@@ -45,7 +51,7 @@ set delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1
 set tolerance 12.0
 foreach cell $delay_cells { unset_dont_use [get_lib_cells */$cell] }
 set means [tree_means]
-utl::info FLW 981 "scan_clk mean arrival before: [dict map {tree value} $means {format %.1f $value}]"
+utl::info FLW 981 "scan_clk mean arrival before, less the estimate offsets: [dict map {tree value} $means {format %.1f $value}]"
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set added {}
 foreach tree {lclk pclk cfgclk} {
