@@ -12,8 +12,8 @@ The block is flat. It has no partition, abstract or timing view inside it, each 
 timing is closed and judged flat on its own routed database. The chip can time it flat from the final netlist and
 its SPEF, or from the views that ``make views`` writes from the routed block.
 
-The block is not signed off. Figures marked release run 1.0 come from the release run of commit b62e636 and its
-sign-off (``runs/release_1_0.rst``); the figures that still name run 13 are from the frozen RTL's routed build and
+The block is not signed off. Figures marked release run 1.1 come from the release run of commit 7ad797f and its
+sign-off (``runs/release_1_1.rst``); the figures that still name run 13 are from the frozen RTL's routed build and
 are kept only where the release run did not measure the same thing. Figures that rest on the fake macro views are
 estimates, and section `Estimates`_ lists them.
 
@@ -49,7 +49,7 @@ The three functional clocks are asynchronous to each other and to ``scan_clk``, 
 relation between them. The specification limits skew to 80 ps in each domain.
 
 Insertion is measured from the clock port by the project's clock-tree script, over every sink of the domain with the
-macro clock pins included, on the routed parasitics of release run 1.0 (``runs/release_1_0.rst``):
+macro clock pins included, on the routed parasitics of release run 1.1 (``runs/release_1_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -62,38 +62,39 @@ macro clock pins included, on the routed parasitics of release run 1.0 (``runs/r
      - FF
    * - ``lclk``
      - ``lclk``
-     - 241.8 to 299.5 (57.7)
-     - 186.9 to 234.9 (48.0)
-     - 157.6 to 200.8 (43.2)
+     - 244.1 to 293.4 (49.3)
+     - 187.1 to 231.3 (44.2)
+     - 155.6 to 197.2 (41.7)
    * - ``pclk``
      - ``pclk``
-     - 174.5 to 262.7 (88.1)
-     - 134.5 to 215.2 (80.7)
-     - 113.0 to 191.5 (78.5)
+     - 168.8 to 206.0 (37.2)
+     - 129.8 to 161.0 (31.3)
+     - 108.2 to 136.9 (28.7)
    * - ``cfgclk``
      - ``cfgclk``
-     - 155.5 to 182.1 (26.6)
-     - 115.7 to 138.5 (22.8)
-     - 94.1 to 114.9 (20.8)
+     - 150.9 to 183.7 (32.8)
+     - 112.6 to 140.8 (28.2)
+     - 91.4 to 117.3 (25.8)
    * - ``lclk`` tree
      - ``scan_clk``
-     - 340.3 to 398.0
-     - 256.9 to 304.9
-     - 212.2 to 255.4
+     - 379.4 to 428.7
+     - 279.9 to 324.1
+     - 224.5 to 266.2
    * - ``pclk`` tree
      - ``scan_clk``
-     - 332.0 to 420.1
-     - 247.6 to 328.3
-     - 201.8 to 280.3
+     - 387.9 to 425.0
+     - 282.4 to 313.7
+     - 223.6 to 252.3
    * - ``cfgclk`` tree
      - ``scan_clk``
-     - 420.6 to 447.3
-     - 304.3 to 327.1
-     - 240.6 to 261.3
+     - 382.8 to 415.6
+     - 276.1 to 304.3
+     - 216.0 to 241.8
 
-The pclk skew misses the limit at SS and TT (an open item). The port budgets count from the mean arrival at the
+Every tree meets the skew limit at every corner. In shift the three trees take ``scan_clk`` within 50 ps of each
+other, through delay cells on the ``scan_clk`` legs of the pclk and cfgclk muxes. The port budgets count from the mean arrival at the
 registers behind each interface, which is the figure that the PHY's and the memory controller's trees should match.
-``make port-clock-report`` gives it for every corner (release run 1.0, func):
+``make port-clock-report`` gives it for every corner (release run 1.1, func):
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +105,17 @@ registers behind each interface, which is the figure that the PHY's and the memo
      - TT
      - FF
    * - ``phy_*`` (pclk)
-     - 178.0 / 198.1 / 261.5
-     - 138.0 / 157.1 / 210.7
-     - 116.7 / 135.4 / 184.7
+     - 168.8 / 182.3 / 205.9
+     - 129.8 / 141.9 / 161.0
+     - 108.2 / 119.8 / 136.9
    * - ``m2s_*``, ``s2m_*`` (lclk)
-     - 241.8 / 271.3 / 299.5
-     - 186.9 / 210.3 / 234.9
-     - 157.6 / 177.6 / 200.8
+     - 246.3 / 261.3 / 293.1
+     - 189.2 / 201.5 / 229.9
+     - 157.7 / 168.6 / 195.3
    * - ``apb_*`` (cfgclk)
-     - 155.5 / 159.8 / 182.1
-     - 115.7 / 119.6 / 138.5
-     - 94.1 / 97.9 / 114.9
+     - 150.9 / 155.7 / 183.7
+     - 112.6 / 116.4 / 140.8
+     - 91.4 / 94.9 / 117.3
 
 Port timing
 ===========
@@ -132,26 +133,25 @@ output delay is 0. Drivers and loads per edge are in *Turbanshell-LL ports and r
      - Clock
      - func, in and out
      - shift
-     - Worst slack through the ports in func at SS, release run 1.0
+     - Worst slack through the ports in func at SS, release run 1.1
    * - ``phy_*``
      - west
      - ``pclk``
      - 400 ps
      - 2.0 ns
-     - setup -2.2 ps (``phy_tx_ready`` into the TX FIFO read enables, an open item), hold +69.6 ps
+     - setup +20.9 ps, hold +67.4 ps
    * - ``m2s_*``, ``s2m_*``
      - east
      - ``lclk``
      - 425 ps
      - 2.0 ns
-     - setup +8.5 ps, hold +44.9 ps
+     - setup +38.6 ps, hold +31.5 ps
    * - ``apb_*``
      - south
      - ``cfgclk``
      - 5.0 ns
      - 2.0 ns
-     - setup +4,133.6 ps, hold +68.6 ps. In shift the ``apb_pwdata`` inputs are among the hold misses in
-       ``u_apb_regs`` (an open item)
+     - setup +4,142.3 ps, hold +80.7 ps
    * - ``scan_*``
      - south
      - ``scan_clk``
@@ -465,14 +465,14 @@ Power
   to 225.22 um (floorplan database). Each net repeats every 4.32 um, with each ``VDD`` strap 2.16 um east of a
   ``VSS`` strap. The straps end inside the outline, so the chip grid joins them from above.
 - The block's grid uses M8 and M9, and its signals M1 to M7.
-- Power on the workload's activity is 228.2 mW (release run 1.0, sign-off's power check at its default corner),
+- Power on the workload's activity is 227.4 mW (release run 1.1, sign-off's power check at its default corner),
   with the macro estimates below.
 - The macros are taken at 5 mW per fakeram_256x128 and 2 mW per fakeregfile_64x64 at full rate, 61 mW for the 23.
   These are estimates, because the fake views carry no power.
-- Static IR drop in release run 1.0, fed over the M9 pins, is 1.59% on ``VDD`` and 2.89% on ``VSS`` (20.2 mV).
+- Static IR drop in release run 1.1, fed over the M9 pins, is 1.59% on ``VDD`` and 2.88% on ``VSS`` (20.2 mV).
 
 The specification's limit of 3% per rail is shared between the chip grid and the block, because their drops add.
-With the release run's drop that leaves the chip 1.41% on ``VDD`` and 0.11% on ``VSS`` from its supply to the
+With the release run's drop that leaves the chip 1.41% on ``VDD`` and 0.12% on ``VSS`` from its supply to the
 block's M9 pins, so the VSS grid of the chip must add almost nothing over the block.
 
 Hold buffers and Vt
@@ -484,23 +484,23 @@ Hold buffers and Vt
 
    * - Figure
      - Limit
-     - Release run 1.0
+     - Release run 1.1
    * - Hold cells, share of standard-cell area
      - under 10%
-     - 4.11% (3,788 HB cells), by the project's hold-buffer script on the routed database
+     - 3.69% (3,400 HB cells), by the project's hold-buffer script on the routed database
    * - Hold buffers, func repair
      -
-     - 2,995, inserted after the tree on the func constraints with ``scan_en`` left free
+     - 2,838, inserted after the tree on the func constraints with ``scan_en`` left free
    * - Hold buffers, shift repair
      -
-     - 788, inserted by the shift session after the tree, besides 5 delay cells on the ``scan_clk`` legs of the
+     - 558, inserted by the shift session after the tree, besides 4 delay cells on the ``scan_clk`` legs of the
        pclk and cfgclk muxes
    * - SLVT share of standard cells
      - under 25%
-     - 6.59%, by the project's Vt script on the final netlist
+     - 6.56%, by the project's Vt script on the final netlist
 
-The release run still misses hold by 3.2 ps in func at FF and by 34.7 ps in shift at SS, so the hold buffers of a
-signed-off block will be a few more than these.
+The release run still misses hold by 4.7 ps at FF on two ``u_rx_crc`` endpoints, in func and in shift, so the hold
+buffers of a signed-off block will be a few more than these.
 
 Hand-off views
 ==============
@@ -548,9 +548,8 @@ Scan
 
 The block has 16 chains, each wholly inside its domain, so no chain hop carries the insertion difference between two
 trees. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those of the chain file that the
-stitch step writes (``scan_chains.txt``), for a placement of commit 3d22757, which builds the netlist of run 13. The
-stitch cuts each domain's flops into chains of equal count, so the lengths follow from the netlist. Run 10's log
-gives the same 764 flops for chain 0.
+stitch step writes (``scan_chains.txt``) in release run 1.1. The stitch cuts each domain's flops into chains of
+equal count, so the lengths follow from the netlist and move by a flop or two when the netlist changes.
 
 .. list-table::
    :header-rows: 1
@@ -560,22 +559,22 @@ gives the same 764 flops for chain 0.
      - Domain
      - Length
      - ``scan_out`` against the bit shifted in
-   * - 0 to 2
+   * - 0 to 3
      - ``lclk``
      - 764
      - true
-   * - 3 to 12
+   * - 4 to 12
      - ``lclk``
      - 763
      - inverted
    * - 13
      - ``pclk``
-     - 875
-     - inverted
+     - 876
+     - true
    * - 14
      - ``pclk``
-     - 874
-     - true
+     - 875
+     - inverted
    * - 15
      - ``cfgclk``
      - 92
@@ -584,7 +583,7 @@ gives the same 764 flops for chain 0.
 ASAP7's scan flop has only a QN output, so a chain of odd length delivers the complement of what went in. Shift
 runs at 200 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1. Every root is switched to ``scan_clk`` by its clock
 mux at the port, ahead of the tree, so the trees are the same in both modes. The block has no clock gates. The
-project's scan shift simulation flushed all 16 chains on run 13's final netlist. The block's constraints cover the
+project's scan shift simulation flushed all 16 chains on release run 1.1's final netlist. The block's constraints cover the
 ``func`` and ``shift`` modes, and capture is not a timed mode of this block.
 
 What integration must not change

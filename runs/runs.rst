@@ -134,3 +134,21 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - router 0; sign-off: every judged rule passes
      - 9,414.1 um2, hold cells 4.11%, SLVT 6.59%
      - `Release run 1.0 <release_1_0.rst>`_
+   * - trial s5 (branch buffers moved, shift offsets, scan_mode repaired)
+     - global route
+     - -8.5 at SS (project's setup on the global-route estimate)
+     - n/a
+     - func -6.3 FF; shift clean at SS and FF (project's setup)
+     - 0
+     - not routed
+     - pclk skew 38.4 ps at global route
+     - `Clock trees judged on the global route <tree_trials.rst>`_
+   * - release run 1.1 (commit 7ad797f, fresh clone, empty build)
+     - GDS, views, whole sign-off run (FAIL on stale pending rows and one hold miss; OPEN with the rows rewritten)
+     - met; +38.6 lclk, +20.9 pclk sign-off at SS
+     - 0
+     - func +19.3 SS, -4.7 FF; shift +14.1 SS, -4.7 FF sign-off
+     - 0
+     - router 0; sign-off: every judged rule passes
+     - 9,391.1 um2, hold cells 3.69%, SLVT 6.56%
+     - `Release run 1.1 <release_1_1.rst>`_

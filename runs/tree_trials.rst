@@ -146,6 +146,80 @@ shift hold misses of run 14 are all at cfgclk registers in ``u_apb_regs``. The g
 two thirds of that error, so balancing on the global route, before detailed routing, is the next step. It is not
 built: it needs an incremental global route of the changed nets after the shift session.
 
+Release 1.0's pclk skew and shift balance
+-----------------------------------------
+
+Release run 1.0 missed the pclk skew limit (88.1 ps at SS) and shift hold (-34.7 ps at SS). Both were read on its
+routed database with sign-off's SS extraction, and on its placed and global-routed databases with the placement and
+global-route estimates.
+
+The 30 latest pclk registers hang on the leaves of two branch buffers of the tree builder,
+``clkbuf_4_5__f_phy_clock`` at (101.1, 87.2) um and ``clkbuf_4_4__f_phy_clock`` at (90.3, 87.2), whose leaf buffers
+stand 60 to 90 um further west, beside the TX FIFO macros (x 4 to 42 um). Each branch wire ran 110 to 134 um with
+its fifteen leaf inputs at the far end, so those leaves took the clock at 211 to 214 ps while the earliest took it
+at 146 ps::
+
+    EARLY 174.5-175.6 8 clkbuf_leaf_115_phy_clock 145.7 (44.1,135.0) ... clkbuf_4_15__f_phy_clock 1.9
+    LATE  260.9-262.7 11 clkbuf_leaf_138_phy_clock 214.4 (37.7,17.3) ... clkbuf_4_5__f_phy_clock 133.3
+
+(register arrival min-max, leaf count, leaf, leaf input arrival, leaf place, branch buffer, branch to leaf in um).
+The tree build now moves every buffer whose loads are all clock buffers to its loads' centre when that lies more
+than 30 um away (FLW-0985). On the trial build (variant s5) it moved 21 buffers, 12 of pclk and 9 of lclk, and pclk
+skew on the global route fell from 96.7 to 38.4 ps.
+
+The shift balance was judged on the same three databases of release run 1.0. The estimate over-reads the large
+trees, whose delay is mostly wire, while it reads the cfgclk leg, mostly delay cells, about right:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean scan_clk arrival at SS (ps)
+     - lclk
+     - pclk
+     - cfgclk
+   * - placement estimate (4_cts.odb)
+     - 410.3
+     - 416.6
+     - 422.1
+   * - global-route estimate (5_1_grt.odb)
+     - 382.7
+     - 385.7
+     - 426.5
+   * - extracted (sign-off's SS SPEF)
+     - 363.8
+     - 367.7
+     - 425.3
+
+Lower clock-wire resistance and capacitance in the placement estimate were tried on the same database and did not
+close the gap (lclk 384.1 ps with 12 ohm and 0.12 fF per um, against 363.8 ps extracted), since the
+stage delays differ too, so the shift session now subtracts the measured over-read from each tree's mean (lclk
+46 ps, pclk 49 ps, cfgclk 0) before it balances. On the trial build it added an HB3 cell to pclk's leg and HB4, HB4
+and HB2 to cfgclk's, and shift hold on the global route was clean at SS and FF.
+
+Release run 1.1 built both changes. Its routed trees, with sign-off's figures beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Release 1.0
+     - Release 1.1
+   * - pclk skew, func (own check)
+     - 88.1 ps
+     - 37.2 ps
+   * - lclk insertion and skew, func (own check)
+     - 299.5 / 57.7 ps
+     - 293.4 / 49.3 ps
+   * - scan_clk arrival, shift, lclk / pclk / cfgclk (own check, min to max)
+     - 336.5 to 385.0 / 316.7 to 401.2 / 429.0 to 458.2 (run 14)
+     - 379.4 to 428.7 / 387.9 to 425.0 / 382.8 to 415.6
+   * - Hold, shift, worst (sign-off)
+     - -34.7 ps
+     - +14.1 ps
+
+The offsets are measured on one build, and a floorplan or tree change can move them. The moved upper buffers are
+placed from their loads' positions before those loads move, since the tree is walked from the root.
+
 Not checked
 -----------
 

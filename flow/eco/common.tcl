@@ -139,3 +139,40 @@ proc eco_legalize {state} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 }
+
+# The detailed router reroutes every net that has guides, on top of the wires that it already has. Each wired net
+# therefore gives its guides up before the route, and they are kept here so that a net that loses its wires later
+# (DRT-1231) can have them back.
+proc eco_clear_guides {unwired} {
+  set keep [dict create]
+  foreach net $unwired { dict set keep [$net getName] 1 }
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $keep [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    if {![llength $guides]} continue
+    dict set saved [$net getName] $guides
+    $net clearGuides
+  }
+  return $saved
+}
+
+proc eco_restore_guides {saved nets} {
+  set restored 0
+  dict for {name net} $nets {
+    if {![dict exists $saved $name] || [llength [$net getGuides]]} continue
+    foreach guide [dict get $saved $name] {
+      lassign $guide layer via_layer x_min y_min x_max y_max congested
+      set box [odb::Rect]
+      $box init $x_min $y_min $x_max $y_max
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    incr restored
+  }
+  return $restored
+}

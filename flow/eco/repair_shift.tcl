@@ -40,6 +40,19 @@ utl::info FLW 970 "func and shift: [eco_changed_cells $::eco_before] cells new, 
   [dict size $touched] nets changed ($destroyed unwired here after global routing),\
   [llength $unwired] nets without wires"
 
+# GUIDES
+# Run 14's trial left the guides of all 64,609 nets in place, and the router then routed every net again over its
+# old wires (805,140 violations at 30% of the first iteration). Only the nets without wires keep their guides.
+set saved_guides [eco_clear_guides $unwired]
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} { incr guided }
+}
+utl::info FLW 974 "guides kept on $guided nets, taken off [dict size $saved_guides] wired nets"
+if {$guided > [llength $unwired]} {
+  utl::error FLW 979 "$guided nets have guides, but only [llength $unwired] are without wires"
+}
+
 # DETAILED ROUTE
 # DRT-1231 (a pin without access point) can stop the router on a net that neither session changed, where a new
 # cell now blocks the access of the net's old wires. Such a net loses its wires and the route starts again.
@@ -64,6 +77,7 @@ if {![llength $unwired]} {
     }
     set blocked [eco_access_nets $drt_log]
     set freed [eco_destroy_wires $blocked]
+    eco_restore_guides $saved_guides $blocked
     if {!$freed} {
       utl::error FLW 976 "DRT-1231 on nets that have no wires left: [dict keys $blocked]"
     }

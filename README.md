@@ -7,27 +7,27 @@ last 256 transmitted flits in a retry buffer of five SRAM macros, and replays th
 64-flit crossing FIFOs of nine two-clock macros each sit between `pclk` and `lclk`, and an APB4 slave on `cfgclk`
 holds timeouts, thresholds, credits and error counters. The block is hardened flat in ASAP7 at 1.0625 GHz.
 
-![Routed layout, release run 1.0](runs/routed.png)
+![Routed layout, release run 1.1](runs/routed.png)
 
-**Status: not signed off. Release 1.0 is commit b62e636**, whose figures below come from one `make signoff` from a
-fresh clone with an empty build folder (`runs/release_1_0.rst`). Its whole sign-off run passes 26 checks, among
-them DRC on every judged rule, LVS, routing, clocks, IR drop, power, bench, coverage, mutants and gate simulation,
-and it ended `SIGNOFF FAIL` because four small misses had no pending row yet. With those rows written (and sign-off's
-slack and electrical checks run again on the same database), slack and electrical are open: setup -2.2 ps at SS,
-func hold -3.2 ps at FF, shift hold -34.7 ps at SS and signal slew on the `scan_mode` net. The project's tree check
-fails on pclk skew at SS and TT. Later commits change documents, records, a port report and the ECO stage that
-`make eco` runs on its own, and none of them changes what `make signoff` builds.
+**Status: not signed off. Release 1.1 is commit 7ad797f**, whose figures below come from one `make signoff` from a
+fresh clone with an empty build folder (`runs/release_1_1.rst`). Its whole sign-off run passes 26 checks, among them
+DRC on every judged rule, LVS, routing, clocks, IR drop, power, bench, coverage, mutants and gate simulation, and it
+ended `SIGNOFF FAIL` on two pending rows that no longer had a miss under them (setup and slew) and on one hold miss.
+With the rows rewritten from that run (and sign-off's slack and electrical checks run again on the same database),
+electrical passes and slack is open on hold at FF alone: -4.7 ps on 2 lclk endpoints in `u_rx_crc`, in func and in
+shift. Every project check passes, the clock trees included. Later commits change documents, records and the ECO
+stage that `make eco` runs on its own, and a comment in the tree script.
 
 ## Targets and results
 
-Figures are from release run 1.0 (commit b62e636): sign-off's unless the row names the project's own check.
+Figures are from release run 1.1 (commit 7ad797f): sign-off's unless the row names the project's own check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | met (+8.5 ps at the east ports) | signoff slack |
-| pclk setup | WNS >= 0 at 1.0 ns | -2.2 ps on 2 endpoints (`phy_tx_ready` into the TX FIFO read enables); open | signoff slack |
-| Hold, func, SS / TT / FF | >= 0 | met at SS and TT; -3.2 ps at FF on 9 RX FIFO `wdata_in` endpoints; open | signoff slack |
-| Hold, shift, SS / TT / FF | >= 0 | -34.7 / -19.8 / -15.4 ps on 11 / 2 / 12 endpoints in `u_apb_regs`; open | signoff slack |
+| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | met (+38.6 ps) | signoff slack |
+| pclk setup | WNS >= 0 at 1.0 ns | met (+20.9 ps, `phy_*` ports) | signoff slack |
+| Hold, func, SS / TT / FF | >= 0 | +19.3 / +5.8 ps; -4.7 ps at FF on 2 endpoints in `u_rx_crc`; open | signoff slack |
+| Hold, shift, SS / TT / FF | >= 0 | +14.1 / +5.8 ps; -4.7 ps at FF on the same 2 endpoints; open | signoff slack |
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | signoff bench |
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | signoff bench |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 28 ns port to port, bound 41.5 ns | signoff bench |
@@ -35,14 +35,14 @@ Figures are from release run 1.0 (commit b62e636): sign-off's unless the row nam
 | Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20; of 3 survivors one is proved unobservable (`make formal`) | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,963 at depth 4 | signoff size |
 | Outline | fixed at 38,769 um2 | die 170.532 x 227.34 um, core 37,069 um2 | signoff goals |
-| Insertion delay lclk / pclk, SS | < 350 ps | 299.5 / 262.7 ps | check-clock-tree |
-| Skew per domain, SS | < 80 ps | 57.7 / 88.1 / 26.6 ps (lclk, pclk, cfgclk); pclk open (80.7 at TT, 78.5 at FF) | check-clock-tree |
+| Insertion delay lclk / pclk, SS | < 350 ps | 293.4 / 206.0 ps | check-clock-tree |
+| Skew per domain, SS | < 80 ps | 49.3 / 37.2 / 32.8 ps (lclk, pclk, cfgclk) | check-clock-tree |
 | Clock-pin slew at TT | <= 60 ps | pass | signoff clocks |
-| Signal slew | <= 320 ps | 7 pins at SS (`scan_mode` net, worst 357 ps), 6 at FF (worst 322.2 ps); open | signoff electrical |
-| Hold buffers | < 10% of cell area | 4.11% (2,995 placed in func, 788 in shift) | check-hold-buffers |
-| SLVT share | < 25% of cells | 6.59% | check-vt |
-| Static IR drop | < 3% per rail | 1.59% VDD, 2.89% VSS | signoff ir |
-| Workload power | estimate | 228.2 mW | signoff power |
+| Signal slew | <= 320 ps | pass at every corner | signoff electrical |
+| Hold buffers | < 10% of cell area | 3.69% (2,838 placed in func, 558 in shift) | check-hold-buffers |
+| SLVT share | < 25% of cells | 6.56% | check-vt |
+| Static IR drop | < 3% per rail | 1.59% VDD, 2.88% VSS | signoff ir |
+| Workload power | estimate | 227.4 mW | signoff power |
 | Routing, LVS | no violation | pass | signoff routing, lvs |
 | DRC | no judged rule | pass on 83 windows | signoff drc |
 
@@ -75,14 +75,8 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 
 All are listed in `signoff/pending` with their figures.
 
-- Shift hold in `u_apb_regs`: the shift session balances the three trees under `scan_clk` on the placement
-  estimate, and the routed cfgclk tree comes late. Balancing on the global route is the next step
-  (`runs/tree_trials.rst`).
-- pclk skew at SS and TT: its branch points fall on the west FIFO macros and are placed east of them
-  (`runs/tree_trials.rst`).
-- Setup -2.2 ps (`phy_tx_ready` into the TX FIFO read enables) and func hold -3.2 ps at FF (RX FIFO `wdata_in`).
-- Signal slew on the `scan_mode` net, which the flow's design repair skips because the flow holds `scan_mode` by
-  case analysis.
-- The routed-database ECO that would mend such residue does not converge, so it is not part of the build
-  (`runs/eco_trials.rst`).
+- Hold at FF, -4.7 ps on 2 lclk endpoints in `u_rx_crc` (func and shift). The two registers' leaves hang on lclk
+  branches 51 ps apart, and hold is repaired before routing on the placement estimate with 10 ps of margin.
+- The routed-database ECO that would mend such residue is not part of the build. With guides kept only on the
+  changed nets, the router now leaves the other nets' wires in place, and the trials are in `runs/eco_trials.rst`.
 - Two of the three mutant survivors are argued, not proved, unobservable (`doc/verification.rst`).
