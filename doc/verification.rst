@@ -587,13 +587,17 @@ stay survivors, each with its reason below.
    * - TX FIFO, ``read_settle_count[1]`` stuck at 1 (survivor 100)
      - survives
      - The ``pclk`` side leaves CLEARED after one cycle of its settle condition instead of three. The count is a
-       margin for skew between the synchronized bits of the phase code and of the zero pointer, and in a
-       zero-delay simulation they arrive on the same edge. The effect is that the TX FIFO can run again about
-       two ``pclk`` cycles sooner after a flush. That is a change at the ports of the FIFO, so no proof of
-       unobservability can exist there, and the specification bounds the time only from above (32 cycles), so
-       no test from the specification can tell. After a long ``prst_n`` the read side's own request hold lasts
-       longer than the settle count, so the change shows only where the ``lclk`` side waits for the ``pclk``
-       side to leave CLEARED. This is by reasoning and was not run.
+       margin for skew between the synchronized bits of the phase code and of the zero pointer, and in a zero-delay
+       simulation they arrive on the same edge, so the mutant only moves the restart in time. We ran
+       ``test=reset_alone +seed=1`` and ``test=reset_all +seed=2`` in our own Verilator build of the bench, on a
+       copy of the RTL with the mutation made by hand in ``u_tx_fifo`` alone (``build/sim100``). Both pass, as they
+       do on the unchanged copy. After each of the four ``prst_n`` resets alone the ``pclk`` side reaches RELEASED
+       two cycles sooner, the ``lclk`` side, which waits for it to leave CLEARED, returns to RUN one to three
+       ``lclk`` cycles sooner, and the first flit leaves 13 to 14 ``pclk`` cycles after the release instead of 15 to
+       16. The ``pclk`` side returns to RUN in the same cycle as before, because its own request hold after a
+       64-cycle reset outlasts the settle count. The mutant is therefore seen at the ports of the block, so no proof
+       of unobservability can exist. The specification allows up to 32 cycles with no lower bound (*Turbanshell-LL
+       ports and registers*, section *Resets at the ports*), so no test from it can tell.
 
 Proofs
 ------
