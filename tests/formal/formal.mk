@@ -27,6 +27,69 @@ formal-replay-session:
 	  $(FORMAL_SOURCES)/replay_session_check.sv $(FORMAL_WORK)/replay_session_src/
 	@$(call formal_proof,replay_session,$(FORMAL_WORK)/replay_session_src)
 
+# RX CAPTURE MUTANT AT THE RX FIFO (outside make formal and CI)
+# The port_enable term of rx_phy_capture is not proved unobservable. abc pdr finds a reset sequence in which the
+# mutant copy delivers one flit more at the RX FIFO read port, and tests/cases/capture_flush_witness.yw keeps its
+# inputs. formal-capture-flush replays them with yosys sim on both copies and passes only when the outputs part.
+# formal-capture-flush-search reruns the search, which took from 5 to more than 20 minutes, and rewrites the file.
+
+CAPTURE_FLUSH_RTL := sync_cell.sv reset_sync.sv domain_reset.sv regfile_64x64.sv flit_cdc_fifo.sv rx_phy_capture.sv
+CAPTURE_VALID := captured_valid <= phy_rx_valid & port_enable;
+CAPTURE_MUTANT := captured_valid <= phy_rx_valid;
+CAPTURE_WITNESS := tests/cases/capture_flush_witness.yw
+
+# $(1) staging folder, $(2) sed expression applied to the copy besides the module name
+define capture_flush_stage
+rm -rf $(FORMAL_WORK)/capture_flush_* $(1); mkdir -p $(1); \
+  cp $(addprefix $(FORMAL_RTL)/,$(CAPTURE_FLUSH_RTL)) views/fakeregfile_64x64.v \
+    $(FORMAL_SOURCES)/capture_flush_pair.sv $(FORMAL_SOURCES)/capture_flush_check.sv $(1)/; \
+  sed -e 's/^module rx_phy_capture (/module rx_phy_capture_mutant (/' -e '$(2)' \
+    $(FORMAL_RTL)/rx_phy_capture.sv > $(1)/rx_phy_capture_mutant.sv
+endef
+
+# $(1) staging folder. The model task only builds the model that SBY proves, and sim replays the inputs on it.
+define capture_flush_replay
+cd $(1) && $(SBY) -f --prefix ../capture_flush $(abspath $(FORMAL_SOURCES))/capture_flush.sby model \
+  > ../capture_flush.log 2>&1 || { echo "capture_flush: the model was not built (../capture_flush.log)"; exit 2; }; \
+  yosys -q -p "read_rtlil ../capture_flush_model/model/design_prep.il; \
+    sim -r $(abspath $(CAPTURE_WITNESS)) -scope capture_flush_check -assert" > ../capture_flush_replay.log 2>&1; \
+  if grep -q 'Assertion capture_flush_check.*failed' ../capture_flush_replay.log; then \
+    echo "observed    capture_flush: $$(grep -m1 -o 'Assertion capture_flush_check.*failed' ../capture_flush_replay.log)"; \
+  elif grep -q ERROR ../capture_flush_replay.log; then echo "capture_flush: the replay did not run"; exit 2; \
+  else echo "NOT OBSERVED capture_flush: the outputs stay equal"; exit 1; fi
+endef
+
+.PHONY: formal-capture-flush formal-capture-flush-demo formal-capture-flush-search formal-capture-flush-equal
+formal-capture-flush:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/capture_flush_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
+	@grep -qF '$(CAPTURE_MUTANT)' $(FORMAL_WORK)/capture_flush_src/rx_phy_capture_mutant.sv || \
+	  { echo "capture_flush: the mutation did not apply"; exit 1; }
+	@$(call capture_flush_replay,$(FORMAL_WORK)/capture_flush_src)
+
+# The replay on an unchanged copy in place of the mutant must report equal outputs.
+formal-capture-flush-demo:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/capture_flush_same,)
+	@( $(call capture_flush_replay,$(FORMAL_WORK)/capture_flush_same) ); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "caught      capture_flush: no difference on an unchanged copy"; \
+	else echo "NOT CAUGHT  capture_flush: the replay did not report equal outputs"; exit 1; fi
+
+formal-capture-flush-search:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/capture_flush_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
+	@cd $(FORMAL_WORK)/capture_flush_src && $(SBY) -f --prefix ../capture_flush \
+	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby search > ../capture_flush.log 2>&1; \
+	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../capture_flush.log; \
+	if grep -q 'engine_0 (abc pdr) returned FAIL' ../capture_flush.log; then \
+	  python3 $(abspath $(FORMAL_SOURCES))/witness_inputs.py ../capture_flush_search/engine_0/trace.yw \
+	    $(abspath $(CAPTURE_WITNESS)) "make formal-capture-flush-search"; \
+	else echo "capture_flush: no counterexample, $(CAPTURE_WITNESS) left as it was"; exit 1; fi
+
+# The proof with lclk and pclk at equal periods (CLOCKS 1), where the search finds no counterexample.
+formal-capture-flush-equal:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/capture_flush_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
+	@cd $(FORMAL_WORK)/capture_flush_src && $(SBY) -f --prefix ../capture_flush \
+	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby equal > ../capture_flush.log 2>&1; status=$$?; \
+	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../capture_flush.log; exit $$status
+
 # FAILURE DEMONSTRATION
 # The replay proof on a retry_remote copy whose held word is kept through a parity stop, so that a word is held
 # outside a session. The proof must fail on its main assertion, not on a helper.
@@ -47,3 +110,4 @@ formal-fail-demo:
 	if grep -q "Assert failed in replay_session_check: replay_session_check.sv:$$line\." $(FORMAL_WORK)/replay_session.log; then \
 	  echo "caught      replay_session: $$(grep -m1 'Assert failed' $(FORMAL_WORK)/replay_session.log | sed 's/.*Assert/Assert/')"; \
 	else echo "NOT CAUGHT  replay_session: the main assertion did not fail"; exit 1; fi
+
