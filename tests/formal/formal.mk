@@ -90,6 +90,36 @@ formal-capture-flush-equal:
 	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby equal > ../capture_flush.log 2>&1; status=$$?; \
 	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../capture_flush.log; exit $$status
 
+# The same pair in Verilator at fixed clock periods, over a sweep of reset timings (half periods and lclk phase in
+# ps). It fails on any difference at the outputs and on a read side in RELEASED that sees FROZEN. The demo runs it
+# on a copy with phy_rx_valid inverted, where it must fail.
+CAPTURE_SWEEP_CLOCKS := 470,500,0 470,500,311 500,500,0 500,500,125 500,500,375 470,260,0 800,500,0 300,500,0
+
+# $(1) staging folder, $(2) capture valid statement of the copy
+define capture_flush_sweep
+$(call capture_flush_stage,$(1),s/$(CAPTURE_VALID)/$(2)/); \
+  cp $(FORMAL_SOURCES)/capture_flush_sweep_tb.sv $(1)/; \
+  cd $(1) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module capture_flush_sweep_tb \
+    -o sweep --Mdir obj -j 1 $(filter-out capture_flush_pair.sv,$(CAPTURE_FLUSH_RTL)) fakeregfile_64x64.v \
+    rx_phy_capture_mutant.sv capture_flush_pair.sv capture_flush_sweep_tb.sv > build.log 2>&1 || \
+    { echo "capture_flush: the sweep did not build ($(1)/build.log)"; exit 2; }; \
+  failed=0; for clocks in $(CAPTURE_SWEEP_CLOCKS); do \
+    set -- $$(echo $$clocks | tr , ' '); \
+    line=$$(obj/sweep +lclk_half=$$1 +pclk_half=$$2 +lclk_phase=$$3 | grep '^SWEEP'); \
+    echo "$${line:-SWEEP lclk_half $$1 pclk_half $$2 lclk_phase $$3 did not finish}"; \
+    echo "$$line" | grep -q 'differing 0 released_frozen 0$$' || failed=1; \
+  done; exit $$failed
+endef
+
+.PHONY: formal-capture-flush-sweep formal-capture-flush-sweep-demo
+formal-capture-flush-sweep:
+	@$(call capture_flush_sweep,$(FORMAL_WORK)/capture_flush_sweep,$(CAPTURE_MUTANT))
+
+formal-capture-flush-sweep-demo:
+	@if ( $(call capture_flush_sweep,$(FORMAL_WORK)/capture_flush_sweep_bad,captured_valid <= ~phy_rx_valid;) ); then \
+	  echo "NOT CAUGHT  capture_flush sweep: no difference with phy_rx_valid inverted"; exit 1; \
+	else echo "caught      capture_flush sweep: differences with phy_rx_valid inverted"; fi
+
 # FAILURE DEMONSTRATION
 # The replay proof on a retry_remote copy whose held word is kept through a parity stop, so that a word is held
 # outside a session. The proof must fail on its main assertion, not on a helper.
