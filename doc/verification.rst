@@ -543,7 +543,8 @@ Mutants
 runs before (``build/s_tb/mut``). Two of the five survivors of an earlier run are caught by the new cases. The same
 three mutants survive in ``build/s3_mut``, in a repeat of the check on two cores (``build/mut_base``, 423 s) and on
 the RTL change of section `Limits`_ (``build/mut_rtl_s4``, 519 s), under the same survivor numbers. Our own proof shows that one of them changes nothing at the ports of its block (section `Proofs`_). The other two
-stay survivors, each with its reason below.
+stay survivors, each with its reason below, and for both our own runs show a change at the ports of their block or
+its FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -566,18 +567,25 @@ stay survivors, each with its reason below.
        copy of the RTL with the mutation made by hand.
    * - ``rx_phy_capture``, ``port_enable`` stuck at 1 in the capture valid (survivor 23)
      - survives
-     - ``port_enable`` is low while the logic reset is still high on one ``pclk`` edge only, the first after
-       ``prst_n`` arrives. A flit captured on that edge is written on the next edge, on which the logic reset is
-       low and the RX FIFO write side moves from RUN to FROZEN. For a read side in RUN the new write pointer and
-       the FROZEN phase cross to ``lclk`` through synchronizers of equal depth and arrive on the same edge, so the
-       read side freezes before it can read the flit, and the flush then clears both pointers. The drop counter
-       is cleared by the same reset edge, so ``RX_DROPS`` is unchanged. The argument does not cover a read side
-       held in RELEASED after a long reset of its own. Such a side goes to RUN on seeing FROZEN, because FROZEN
-       is not CLEARED, and then reads one entry, so the extra entry would be read if it were written while the
-       write side is in RUN and the read side is still held. By our count of the crossing cycles the write side
-       leaves RELEASED only as the read side's hold ends, which leaves no room for that, but this is reasoning
-       and not a proof. A proof needs both clocks, the 32-cycle request delay and the minimum reset lengths in
-       one model, and we have not built it.
+     - ``port_enable`` is low while the logic reset is still high for one ``pclk`` cycle only, after the first
+       edge that sees ``prst_n``. The mutant takes a flit offered on the next edge and writes it one edge later,
+       on the edge where the RX FIFO write side moves from RUN to FROZEN. A read side in RUN freezes before it
+       can read that flit, because the new write pointer and the FROZEN phase cross to ``lclk`` through
+       synchronizers of equal depth, and the drop counter is cleared by the same reset. A read side still held in
+       RELEASED after a long ``lclk`` reset goes to RUN on seeing FROZEN and reads one entry. Our model of the
+       capture and the RX FIFO on both clocks (section `Proofs`_) reaches that case: both resets low for 64
+       cycles, ``prst_n`` released one cycle before ``lrst_n`` so that the ``pclk`` side runs while the ``lclk``
+       side is still held, and ``prst_n`` again 6 ``pclk`` cycles after its release with a flit on the second
+       edge after it. The mutant's RX FIFO then delivers one flit that the unchanged one does not, 12 ``lclk``
+       cycles after ``lrst_n`` rises. The mutant is therefore seen at the ports of the FIFO, and no proof of
+       unobservability can exist there. The counterexample needs the clock periods to change from cycle to cycle,
+       which the model allows up to a factor of two, and a sweep of 12,544 reset timings at each of eight fixed
+       clock settings found no difference. In the block the extra flit reaches decode about 15 ``lclk`` cycles
+       after the reset, and decode acts on no flit while the link is DOWN. DOWN usually lasts longer than that,
+       because it holds until the configuration refresh has crossed from ``cfgclk`` and the PHY has cycled the
+       link, but it can end within a few cycles when an APB access waiting across the reset completes the refresh
+       and ``phy_link_up`` rises right after the reset. We have not checked whether the block's ports can show
+       the flit in that case, so this survivor has neither a test that catches it nor a proof.
    * - ``tx_mux``, ``replay_active`` stuck at 1 in ``pick_replay`` (survivor 91)
      - proved unobservable
      - Proof ``replay_session`` (section `Proofs`_). A held replay word (``replay_valid``) implies a running
@@ -652,6 +660,80 @@ held outside a session. The proof then fails in its base case on the main assert
 A first try with ``abc pdr`` and the main assertion alone ran for 766 s without a result and was stopped. It is
 not used.
 
+RX capture mutant
+~~~~~~~~~~~~~~~~~
+
+The model ``capture_flush`` (``tests/formal``) joins ``rx_phy_capture``, the RX FIFO and both ``domain_reset``
+instances as the block does, once as built and once with survivor 23 made in a copy of ``rx_phy_capture``, on shared
+inputs. One property says that the read valid, the read data, both flush flags and the drop count of the two copies
+are equal in every step. SBY runs it with ``multiclock on``, and its assumptions are:
+
+- every step is a rising edge of ``lclk``, of ``pclk`` or of both, and at most two edges of one clock come between
+  two of the other. This holds for the clocks of the specification at any phase and for ``pclk`` at the ``lclk``
+  period, but it also lets the periods change from cycle to cycle within a factor of two.
+- Both resets are low from the first step, and every reset lasts at least 64 rising edges of its own clock
+  (*Turbanshell-LL specification*, section *Minimum lengths*). Resets may otherwise come at any time.
+- Functional mode, every register zero at the start, and one flit bit, because the data only rides with the
+  pointers. The PHY inputs and the ``RX_DROPS`` clear toggle are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 18 20 12
+
+   * - Run
+     - What
+     - Engine
+     - Result
+     - Time
+   * - ``capture_flush``, search (``build/formal_try/v3``)
+     - the property, clocks as above
+     - ``abc pdr``
+     - counterexample at step 161
+     - 274 s
+   * - the same search again (``build/formal_cf``)
+     - as above
+     - ``abc pdr``
+     - no result, stopped
+     - 21 min
+   * - ``capture_flush``, equal (``build/formal_try/mode1``)
+     - the property, ``lclk`` and ``pclk`` at equal periods and a fixed phase
+     - ``abc pdr``
+     - no result (frame 162 at most), stopped
+     - 61 min
+   * - ``make formal-capture-flush``
+     - the inputs of the counterexample replayed by ``yosys sim`` on both copies
+     - simulation
+     - outputs differ (mutant), equal (unchanged copy, ``make formal-capture-flush-demo``)
+     - 3 s
+   * - ``make formal-capture-flush-sweep``
+     - the pair in Verilator at fixed periods, 12,544 reset timings at each of eight clock settings
+     - simulation
+     - no difference
+     - 36 s
+
+The counterexample is the case of section `Mutants`_ and shows that the earlier count of the crossing cycles was
+wrong. After the reset at the start ``prst_n`` rises one edge before ``lrst_n``, so the ``pclk`` side's own request
+hold ends first, and it returns to RUN while the ``lclk`` side is still held in RELEASED. ``prst_n`` falls again six
+``pclk`` edges after its release, the mutant writes the flit of the second edge after that, and the ``lclk`` side
+then leaves RELEASED on seeing FROZEN and reads it. The inputs are kept in ``tests/cases/capture_flush_witness.yw``,
+written by ``make formal-capture-flush-search`` with ``tests/formal/witness_inputs.py``, and ``make
+formal-capture-flush`` replays them in 3 s.
+
+The search time varies. The first run found the counterexample in 274 s. A second run, with the same property and
+assumptions on the harness without its cover and two unused taps, had no result after 21 minutes and was stopped.
+The harness as committed adds the equal-period mode and replays the kept inputs with the same result. None of these
+targets is in ``make formal`` or CI, since none is a proof.
+
+The sweep drives the same pair at fixed clock periods: ``lclk`` at 0.94 ns against ``pclk`` at 1.0 ns (two phases),
+both at 1.0 ns (three phases), ``pclk`` at 0.52 ns against ``lclk`` at 0.94 ns, and ``lclk`` at 1.6 ns and at 0.6 ns
+against ``pclk`` at 1.0 ns. Each timing resets both domains for 80 ``pclk`` cycles, releases them up to 6 ns apart
+in either order in 250 ps steps, asserts ``prst_n`` again 0.25 to 16 ns after the later release at four offsets, and
+offers one flit on the second ``pclk`` edge after it. None showed a difference, and the ``lclk`` side was never in
+RELEASED when FROZEN arrived. With ``phy_rx_valid`` inverted in the copy, every timing differed (``make
+formal-capture-flush-sweep-demo``). The count of RELEASED against FROZEN was not seen to count anything, so that
+part of the sweep is untested. A sweep is bounded by its timings and is not a proof. A proof at the fixed
+frequencies of the specification needs 16 and 17 model steps a cycle, and we did not run it.
+
 Added checks
 ============
 
@@ -722,9 +804,10 @@ Limits
 - Counter saturation at 0xFFFF is not reached.
 - The S2M loss window after ``phy_link_up`` falls is our own bound (section `What may be lost`_), and the M2S
   messages in ``rx_queue`` at a link-down are taken as optional although the specification keeps them.
-- The ack timer saturation is not covered (section `Coverage`_). Two mutants survive, one argued to be
-  unobservable without a proof and one that shifts the FIFO restart inside the specification's bound (section
-  `Mutants`_).
+- The ack timer saturation is not covered (section `Coverage`_). Two mutants survive (section `Mutants`_). One
+  delivers an extra flit at the RX FIFO read port in our two-clock model when the clock periods may change from
+  cycle to cycle, and whether that reaches the block's ports is not known. The other moves the TX FIFO restart after
+  ``prst_n`` inside the specification's bound.
 - A RETRY.Req in the cycle after a parity error is reached only when the clock phase allows it, so that case is
   covered by repetition, not by construction.
 - The frozen RTL failed ``test=window`` in three ways, each now a directed case of section `Requests that meet`_

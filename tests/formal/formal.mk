@@ -83,7 +83,7 @@ formal-capture-flush-search:
 	    $(abspath $(CAPTURE_WITNESS)) "make formal-capture-flush-search"; \
 	else echo "capture_flush: no counterexample, $(CAPTURE_WITNESS) left as it was"; exit 1; fi
 
-# The proof with lclk and pclk at equal periods (CLOCKS 1), where the search finds no counterexample.
+# The proof with lclk and pclk at equal periods (CLOCKS 1). One run had no result after an hour.
 formal-capture-flush-equal:
 	@$(call capture_flush_stage,$(FORMAL_WORK)/capture_flush_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
 	@cd $(FORMAL_WORK)/capture_flush_src && $(SBY) -f --prefix ../capture_flush \

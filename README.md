@@ -32,7 +32,7 @@ Figures are from release run 1.0 (commit b62e636): sign-off's unless the row nam
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | signoff bench |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 28 ns port to port, bound 41.5 ns | signoff bench |
 | Coverage (sign-off bar 90%) | lines and branches | pass (4 + 4 points left out with reasons) | signoff coverage |
-| Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20; of 3 survivors one is proved unobservable (`make formal`) | signoff mutants |
+| Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20; of 3 survivors one is proved unobservable (`make formal`), two change their FIFO's outputs in our own runs | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,963 at depth 4 | signoff size |
 | Outline | fixed at 38,769 um2 | die 170.532 x 227.34 um, core 37,069 um2 | signoff goals |
 | Insertion delay lclk / pclk, SS | < 350 ps | 299.5 / 262.7 ps | check-clock-tree |
@@ -85,4 +85,6 @@ All are listed in `signoff/pending` with their figures.
   case analysis.
 - The routed-database ECO that would mend such residue does not converge, so it is not part of the build
   (`runs/eco_trials.rst`).
-- Two of the three mutant survivors are argued, not proved, unobservable (`doc/verification.rst`).
+- Two of the three mutant survivors have neither a test nor a proof. One moves the TX FIFO restart after `prst_n`
+  inside the specification's bound, and one delivers an extra flit at the RX FIFO in our two-clock model, which may
+  not reach the block's ports (*Turbanshell-LL verification*, section *Mutants*).
