@@ -22,7 +22,6 @@ module capture_flush_pair (
 
   // DOMAIN RESETS
   // Shared by both copies, in functional mode with the clock muxes passing lclk and pclk.
-  logic link_port_enable;
   logic link_reset_n;
   logic phy_port_enable;
   logic phy_reset_n;
@@ -32,7 +31,7 @@ module capture_flush_pair (
     .rst_in_n      (lrst_n),
     .scan_mode     (1'b0),
     .rst_sync_n    (),
-    .port_enable   (link_port_enable),
+    .port_enable   (),
     .logic_reset_n (link_reset_n)
   );
 

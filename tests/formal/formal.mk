@@ -100,7 +100,7 @@ define capture_flush_sweep
 $(call capture_flush_stage,$(1),s/$(CAPTURE_VALID)/$(2)/); \
   cp $(FORMAL_SOURCES)/capture_flush_sweep_tb.sv $(1)/; \
   cd $(1) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module capture_flush_sweep_tb \
-    -o sweep --Mdir obj -j 1 $(filter-out capture_flush_pair.sv,$(CAPTURE_FLUSH_RTL)) fakeregfile_64x64.v \
+    -o sweep --Mdir obj -j 1 $(CAPTURE_FLUSH_RTL) fakeregfile_64x64.v \
     rx_phy_capture_mutant.sv capture_flush_pair.sv capture_flush_sweep_tb.sv > build.log 2>&1 || \
     { echo "capture_flush: the sweep did not build ($(1)/build.log)"; exit 2; }; \
   failed=0; for clocks in $(CAPTURE_SWEEP_CLOCKS); do \
