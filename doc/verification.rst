@@ -668,8 +668,8 @@ instances as the block does, once as built and once with survivor 23 made in a c
 inputs. One property says that the read valid, the read data, both flush flags and the drop count of the two copies
 are equal in every step. SBY runs it with ``multiclock on``, and its assumptions are:
 
-- every step is a rising edge of ``lclk``, of ``pclk`` or of both, and at most two edges of one clock come between
-  two of the other. This holds for the clocks of the specification at any phase and for ``pclk`` at the ``lclk``
+- Each clock is high for single model steps, so every step with it high is one rising edge, and at most two edges
+  of one clock come between two of the other. This holds for the clocks of the specification at any phase and for ``pclk`` at the ``lclk``
   period, but it also lets the periods change from cycle to cycle within a factor of two.
 - Both resets are low from the first step, and every reset lasts at least 64 rising edges of its own clock
   (*Turbanshell-LL specification*, section *Minimum lengths*). Resets may otherwise come at any time.
