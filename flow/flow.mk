@@ -89,8 +89,9 @@ flow_result = { grep 'FLW-09[0-9][0-9]' $(FLOW_LOGS)/$(1).log; grep -q '$(2)' $(
 # Repair on the routed database with extracted parasitics, in func and then in shift, and the changed nets routed
 # again. It reads the router's database and writes 5_route.odb, so it can run again on its own. The shift log ends
 # with FLW-0971 when the router leaves no violation, and the stage fails with FLW-0976 otherwise. It is not part
-# of the build: on run 14's routed database its reroute of 584 changed nets rose past a million violations in the
-# first iteration (runs/eco_trials.rst), so the final stage reads the router's database.
+# of the build: on the routed databases of run 14 and release run 1.1 its detailed route rose past 800,000
+# violations in the first iteration, even for two new cells (runs/eco_trials.rst), so the final stage reads the
+# router's database.
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route FORCE
 	$(call flow_stage,eco,route,$(ECO_INPUTS),run eco,\
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco/repair_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func && \

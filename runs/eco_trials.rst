@@ -152,6 +152,43 @@ Time and memory (6 threads unless named):
      - 1,431 s, stopped
      - 29.9 GB (30.7 GB by ``time``)
 
+Release run 1.1's database
+--------------------------
+
+Three more trials read release run 1.1's routed database (``5_2_route.odb`` and ``5_3_fillcell.odb`` of commit
+7ad797f), in a variant of their own.
+
+The first was a probe of the router alone. Nineteen signal nets spread over the die lost their wires, every other
+net lost its guides and kept its wires, and ``detailed_route`` ran on 6 threads. The router then read 180 guides
+instead of 610,510 and routed only the nineteen nets. Its first iteration ended with 91 violations and its second
+stood at 54 at 60% when a time limit stopped it. Each iteration still took about 10 minutes, since the router walks
+every window of the die, and memory reached 25 GB. So the router keeps the wires of nets that have no guides, and the
+stage now takes the guides off every wired net before routing (``eco_clear_guides``, FLW-0974), and gives them back
+to a net that loses its wires on DRT-1231.
+
+The second was the stage itself with that change, on 5 threads. The func session inserted 20 buffers for 17 slew
+misses and 87 hold buffers, the shift session changed 20 more cells for 38 hold endpoints, and guides stayed on
+the 504 unwired nets alone::
+
+    [INFO FLW-0970] func and shift: 249 cells new, resized or moved, 500 nets changed (0 unwired here after global routing), 504 nets without wires
+    [INFO FLW-0974] guides kept on 504 nets, taken off 64475 wired nets
+    [INFO DRT-0157] Number of guides:     4906
+        Completing 30% with 815232 violations.
+
+The kernel's memory guard killed it at 29.9 GB in the first iteration, while sign-off of release run 1.1 was running.
+
+The third inserted only the two HB1 cells that the release run's hold misses need, in one session with the stage's
+own procedures (fillers removed, incremental global route, the two cells legalized with every other cell locked, 4
+nets without wires and guides on those 4 alone). The flow's extraction read the same hold slack as sign-off before
+the change (-4.652 ps). The router again reported 820,504 violations at 30% of its first iteration, and the trial
+was stopped.
+
+So the number of changed nets is not the cause. The probe, which changed no cell and ran neither the incremental
+global route nor the detailed placement, converged, while both trials with new cells diverged in the same part of
+the die. The markers that the router printed name one net each and are 18 by 36 nm on M2 and M3. The next step is
+to bisect between the probe and the stage (fillers removed, incremental global route, detailed placement of the new
+cells), reading the violation types of each.
+
 Failed and not checked
 ----------------------
 
