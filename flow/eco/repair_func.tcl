@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/eco/common.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The repair reads the router's database from before the fill. On release run 1.1's database the detailed route of
+# two new cells stood at 820,504 violations at 30% of its first iteration when the fill of 5_3_fillcell.odb had been
+# taken out again by remove_fillers, and at 24 from 5_2_route.odb with the same edits.
+load_design 5_2_route.odb 5_1_grt.sdc
 
 # PROPAGATED CONSTRAINTS
 set ::clock_tree_built 1
@@ -18,7 +21,6 @@ flow_summary 5_4_eco_before
 
 # STATE BEFORE
 # The shift session compares against this state to find every net that either session changed.
-remove_fillers
 set before [eco_state]
 set out [open $::env(OBJECTS_DIR)/5_4_eco_state.tcl w]
 puts $out [list set ::eco_before $before]
