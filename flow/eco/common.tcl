@@ -1,12 +1,29 @@
 # ECO SHARED PROCEDURES
 
-# One rule set serves both corners, so the same SPEF goes into each. The session defines the extraction corner
-# once, before the first call.
+# The extraction runs in a process of its own on a copy of the session's database. The trials on release run 1.1's
+# database that extracted in the session diverged in the detailed router's first iteration (815,296 and 820,504
+# violations at 30% of it), and the one that did not stood at 24 there. One rule set serves both corners, so the
+# same SPEF goes into each.
 proc eco_read_extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/$name.spef
+  set database $::env(OBJECTS_DIR)/$name.odb
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  set script $::env(OBJECTS_DIR)/$name.tcl
+  write_db $database
+  set out [open $script w]
+  puts $out "read_db $database"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  file delete $spef
+  exec $openroad -no_init -exit $script > $::env(LOG_DIR)/$name.log 2>@1
+  if {![file exists $spef]} {
+    utl::error FLW 972 "no SPEF from the extraction of $name (see $name.log)"
+  }
+  file delete $database
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 

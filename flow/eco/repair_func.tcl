@@ -1,8 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/eco/common.tcl
-# The repair reads the router's database from before the fill. On release run 1.1's database the detailed route of
-# two new cells stood at 820,504 violations at 30% of its first iteration when the fill of 5_3_fillcell.odb had been
-# taken out again by remove_fillers, and at 24 from 5_2_route.odb with the same edits.
+# The repair reads the router's database from before the fill, so no filler has to be taken out.
 load_design 5_2_route.odb 5_1_grt.sdc
 
 # PROPAGATED CONSTRAINTS
@@ -14,7 +12,6 @@ set_propagated_clock [all_clocks]
 # The placement estimate comes first only so that the resizer estimates the nets that it changes from placement.
 # Global routing skips nets that have wires, so it has no routes for them (RSZ-0074).
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
 eco_read_extracted 5_4_eco_before
 source $::env(PROJECT_DIR)/flow/report/summary.tcl
 flow_summary 5_4_eco_before

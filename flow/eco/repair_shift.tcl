@@ -14,7 +14,6 @@ source $::env(OBJECTS_DIR)/5_4_eco_state.tcl
 # EXTRACTED PARASITICS
 # The nets that the func session changed have no wires yet and keep the placement estimate.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
 eco_read_extracted 5_4_eco_shift_before
 source $::env(PROJECT_DIR)/flow/report/summary.tcl
 flow_summary 5_4_eco_shift_before
