@@ -183,11 +183,51 @@ nets without wires and guides on those 4 alone). The flow's extraction read the 
 the change (-4.652 ps). The router again reported 820,504 violations at 30% of its first iteration, and the trial
 was stopped.
 
-So the number of changed nets is not the cause. The probe, which changed no cell and ran neither the incremental
-global route nor the detailed placement, converged, while both trials with new cells diverged in the same part of
-the die. The markers that the router printed name one net each and are 18 by 36 nm on M2 and M3. The next step is
-to bisect between the probe and the stage (fillers removed, incremental global route, detailed placement of the new
-cells), reading the violation types of each.
+So the number of changed nets is not the cause. The markers that the router printed name one net each and are 18
+by 36 nm on M2 and M3.
+
+Cause
+-----
+
+Two more runs bisected between the probe and the stage, each judged at 30% of the router's first iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start
+     - Extraction in the session
+     - Edit
+     - Violations at 30%
+   * - probe
+     - ``5_2_route.odb``
+     - no
+     - 19 nets unwired, no cell
+     - 28
+   * - two-cell trial
+     - ``5_3_fillcell.odb``, fill removed
+     - yes
+     - 2 HB1 cells
+     - 820,504
+   * - two-cell trial without extraction
+     - ``5_2_route.odb``
+     - no
+     - 2 HB1 cells
+     - 24 (50 at the end of the iteration)
+   * - stage from ``5_2_route.odb``
+     - ``5_2_route.odb``
+     - yes
+     - 249 cells
+     - 815,296
+   * - stage, extraction in a process of its own
+     - ``5_2_route.odb``
+     - no (SPEF read)
+     - 249 cells
+     - 287
+
+Extracting the routed database in the session that then routes again is what breaks the detailed route. The stage
+now writes a copy of its database, extracts it in a process of its own and reads the SPEF back
+(``eco_read_extracted``), and it reads the router's database from before the fill.
 
 Failed and not checked
 ----------------------
