@@ -112,11 +112,16 @@ proc eco_unwired_nets {} {
 }
 
 # Nets of the pins that the detailed router reports without access point (DRT-1231) in a log
-proc eco_access_nets {log_file} {
+proc eco_access_nets {log_files message} {
   set block [ord::get_db_block]
-  set stream [open $log_file]
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
+  set text $message
+  foreach log_file $log_files {
+    if {![file exists $log_file]} continue
+    set stream [open $log_file]
+    append text "\n" [read $stream]
+    close $stream
+  }
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
   set nets [dict create]
   foreach {line pin} $pins {
     set split [string last / $pin]

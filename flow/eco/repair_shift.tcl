@@ -74,7 +74,8 @@ if {![llength $unwired]} {
     if {![string match *DRT-1231* $message] || $attempt == 3} {
       utl::error FLW 976 "detailed route attempt $attempt stopped: $message"
     }
-    set blocked [eco_access_nets $drt_log]
+    # The router writes its messages to the session's log, not to the one opened around it.
+    set blocked [eco_access_nets [list $drt_log $::env(LOG_DIR)/5_4_eco_shift.log] $message]
     set freed [eco_destroy_wires $blocked]
     eco_restore_guides $saved_guides $blocked
     if {!$freed} {
