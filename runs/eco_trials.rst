@@ -229,22 +229,33 @@ Extracting the routed database in the session that then routes again is what bre
 now writes a copy of its database, extracts it in a process of its own and reads the SPEF back
 (``eco_read_extracted``), and it reads the router's database from before the fill.
 
+The stage in the build
+----------------------
+
+With the extraction moved out, the stage ran inside ``make signoff`` on release run 1.1's build folder (commit
+4fc6550, 8 threads), whose stamps matched up to routing. The repair sessions made the same changes as before
+(249 cells, 504 nets without wires), and the router fell from 1,026 violations after its first iteration to 101
+after its second. At 70% of the third it stopped::
+
+    [ERROR DRT-1231] Pin u_rx_unpack.rwd_data\[7\]$_DFF_P_/D does not have access point
+    [ERROR FLW-0976] DRT-1231 on nets that have no wires left:
+
+The register is not next to any cell that the func session added. The retry found no pin to free because it read
+the log opened around the router, which stays empty, since the router writes to the session's log. The retry now
+reads that log and the error message as well. So the build went back to the router's database for the final stage,
+and ``make eco`` stays a stage of its own. A trial of the stage with the mended retry was started on a copy of
+release run 1.1's database as the session ended, and its result is not part of this record.
+
 Failed and not checked
 ----------------------
 
-- The ECO's detailed route does not converge: 805,140 violations in its first iteration on 584 unwired nets.
-  A likely cause is that the router starts every net again in the first iteration while the old wires stay in
-  place, but we have not confirmed it from the router's markers, because the run was stopped before it wrote
-  its report. The next attempt should keep the unchanged nets out of the router's work, for example by the
-  special-net method of ``signoff help timing`` (section *ECOs*), and read the violation types first.
-- ``make final`` now depends on the ECO, so with this result the build stops at the ECO stage (FLW-0976 or a
-  killed router) instead of reaching the final stage on the router's database.
-- The no-change path (FLW-0977), the DRT-1231 retry on a real route, the failure of the violation check on a
-  real route and the report session have not run. The stage itself (``make eco``, 8 threads) was not run. The
-  trials called the same ORFS ``run`` commands with 6 or 4 threads.
-- The func timing after the repair was not measured on routed parasitics. The shift session's +10.0 ps rests
-  on placement estimates for the changed nets.
+- The stage has not yet written a routed database. Its retry on DRT-1231 has not run on a real route.
+- No sign-off run has read a database repaired by the stage, so the slack after it is not measured.
+- The no-change path (FLW-0977) and the failure of the violation check on a real route have not run.
 - Whether OpenRCX leaves the nets without wires unannotated, so that they keep their placement estimate, was not
-  checked on the routed database (the dry run had no SPEF).
+  checked on the routed database.
 - The shift session's global router does not see the func session's guides as used capacity, since guides are
-  not loaded as usage. With 94 nets rerouted there this was judged minor and not measured.
+  not loaded as usage. With 40 nets rerouted there this was judged minor and not measured.
+- The bisection changed the start database and the extraction together in one step (two-cell trials), and the
+  stage from ``5_2_route.odb`` then tied the divergence to the extraction. Whether reading ``5_3_fillcell.odb``
+  with its fill taken out is also harmful was not tried on its own.

@@ -157,6 +157,19 @@ Before and after
      - 228.2 mW
      - 227.4 mW
 
+After the release run
+---------------------
+
+Two attempts at the hold miss followed, and neither changed the release:
+
+- Hold repaired with 20 ps of margin instead of 10, after the tree and in the shift session (commit cddd987, a
+  fresh clone). The repair after the tree found 10,276 endpoints and inserted 9,554 hold buffers, against 2,838 with
+  10 ps, and the shift session 925 against 558. Where they went was not counted. The flow times the scan hops in
+  func with ``scan_en`` free, and those short paths are the likely bulk. At the area of an HB4 cell that is about 1,070 um2 of hold cells, over the 10% limit of the
+  project's hold-buffer check, so the run was stopped at global routing and the margin went back to 10 ps.
+- The routed-database ECO on this run's database (``runs/eco_trials.rst``). Its detailed route now converges for
+  two iterations and then stops on DRT-1231, so the ECO is not part of the build.
+
 Not checked
 -----------
 

@@ -152,3 +152,22 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - router 0; sign-off: every judged rule passes
      - 9,391.1 um2, hold cells 3.69%, SLVT 6.56%
      - `Release run 1.1 <release_1_1.rst>`_
+   * - hold margin 20 (commit cddd987, fresh clone)
+     - tree and shift repair, stopped at global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 9,554 func and 925 shift hold buffers (2,838 and 558 at margin 10)
+     - `Release run 1.1 <release_1_1.rst>`_
+   * - ECO stage on release run 1.1's database (commit 4fc6550)
+     - detailed route stopped on DRT-1231 in its third iteration
+     - n/a
+     - n/a
+     - -4.7 FF before the repair
+     - 0
+     - router 1,026, then 101
+     - 249 cells new, resized or moved
+     - `Routed-database ECO trials <eco_trials.rst>`_
+

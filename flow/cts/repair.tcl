@@ -169,9 +169,10 @@ utl::info FLW 964 "$moved leaf buffers moved to the centre of their registers"
 # On release run 1.0's pclk tree two branch buffers of the tree builder stood at (101, 87) and (90, 87) um while
 # their leaf buffers lay 60 to 90 um west, beside the TX FIFO macros. One 110 to 134 um wire carried each branch's
 # fifteen leaf inputs, so those leaves' registers took the clock 60 ps after the rest (pclk skew 88.1 ps at SS).
-# A buffer whose loads are all leaf or macro clock buffers (the builder's dummy loads aside), and whose loads'
-# centre lies more than 30 um away, is moved to that centre, so that the long wire is on its input with one load.
-# The root buffer after each clock mux stays where the builder put it.
+# A buffer whose loads are all clock buffers (the builder's dummy loads aside), and whose loads' centre lies more
+# than 30 um away, is moved to that centre, so that the long wire is on its input with one load. The tree is walked
+# from the root, so an upper buffer is placed by its loads' positions before they move. The root buffer after each
+# clock mux stays where the builder put it.
 source $::env(PROJECT_DIR)/scripts/clock_network.tcl
 proc leaf_level_buffer {inst} {
   if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }

@@ -15,8 +15,8 @@ DRC on every judged rule, LVS, routing, clocks, IR drop, power, bench, coverage,
 ended `SIGNOFF FAIL` on two pending rows that no longer had a miss under them (setup and slew) and on one hold miss.
 With the rows rewritten from that run (and sign-off's slack and electrical checks run again on the same database),
 electrical passes and slack is open on hold at FF alone: -4.7 ps on 2 lclk endpoints in `u_rx_crc`, in func and in
-shift. Every project check passes, the clock trees included. Later commits change documents, records and the ECO
-stage that `make eco` runs on its own, and a comment in the tree script.
+shift. Every project check passes, the clock trees included. Later commits change documents, records, a comment
+in the tree script and the ECO stage, which `make eco` runs on its own and which is not yet part of the build.
 
 ## Targets and results
 
@@ -78,7 +78,9 @@ All are listed in `signoff/pending` with their figures.
 - Hold at FF, -4.7 ps on 2 lclk endpoints in `u_rx_crc` (func and shift). The two registers' leaves hang on lclk
   branches 51 ps apart, and hold is repaired before routing on the placement estimate with 10 ps of margin.
 - The routed-database ECO that would mend such residue is not part of the build. With guides kept only on the
-  changed nets, the router now leaves the other nets' wires in place, and the trials are in `runs/eco_trials.rst`.
+  changed nets and the extraction in a process of its own, its detailed route on release run 1.1's database fell
+  from 1,026 to 101 violations in two iterations and then stopped on a pin without access point (DRT-1231). The
+  trials are in `runs/eco_trials.rst`.
 - Two of the three mutant survivors have neither a test nor a proof. One moves the TX FIFO restart after `prst_n`
   inside the specification's bound, and one delivers an extra flit at the RX FIFO in our two-clock model, which may
   not reach the block's ports (*Turbanshell-LL verification*, section *Mutants*).
