@@ -111,6 +111,29 @@ proc eco_unwired_nets {} {
   return $unwired
 }
 
+# Signal nets of the cells within a row and 1 um of a cell, its own included
+proc eco_neighbour_nets {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $dbu}]
+  set x_max [expr {[$box xMax] + $dbu}]
+  set y_min [expr {[$box yMin] - [$box getDY]}]
+  set y_max [expr {[$box yMax] + [$box getDY]}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || [$other_box yMax] < $y_min
+        || [$other_box yMin] > $y_max} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Nets of the pins that the detailed router reports without access point (DRT-1231) in a log
 proc eco_access_nets {log_files message} {
   set block [ord::get_db_block]
@@ -128,6 +151,9 @@ proc eco_access_nets {log_files message} {
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     if {$split > 0 && $inst ne "NULL"} {
       set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      # The pin's own net may have lost its wires already, so the signal nets of the cells beside it, whose wires
+      # can block its access, are freed too.
+      foreach neighbour [eco_neighbour_nets $inst] { dict set nets [$neighbour getName] $neighbour }
     } else {
       # Ports are named PIN/port.
       set net [[$block findBTerm [regsub {^PIN/} $pin {}]] getNet]
