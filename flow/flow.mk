@@ -90,8 +90,8 @@ flow_result = { grep 'FLW-09[0-9][0-9]' $(FLOW_LOGS)/$(1).log; grep -q '$(2)' $(
 # again. It reads the router's database and writes 5_route.odb, so it can run again on its own. The shift log ends
 # with FLW-0971 when the router leaves no violation, and the stage fails with FLW-0976 otherwise. Its repair reads
 # the router's database from before the fill. It is not part of the build yet: on release run 1.1's database its
-# detailed route now converges (1,026 then 101 violations) but stopped in its third iteration on DRT-1231
-# (runs/eco_trials.rst), so the final stage reads the router's database.
+# detailed route fell to 101 violations, stopped on DRT-1231, and after the retry kept 140 (runs/eco_trials.rst),
+# so the final stage reads the router's database.
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route FORCE
 	$(call flow_stage,eco,route,$(ECO_INPUTS),run eco,\
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco/repair_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func && \

@@ -242,14 +242,41 @@ after its second. At 70% of the third it stopped::
 
 The register is not next to any cell that the func session added. The retry found no pin to free because it read
 the log opened around the router, which stays empty, since the router writes to the session's log. The retry now
-reads that log and the error message as well. So the build went back to the router's database for the final stage,
-and ``make eco`` stays a stage of its own. A trial of the stage with the mended retry was started on a copy of
-release run 1.1's database as the session ended, and its result is not part of this record.
+reads that log and the error message as well, and it also frees the signal nets of the cells within a row and
+1 um of the blocked pin, since the pin's own net may have lost its wires already. The build went back to the
+router's database for the final stage, and ``make eco`` stays a stage of its own.
+
+The stage with the mended retry (commit cea95dc, 8 threads, a copy of release run 1.1's database) made the same
+repair and stopped at the same pin. The retry freed 37 nets and routed again::
+
+    [INFO FLW-0975] DRT-1231 on 37 nets, wires taken off 37 of them: {u_rx_unpack.data_in\[42\]} ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router attempt
+     - Violations after each iteration
+     - End
+   * - 1
+     - 1,026, 101
+     - DRT-1231 at 70% of iteration 2 (``u_rx_unpack.rwd_data[7]/D``)
+   * - 2 (37 more nets freed)
+     - 1,253, 196, 145, then 140 for iterations 3 to 12
+     - DRT-1231 in iteration 13 (``u_rx_crc.out_flit[316]/D``)
+   * - 3 (25 more nets freed)
+     - running when the session ended
+     - not recorded
+
+From the fourth iteration on, the router left the same 140 violations in place, while each iteration took about
+30 s, so it was working on a few windows only. The router's report was not written, since both attempts stopped on
+an error, so the violation types are not known. Both blocked pins are D pins of registers in the RX datapath
+(``u_rx_unpack``, ``u_rx_crc``).
 
 Failed and not checked
 ----------------------
 
-- The stage has not yet written a routed database. Its retry on DRT-1231 has not run on a real route.
+- The stage has not yet written a routed database. Its retry on DRT-1231 ran on a real route and freed the
+  reported nets, and the route then kept 140 violations.
 - No sign-off run has read a database repaired by the stage, so the slack after it is not measured.
 - The no-change path (FLW-0977) and the failure of the violation check on a real route have not run.
 - Whether OpenRCX leaves the nets without wires unannotated, so that they keep their placement estimate, was not

@@ -167,8 +167,9 @@ Two attempts at the hold miss followed, and neither changed the release:
   10 ps, and the shift session 925 against 558. Where they went was not counted. The flow times the scan hops in
   func with ``scan_en`` free, and those short paths are the likely bulk. At the area of an HB4 cell that is about 1,070 um2 of hold cells, over the 10% limit of the
   project's hold-buffer check, so the run was stopped at global routing and the margin went back to 10 ps.
-- The routed-database ECO on this run's database (``runs/eco_trials.rst``). Its detailed route now converges for
-  two iterations and then stops on DRT-1231, so the ECO is not part of the build.
+- The routed-database ECO on this run's database (``runs/eco_trials.rst``). Its detailed route now reroutes only the
+  changed nets, but it stopped on DRT-1231 and after the retry kept 140 violations, so the ECO is not part of the
+  build.
 
 Not checked
 -----------

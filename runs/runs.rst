@@ -161,13 +161,13 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - not routed
      - 9,554 func and 925 shift hold buffers (2,838 and 558 at margin 10)
      - `Release run 1.1 <release_1_1.rst>`_
-   * - ECO stage on release run 1.1's database (commit 4fc6550)
-     - detailed route stopped on DRT-1231 in its third iteration
+   * - ECO stage on release run 1.1's database (commits 4fc6550, cea95dc)
+     - detailed route stopped on DRT-1231, then kept 140 violations after the retry
      - n/a
      - n/a
      - -4.7 FF before the repair
      - 0
-     - router 1,026, then 101
+     - router 1,026, 101; after the retry 1,253 to 140
      - 249 cells new, resized or moved
      - `Routed-database ECO trials <eco_trials.rst>`_
 

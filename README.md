@@ -79,8 +79,8 @@ All are listed in `signoff/pending` with their figures.
   branches 51 ps apart, and hold is repaired before routing on the placement estimate with 10 ps of margin.
 - The routed-database ECO that would mend such residue is not part of the build. With guides kept only on the
   changed nets and the extraction in a process of its own, its detailed route on release run 1.1's database fell
-  from 1,026 to 101 violations in two iterations and then stopped on a pin without access point (DRT-1231). The
-  trials are in `runs/eco_trials.rst`.
+  from 1,026 to 101 violations in two iterations, stopped on a pin without access point (DRT-1231), and after the
+  retry kept 140 violations. The trials are in `runs/eco_trials.rst`.
 - Two of the three mutant survivors have neither a test nor a proof. One moves the TX FIFO restart after `prst_n`
   inside the specification's bound, and one delivers an extra flit at the RX FIFO in our two-clock model, which may
   not reach the block's ports (*Turbanshell-LL verification*, section *Mutants*).
