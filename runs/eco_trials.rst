@@ -264,7 +264,7 @@ repair and stopped at the same pin. The retry freed 37 nets and routed again::
      - 1,253, 196, 145, then 140 for iterations 3 to 12
      - DRT-1231 in iteration 13 (``u_rx_crc.out_flit[316]/D``)
    * - 3 (25 more nets freed)
-     - running when the session ended
+     - still running when this record was written
      - not recorded
 
 From the fourth iteration on, the router left the same 140 violations in place, while each iteration took about
