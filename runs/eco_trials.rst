@@ -264,10 +264,10 @@ repair and stopped at the same pin. The retry freed 37 nets and routed again::
      - 1,253, 196, 145, then 140 for iterations 3 to 12
      - DRT-1231 in iteration 13 (``u_rx_crc.out_flit[316]/D``)
    * - 3 (25 more nets freed)
-     - still running when this record was written
-     - not recorded
+     - 1,368, 247, 203, then 199 from iteration 3 on
+     - 199 violations at iteration 12, the last one recorded here
 
-From the fourth iteration on, the router left the same 140 violations in place, while each iteration took about
+From the fourth iteration on, each attempt left the same violations in place (140, then 199), while each iteration took about
 30 s, so it was working on a few windows only. The router's report was not written, since both attempts stopped on
 an error, so the violation types are not known. Both blocked pins are D pins of registers in the RX datapath
 (``u_rx_unpack``, ``u_rx_crc``).
@@ -275,8 +275,8 @@ an error, so the violation types are not known. Both blocked pins are D pins of 
 Failed and not checked
 ----------------------
 
-- The stage has not yet written a routed database. Its retry on DRT-1231 ran on a real route and freed the
-  reported nets, and the route then kept 140 violations.
+- The stage has not yet written a clean routed database. Its retry on DRT-1231 ran on a real route and freed
+  the reported nets, and the route then kept 140 and, after a second retry, 199 violations.
 - No sign-off run has read a database repaired by the stage, so the slack after it is not measured.
 - The no-change path (FLW-0977) and the failure of the violation check on a real route have not run.
 - Whether OpenRCX leaves the nets without wires unannotated, so that they keep their placement estimate, was not
