@@ -267,10 +267,10 @@ repair and stopped at the same pin. The retry freed 37 nets and routed again::
      - 1,368, 247, 203, then 199 from iteration 3 on
      - 199 violations at iteration 12, the last one recorded here
 
-From the fourth iteration on, each attempt left the same violations in place (140, then 199), while each iteration took about
-30 s, so it was working on a few windows only. The router's report was not written, since both attempts stopped on
-an error, so the violation types are not known. Both blocked pins are D pins of registers in the RX datapath
-(``u_rx_unpack``, ``u_rx_crc``).
+From the fourth iteration on, each attempt left the same violations in place (140, then 199), while each iteration
+took about 30 s, so it was working on a few windows only. The router's report was not written, since both attempts
+stopped on an error, so the violation types are not known. Both blocked pins are D pins of registers in the RX
+datapath (``u_rx_unpack``, ``u_rx_crc``).
 
 Failed and not checked
 ----------------------
