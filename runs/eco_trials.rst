@@ -264,12 +264,13 @@ repair and stopped at the same pin. The retry freed 37 nets and routed again::
      - 1,253, 196, 145, then 140 for iterations 3 to 12
      - DRT-1231 in iteration 13 (``u_rx_crc.out_flit[316]/D``)
    * - 3 (25 more nets freed)
-     - 1,368, 247, 203, then 199 from iteration 3 on
-     - 199 violations at iteration 12, the last one recorded here
+     - 1,368, 247, 203, then 199 for iterations 3 to 12
+     - DRT-1231 in iteration 13 (``u_rx_unpack.rwd_data[105]/SI``), and the stage stopped (FLW-0976, third
+       attempt)
 
 From the fourth iteration on, each attempt left the same violations in place (140, then 199), while each iteration
-took about 30 s, so it was working on a few windows only. The router's report was not written, since both attempts
-stopped on an error, so the violation types are not known. Both blocked pins are D pins of registers in the RX
+took about 30 s, so it was working on a few windows only. The router's report was not written, since all three attempts
+stopped on an error, so the violation types are not known. The three blocked pins are register inputs in the RX
 datapath (``u_rx_unpack``, ``u_rx_crc``).
 
 Failed and not checked
