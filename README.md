@@ -15,8 +15,9 @@ DRC on every judged rule, LVS, routing, clocks, IR drop, power, bench, coverage,
 ended `SIGNOFF FAIL` on two pending rows that no longer had a miss under them (setup and slew) and on one hold miss.
 With the rows rewritten from that run (and sign-off's slack and electrical checks run again on the same database),
 electrical passes and slack is open on hold at FF alone: -4.7 ps on 2 lclk endpoints in `u_rx_crc`, in func and in
-shift. Every project check passes, the clock trees included. Later commits change documents, records, a comment
-in the tree script and the ECO stage, which `make eco` runs on its own and which is not yet part of the build.
+shift. Every project check passes, the clock trees included. Later commits change documents, records, models and
+targets outside CI for two mutant survivors, a comment in the tree script and the ECO stage, which `make eco` runs
+on its own and which is not yet part of the build.
 
 ## Targets and results
 
