@@ -86,12 +86,10 @@ $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts FORCE
 flow_result = { grep 'FLW-09[0-9][0-9]' $(FLOW_LOGS)/$(1).log; grep -q '$(2)' $(FLOW_LOGS)/$(1).log || \
 	{ echo '$(1): FAIL, no $(2) in the log'; false; }; }
 
-# Repair on the routed database with extracted parasitics, in func and then in shift, and the changed nets routed
-# again. It reads the router's database and writes 5_route.odb, so it can run again on its own. The shift log ends
-# with FLW-0971 when the router leaves no violation, and the stage fails with FLW-0976 otherwise. Its repair reads
-# the router's database from before the fill. It is not part of the build yet: on release run 1.1's database its
-# detailed route fell to 101 violations, stopped on DRT-1231, and after the retry kept 140 (runs/eco_trials.rst),
-# so the final stage reads the router's database.
+# Repair on the routed database with extracted parasitics, in func and then in shift, and the block routed again
+# in detail from its guides. It reads the router's database from before the fill and writes 5_route.odb, so it can
+# run again on its own. The shift log ends with FLW-0971 when the router leaves no violation, and the stage fails
+# with FLW-0976 otherwise, so the final stage only ever reads a clean database.
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route FORCE
 	$(call flow_stage,eco,route,$(ECO_INPUTS),run eco,\
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco/repair_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func && \
@@ -101,8 +99,8 @@ $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route FORCE
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco/report_func.tcl RUN_LOG_NAME_STEM=5_4_eco_report && \
 	  $(call flow_result,5_4_eco_report,FLW-0978))
 
-$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route FORCE
-	$(call flow_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(ORFS) do-finish && $(ORFS) do-gds && $(call flow_picture,6_final,M3 M4 M5 M6 M7 OUTLINE PR_bndry))
+$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/eco FORCE
+	$(call flow_stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,$(ORFS) do-finish && $(ORFS) do-gds && $(call flow_picture,6_final,M3 M4 M5 M6 M7 OUTLINE PR_bndry))
 
 # PICTURE
 # A DEF of the stage, drawn by klayout with the kit's LEFs: reports/STAGE.png. $(2) names the layers shown.

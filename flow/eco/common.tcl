@@ -111,58 +111,6 @@ proc eco_unwired_nets {} {
   return $unwired
 }
 
-# Signal nets of the cells within a row and 1 um of a cell, its own included
-proc eco_neighbour_nets {inst} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - $dbu}]
-  set x_max [expr {[$box xMax] + $dbu}]
-  set y_min [expr {[$box yMin] - [$box getDY]}]
-  set y_max [expr {[$box yMax] + [$box getDY]}]
-  set nets {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || [$other_box yMax] < $y_min
-        || [$other_box yMin] > $y_max} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      lappend nets $net
-    }
-  }
-  return [lsort -unique $nets]
-}
-
-# Nets of the pins that the detailed router reports without access point (DRT-1231) in a log
-proc eco_access_nets {log_files message} {
-  set block [ord::get_db_block]
-  set text $message
-  foreach log_file $log_files {
-    if {![file exists $log_file]} continue
-    set stream [open $log_file]
-    append text "\n" [read $stream]
-    close $stream
-  }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-  set nets [dict create]
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$split > 0 && $inst ne "NULL"} {
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      # The pin's own net may have lost its wires already, so the signal nets of the cells beside it, whose wires
-      # can block its access, are freed too.
-      foreach neighbour [eco_neighbour_nets $inst] { dict set nets [$neighbour getName] $neighbour }
-    } else {
-      # Ports are named PIN/port.
-      set net [[$block findBTerm [regsub {^PIN/} $pin {}]] getNet]
-    }
-    dict set nets [$net getName] $net
-  }
-  return $nets
-}
-
 # The HB delay cells are freed for hold alone, as after the tree.
 proc eco_repair_hold {} {
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -186,41 +134,4 @@ proc eco_legalize {state} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
-}
-
-# The detailed router reroutes every net that has guides, on top of the wires that it already has. Each wired net
-# therefore gives its guides up before the route, and they are kept here so that a net that loses its wires later
-# (DRT-1231) can have them back.
-proc eco_clear_guides {unwired} {
-  set keep [dict create]
-  foreach net $unwired { dict set keep [$net getName] 1 }
-  set saved [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $keep [$net getName]]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested]]
-    }
-    if {![llength $guides]} continue
-    dict set saved [$net getName] $guides
-    $net clearGuides
-  }
-  return $saved
-}
-
-proc eco_restore_guides {saved nets} {
-  set restored 0
-  dict for {name net} $nets {
-    if {![dict exists $saved $name] || [llength [$net getGuides]]} continue
-    foreach guide [dict get $saved $name] {
-      lassign $guide layer via_layer x_min y_min x_max y_max congested
-      set box [odb::Rect]
-      $box init $x_min $y_min $x_max $y_max
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-    incr restored
-  }
-  return $restored
 }

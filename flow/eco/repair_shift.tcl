@@ -39,49 +39,45 @@ utl::info FLW 970 "func and shift: [eco_changed_cells $::eco_before] cells new, 
   [dict size $touched] nets changed ($destroyed unwired here after global routing),\
   [llength $unwired] nets without wires"
 
-# GUIDES
-# Run 14's trial left the guides of all 64,609 nets in place, and the router then routed every net again over its
-# old wires (805,140 violations at 30% of the first iteration). Only the nets without wires keep their guides.
-set saved_guides [eco_clear_guides $unwired]
-set guided 0
-foreach net [$block getNets] {
-  if {[llength [$net getGuides]]} { incr guided }
+# WIRES
+# Every signal net loses its wires and keeps its guides, and the detailed router routes the block again from the
+# guides, as the route stage does. On release run 1.1's database, routing only the changed nets on top of the kept
+# wires stopped three times on DRT-1231 (a pin without access point) on registers that no session changed, and kept
+# 140 and then 199 violations between the stops (runs/eco_trials.rst). The guides of the changed nets are the
+# incremental global route's, and every other net keeps the global route's guides of the route stage.
+set freed 0
+if {[llength $unwired]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr freed
+  }
 }
-utl::info FLW 974 "guides kept on $guided nets, taken off [dict size $saved_guides] wired nets"
-if {$guided > [llength $unwired]} {
-  utl::error FLW 979 "$guided nets have guides, but only [llength $unwired] are without wires"
+set unguided {}
+foreach net [eco_unwired_nets] {
+  if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
+}
+utl::info FLW 974 "wires taken off $freed more nets, [llength [eco_unwired_nets]] nets without wires,\
+  [llength $unguided] of them without guides"
+if {[llength $unguided]} {
+  utl::error FLW 979 "nets without wires and without guides: [lrange $unguided 0 19]"
 }
 
 # DETAILED ROUTE
-# DRT-1231 (a pin without access point) can stop the router on a net that neither session changed, where a new
-# cell now blocks the access of the net's old wires. Such a net loses its wires and the route starts again.
+# The arguments are the route stage's (flow/settings/route.mk and the stock step), so that the router's iterations
+# and its stop after DETAILED_ROUTE_END_ITERATION are the same.
 set_thread_count $::env(NUM_CORES)
 set violations 0
 if {![llength $unwired]} {
   utl::info FLW 977 "no net changed, so the router's wires stand"
 } else {
-  set attempt 0
-  while 1 {
-    incr attempt
-    set drt_log $::env(LOG_DIR)/5_4_eco_drt_$attempt.log
-    log_begin $drt_log
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-    } message]
-    log_end
-    if {!$failed} break
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
-      utl::error FLW 976 "detailed route attempt $attempt stopped: $message"
-    }
-    # The router writes its messages to the session's log, not to the one opened around it.
-    set blocked [eco_access_nets [list $drt_log $::env(LOG_DIR)/5_4_eco_shift.log] $message]
-    set freed [eco_destroy_wires $blocked]
-    eco_restore_guides $saved_guides $blocked
-    if {!$freed} {
-      utl::error FLW 976 "DRT-1231 on nets that have no wires left: [dict keys $blocked]"
-    }
-    utl::info FLW 975 "DRT-1231 on [dict size $blocked] nets, wires taken off $freed of them: [dict keys $blocked]"
+  if {[catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  } message]} {
+    utl::error FLW 976 "detailed route stopped: $message"
   }
   set violations [detailed_route_num_drvs]
 }
