@@ -12,8 +12,8 @@ The block is flat. It has no partition, abstract or timing view inside it, each 
 timing is closed and judged flat on its own routed database. The chip can time it flat from the final netlist and
 its SPEF, or from the views that ``make views`` writes from the routed block.
 
-The block is not signed off. Figures marked release run 1.1 come from the release run of commit 7ad797f and its
-sign-off (``runs/release_1_1.rst``); the figures that still name run 13 are from the frozen RTL's routed build and
+The block is signed off. Figures marked release run 1.2 come from the release run of commit 60a640f and its
+sign-off (``runs/release_1_2.rst``); the figures that still name run 13 are from the frozen RTL's routed build and
 are kept only where the release run did not measure the same thing. Figures that rest on the fake macro views are
 estimates, and section `Estimates`_ lists them.
 
@@ -49,7 +49,7 @@ The three functional clocks are asynchronous to each other and to ``scan_clk``, 
 relation between them. The specification limits skew to 80 ps in each domain.
 
 Insertion is measured from the clock port by the project's clock-tree script, over every sink of the domain with the
-macro clock pins included, on the routed parasitics of release run 1.1 (``runs/release_1_1.rst``):
+macro clock pins included, on the routed parasitics of release run 1.2 (``runs/release_1_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -62,39 +62,39 @@ macro clock pins included, on the routed parasitics of release run 1.1 (``runs/r
      - FF
    * - ``lclk``
      - ``lclk``
-     - 244.1 to 293.4 (49.3)
-     - 187.1 to 231.3 (44.2)
-     - 155.6 to 197.2 (41.7)
+     - 244.5 to 294.2 (49.7)
+     - 187.4 to 230.9 (43.4)
+     - 156.0 to 196.9 (40.9)
    * - ``pclk``
      - ``pclk``
-     - 168.8 to 206.0 (37.2)
-     - 129.8 to 161.0 (31.3)
-     - 108.2 to 136.9 (28.7)
+     - 168.7 to 204.3 (35.6)
+     - 129.6 to 159.8 (30.2)
+     - 108.1 to 135.9 (27.9)
    * - ``cfgclk``
      - ``cfgclk``
-     - 150.9 to 183.7 (32.8)
-     - 112.6 to 140.8 (28.2)
-     - 91.4 to 117.3 (25.8)
+     - 151.2 to 183.9 (32.7)
+     - 112.8 to 140.9 (28.1)
+     - 91.6 to 117.3 (25.7)
    * - ``lclk`` tree
      - ``scan_clk``
-     - 379.4 to 428.7
-     - 279.9 to 324.1
-     - 224.5 to 266.2
+     - 374.9 to 424.5
+     - 277.2 to 320.6
+     - 222.7 to 263.6
    * - ``pclk`` tree
      - ``scan_clk``
-     - 387.9 to 425.0
-     - 282.4 to 313.7
-     - 223.6 to 252.3
+     - 379.9 to 415.5
+     - 277.3 to 307.4
+     - 219.6 to 247.5
    * - ``cfgclk`` tree
      - ``scan_clk``
-     - 382.8 to 415.6
-     - 276.1 to 304.3
-     - 216.0 to 241.8
+     - 380.8 to 413.5
+     - 274.5 to 302.6
+     - 215.0 to 240.7
 
 Every tree meets the skew limit at every corner. In shift the three trees take ``scan_clk`` within 50 ps of each
 other, through delay cells on the ``scan_clk`` legs of the pclk and cfgclk muxes. The port budgets count from the mean arrival at the
 registers behind each interface, which is the figure that the PHY's and the memory controller's trees should match.
-``make port-clock-report`` gives it for every corner (release run 1.1, func):
+``make port-clock-report`` gives it for every corner (release run 1.2, func):
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +105,17 @@ registers behind each interface, which is the figure that the PHY's and the memo
      - TT
      - FF
    * - ``phy_*`` (pclk)
-     - 168.8 / 182.3 / 205.9
-     - 129.8 / 141.9 / 161.0
-     - 108.2 / 119.8 / 136.9
+     - 168.7 / 181.9 / 204.3
+     - 129.6 / 141.5 / 159.8
+     - 108.1 / 119.5 / 135.9
    * - ``m2s_*``, ``s2m_*`` (lclk)
-     - 246.3 / 261.3 / 293.1
-     - 189.2 / 201.5 / 229.9
-     - 157.7 / 168.6 / 195.3
+     - 246.0 / 261.2 / 294.2
+     - 189.0 / 201.5 / 230.9
+     - 157.5 / 168.6 / 196.2
    * - ``apb_*`` (cfgclk)
-     - 150.9 / 155.7 / 183.7
-     - 112.6 / 116.4 / 140.8
-     - 91.4 / 94.9 / 117.3
+     - 151.2 / 155.8 / 183.9
+     - 112.8 / 116.5 / 140.9
+     - 91.6 / 94.9 / 117.3
 
 Port timing
 ===========
@@ -133,25 +133,25 @@ output delay is 0. Drivers and loads per edge are in *Turbanshell-LL ports and r
      - Clock
      - func, in and out
      - shift
-     - Worst slack through the ports in func at SS, release run 1.1
+     - Worst slack through the ports in func at SS, release run 1.2
    * - ``phy_*``
      - west
      - ``pclk``
      - 400 ps
      - 2.0 ns
-     - setup +20.9 ps, hold +67.4 ps
+     - setup +22.1 ps, hold +67.3 ps
    * - ``m2s_*``, ``s2m_*``
      - east
      - ``lclk``
      - 425 ps
      - 2.0 ns
-     - setup +38.6 ps, hold +31.5 ps
+     - setup +42.4 ps, hold +33.3 ps
    * - ``apb_*``
      - south
      - ``cfgclk``
      - 5.0 ns
      - 2.0 ns
-     - setup +4,142.3 ps, hold +80.7 ps
+     - setup +4,137.8 ps, hold +80.8 ps
    * - ``scan_*``
      - south
      - ``scan_clk``
@@ -465,11 +465,11 @@ Power
   to 225.22 um (floorplan database). Each net repeats every 4.32 um, with each ``VDD`` strap 2.16 um east of a
   ``VSS`` strap. The straps end inside the outline, so the chip grid joins them from above.
 - The block's grid uses M8 and M9, and its signals M1 to M7.
-- Power on the workload's activity is 227.4 mW (release run 1.1, sign-off's power check at its default corner),
+- Power on the workload's activity is 227.4 mW (release run 1.2, sign-off's power check at its default corner),
   with the macro estimates below.
 - The macros are taken at 5 mW per fakeram_256x128 and 2 mW per fakeregfile_64x64 at full rate, 61 mW for the 23.
   These are estimates, because the fake views carry no power.
-- Static IR drop in release run 1.1, fed over the M9 pins, is 1.59% on ``VDD`` and 2.88% on ``VSS`` (20.2 mV).
+- Static IR drop in release run 1.2, fed over the M9 pins, is 1.59% on ``VDD`` and 2.88% on ``VSS`` (20.2 mV).
 
 The specification's limit of 3% per rail is shared between the chip grid and the block, because their drops add.
 With the release run's drop that leaves the chip 1.41% on ``VDD`` and 0.12% on ``VSS`` from its supply to the
@@ -484,10 +484,10 @@ Hold buffers and Vt
 
    * - Figure
      - Limit
-     - Release run 1.1
+     - Release run 1.2
    * - Hold cells, share of standard-cell area
      - under 10%
-     - 3.69% (3,400 HB cells), by the project's hold-buffer script on the routed database
+     - 3.93% (3,625 HB cells), by the project's hold-buffer script on the routed database
    * - Hold buffers, func repair
      -
      - 2,838, inserted after the tree on the func constraints with ``scan_en`` left free
@@ -495,12 +495,15 @@ Hold buffers and Vt
      -
      - 558, inserted by the shift session after the tree, besides 4 delay cells on the ``scan_clk`` legs of the
        pclk and cfgclk muxes
+   * - Hold cells, routed-database repair
+     -
+     - 205 in the func session and 20 in the shift session, counted in the ECO stage's databases, on extracted
+       parasitics with 10 ps of margin
    * - SLVT share of standard cells
      - under 25%
-     - 6.56%, by the project's Vt script on the final netlist
+     - 6.54%, by the project's Vt script on the final netlist
 
-The release run still misses hold by 4.7 ps at FF on two ``u_rx_crc`` endpoints, in func and in shift, so the hold
-buffers of a signed-off block will be a few more than these.
+Hold passes at every corner in both modes, by +6.9 ps at FF.
 
 Hand-off views
 ==============
@@ -548,7 +551,7 @@ Scan
 
 The block has 16 chains, each wholly inside its domain, so no chain hop carries the insertion difference between two
 trees. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those of the chain file that the
-stitch step writes (``scan_chains.txt``) in release run 1.1. The stitch cuts each domain's flops into chains of
+stitch step writes (``scan_chains.txt``) in release run 1.2. The stitch cuts each domain's flops into chains of
 equal count, so the lengths follow from the netlist and move by a flop or two when the netlist changes.
 
 .. list-table::
@@ -583,7 +586,7 @@ equal count, so the lengths follow from the netlist and move by a flop or two wh
 ASAP7's scan flop has only a QN output, so a chain of odd length delivers the complement of what went in. Shift
 runs at 200 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1. Every root is switched to ``scan_clk`` by its clock
 mux at the port, ahead of the tree, so the trees are the same in both modes. The block has no clock gates. The
-project's scan shift simulation flushed all 16 chains on release run 1.1's final netlist. The block's constraints cover the
+project's scan shift simulation flushed all 16 chains on release run 1.2's final netlist. The block's constraints cover the
 ``func`` and ``shift`` modes, and capture is not a timed mode of this block.
 
 What integration must not change
@@ -609,5 +612,5 @@ The kit's fake SRAM views are abstract and typical only, so these figures are es
   the SS and FF Liberty views carry the macros' typical delays with no derate.
 - Hold at the macro inputs (50 ps at every corner in the fake views), and with it the hold-buffer count and share.
 - Insertion and skew, whose latest sinks are the macro clock pins with the fake views' pin capacitance.
-- The 61 mW of macro power, and with it the workload power of 226.9 mW and the IR drop.
+- The 61 mW of macro power, and with it the workload power of 227.4 mW and the IR drop.
 - The GDS, DRC and LVS inside the macros, which are empty cells.

@@ -1,21 +1,22 @@
 Routed-database ECO trials
 ==========================
 
-The ECO stage (``flow/eco``) repairs the router's database and routes the changed nets again. It reads
-``5_3_fillcell.odb`` and writes ``5_route.odb``, which the final stage now reads. It runs three sessions:
+The ECO stage (``flow/eco``) repairs the router's database on extracted parasitics and routes the block again. It
+reads ``5_2_route.odb`` (the router's database before the fill) and writes ``5_route.odb``, which the final stage
+reads. It runs three sessions:
 
-- func: SPEF extracted from the routed database and read for each corner, fillers removed, ``repair_design``,
-  setup with 10 ps of margin and hold, then detailed placement with every existing cell LOCKED (PLACED again
-  after it);
-- shift: hold in shift mode on the func session's database with the same locked placement, then the detailed
-  route of every net that either session changed, fill and ``global_connect``;
+- func: SPEF extracted from the routed database in a process of its own and read for each corner,
+  ``repair_design``, setup with 10 ps of margin and hold, then detailed placement with every existing cell LOCKED
+  (PLACED again after it);
+- shift: hold in shift mode on the func session's database with the same locked placement, then every signal net
+  loses its wires and the detailed router routes the block again from its guides, with the route stage's
+  arguments, followed by fill and ``global_connect``;
 - report: the result timed in func with the SPEF extracted after routing.
 
 Each repair session runs ``global_route -start_incremental`` before its first edit and ``-end_incremental``
-after the placement. The global router then keeps the capacity that the routed wires take, gives new guides only
-to the changed nets whose pins reach another gcell, and takes the wires off every net that it followed. Any other
-net whose pins changed or moved (new, resized or moved cells, and nets whose pin set differs from the router's
-netlist) loses its wires by ``odb::dbWire_destroy``. Every other net keeps its wires and its own guides.
+after the placement, so the changed nets get new guides and every other net keeps the guides of the route stage.
+The sections below follow the stage from rerouting the changed nets alone, which never converged, to routing the
+whole block again (last section), which did.
 
 The scan port buffers and the ``cfgclk`` clock repeater of run 13's trial are no longer in the ECO. Placement now
 buffers the scan inputs after stitching, and the tree build moves far leaf buffers to their registers.
@@ -273,8 +274,8 @@ took about 30 s, so it was working on a few windows only. The router's report wa
 stopped on an error, so the violation types are not known. The three blocked pins are register inputs in the RX
 datapath (``u_rx_unpack``, ``u_rx_crc``).
 
-Failed and not checked
-----------------------
+Left open by the reroute of changed nets
+----------------------------------------
 
 - The stage has not yet written a clean routed database. Its retry on DRT-1231 ran on a real route and freed
   the reported nets, and the route then kept 140 and, after a second retry, 199 violations.
@@ -287,3 +288,56 @@ Failed and not checked
 - The bisection changed the start database and the extraction together in one step (two-cell trials), and the
   stage from ``5_2_route.odb`` then tied the divergence to the extraction. Whether reading ``5_3_fillcell.odb``
   with its fill taken out is also harmful was not tried on its own.
+
+Whole block routed again
+------------------------
+
+``signoff help closing`` reports the same stop on an ASAP7 block (DRT-1231 ten minutes into an ECO's detailed route,
+on nets that were not touched) and a route that took the wires off every net and kept the guides, with slack within
+7 ps. The shift session now does that (commit 60a640f). After the repair and the incremental global route, every
+signal net loses its wires, and the detailed router runs with the route stage's arguments (``-droute_end_iter 14``,
+``-drc_report_iter_step 5``). The stage stops unless every net without wires has guides (FLW-0979).
+
+A trial on a copy of release run 1.1's database was killed by the kernel for memory (28.2 GB) in the router's second
+iteration, since the release run's own route had started beside it. It is not counted. Release run 1.2 ran the
+stage inside ``make signoff`` (8 threads)::
+
+    [INFO FLW-0974] wires taken off 64475 more nets, 64979 nets without wires, 0 of them without guides
+    [INFO DRT-0199]   Number of violations = 21710.
+    [INFO DRT-0199]   Number of violations = 3716.
+    [INFO DRT-0199]   Number of violations = 2465.
+    [INFO DRT-0199]   Number of violations = 87.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:12:16, elapsed time = 00:35:43, memory = 24919.93 (MB), peak = 30628.11 (MB)
+    [INFO FLW-0971] routed database after the ECO written, with no router violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Router's database (flow extraction)
+     - After the ECO (flow extraction)
+     - After the ECO (sign-off)
+   * - Worst setup, SS
+     - +27.0 ps (pclk), lclk +40.0
+     - +27.9 ps (pclk), lclk +47.5
+     - +22.1 ps
+   * - Worst hold, func, FF
+     - -4.652 ps, 3 endpoints failing
+     - +6.942 ps
+     - +6.9 ps
+   * - Worst hold, shift, SS / FF
+     - n/a
+     - +12.3 / +6.9 ps
+     - +18.6 / +6.9 ps
+   * - HB delay cells
+     - 3,400
+     - 3,625
+     - 3.93% of cell area (own check)
+
+The routed database then passed every sign-off check (``runs/release_1_2.rst``). The full detailed route costs
+about as much time as the route stage's (36 against 33 minutes), and its peak memory was 30.6 GB against 25.9 GB,
+so no other detailed route can run beside it on this machine.
+

@@ -171,3 +171,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - 249 cells new, resized or moved
      - `Routed-database ECO trials <eco_trials.rst>`_
 
+   * - release run 1.2 (commit 60a640f, fresh clone, empty build)
+     - ECO stage with the whole block routed again, GDS, views, whole sign-off run (PASS)
+     - met; +22.1 pclk sign-off at SS (lclk +47.5 in the flow's ECO report)
+     - 0
+     - func +28.3 SS, +6.9 FF; shift +18.6 SS, +6.9 FF sign-off
+     - 0
+     - router 0 (ECO route 21,710 to 0 in seven iterations); sign-off: every judged rule passes
+     - 9,416.4 um2, hold cells 3.93%, SLVT 6.54%
+     - `Release run 1.2 <release_1_2.rst>`_

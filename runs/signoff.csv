@@ -14,16 +14,16 @@ turbanshell_ll,bench_tx_line_bubbles,0
 turbanshell_ll,bench_tx_line_gbps,561.105
 turbanshell_ll,bench_workload_end_ns,2955
 turbanshell_ll,bench_workload_start_ns,954.999
-turbanshell_ll,cell_area_um2,9391.09
+turbanshell_ll,cell_area_um2,9416.38
 turbanshell_ll,core_area_um2,37068.6
 turbanshell_ll,die_area_um2,38768.7
 turbanshell_ll,excepted_endpoints,580
 turbanshell_ll,exceptions,30
-turbanshell_ll,hold_slack_ns,-0.004652
+turbanshell_ll,hold_slack_ns,0.006942
 turbanshell_ll,max_delays_ns,11.941
 turbanshell_ll,period_ns,0.941
-turbanshell_ll,power_mw,227.407
-turbanshell_ll,setup_slack_ns,0.020928
+turbanshell_ll,power_mw,227.431
+turbanshell_ll,setup_slack_ns,0.022054
 turbanshell_ll,synth_cells,53804
 turbanshell_ll,timed_endpoints,53466
-turbanshell_ll,wire_length_um,536620
+turbanshell_ll,wire_length_um,536760

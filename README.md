@@ -7,28 +7,26 @@ last 256 transmitted flits in a retry buffer of five SRAM macros, and replays th
 64-flit crossing FIFOs of nine two-clock macros each sit between `pclk` and `lclk`, and an APB4 slave on `cfgclk`
 holds timeouts, thresholds, credits and error counters. The block is hardened flat in ASAP7 at 1.0625 GHz.
 
-![Routed layout, release run 1.1](runs/routed.png)
+![Routed layout, release run 1.2](runs/routed.png)
 
-**Status: not signed off. Release 1.1 is commit 7ad797f**, whose figures below come from one `make signoff` from a
-fresh clone with an empty build folder (`runs/release_1_1.rst`). Its whole sign-off run passes 26 checks, among them
-DRC on every judged rule, LVS, routing, clocks, IR drop, power, bench, coverage, mutants and gate simulation, and it
-ended `SIGNOFF FAIL` on two pending rows that no longer had a miss under them (setup and slew) and on one hold miss.
-With the rows rewritten from that run (and sign-off's slack and electrical checks run again on the same database),
-electrical passes and slack is open on hold at FF alone: -4.7 ps on 2 lclk endpoints in `u_rx_crc`, in func and in
-shift. Every project check passes, the clock trees included. Later commits change documents, records, models and
-targets outside CI for two mutant survivors, a comment in the tree script and the ECO stage, which `make eco` runs
-on its own and which is not yet part of the build.
+**Status: signed off. Release 1.2 is commit 60a640f**, whose figures below come from one `make signoff` from a
+fresh clone with an empty build folder (`runs/release_1_2.rst`). Its whole sign-off run ended `SIGNOFF PASS` with
+28 checks passed, among them slack in func and shift at SS, TT and FF, electrical, DRC on every judged rule, LVS,
+routing, clocks, IR drop, power, bench, coverage, mutants and gate simulation, and every project check passes. The
+last hold misses (-4.7 ps at FF in release 1.1) are mended by the ECO stage, which repairs the router's database on
+extracted parasitics and routes the block again (`runs/eco_trials.rst`). Commits after 60a640f change only
+documents and records.
 
 ## Targets and results
 
-Figures are from release run 1.1 (commit 7ad797f): sign-off's unless the row names the project's own check.
+Figures are from release run 1.2 (commit 60a640f): sign-off's unless the row names the project's own check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | met (+38.6 ps) | signoff slack |
-| pclk setup | WNS >= 0 at 1.0 ns | met (+20.9 ps, `phy_*` ports) | signoff slack |
-| Hold, func, SS / TT / FF | >= 0 | +19.3 / +5.8 ps; -4.7 ps at FF on 2 endpoints in `u_rx_crc`; open | signoff slack |
-| Hold, shift, SS / TT / FF | >= 0 | +14.1 / +5.8 ps; -4.7 ps at FF on the same 2 endpoints; open | signoff slack |
+| lclk setup (SS, OCV, uncertainty) | WNS >= 0 at 0.941 ns | met (at least +22.1 ps, since the block's worst setup path is on pclk; +47.5 ps in the flow's ECO report) | signoff slack |
+| pclk setup | WNS >= 0 at 1.0 ns | met (+22.1 ps, `phy_tx_ready`), the worst of the block | signoff slack |
+| Hold, func, SS / TT / FF | >= 0 | +28.3 / +15.2 / +6.9 ps | signoff slack |
+| Hold, shift, SS / TT / FF | >= 0 | +18.6 / +15.2 / +6.9 ps | signoff slack |
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | signoff bench |
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | signoff bench |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 28 ns port to port, bound 41.5 ns | signoff bench |
@@ -36,12 +34,12 @@ Figures are from release run 1.1 (commit 7ad797f): sign-off's unless the row nam
 | Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20; of 3 survivors one is proved unobservable (`make formal`), two change their FIFO's outputs in our own runs | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,963 at depth 4 | signoff size |
 | Outline | fixed at 38,769 um2 | die 170.532 x 227.34 um, core 37,069 um2 | signoff goals |
-| Insertion delay lclk / pclk, SS | < 350 ps | 293.4 / 206.0 ps | check-clock-tree |
-| Skew per domain, SS | < 80 ps | 49.3 / 37.2 / 32.8 ps (lclk, pclk, cfgclk) | check-clock-tree |
+| Insertion delay lclk / pclk, SS | < 350 ps | 294.2 / 204.3 ps | check-clock-tree |
+| Skew per domain, SS | < 80 ps | 49.7 / 35.6 / 32.7 ps (lclk, pclk, cfgclk) | check-clock-tree |
 | Clock-pin slew at TT | <= 60 ps | pass | signoff clocks |
-| Signal slew | <= 320 ps | pass at every corner | signoff electrical |
-| Hold buffers | < 10% of cell area | 3.69% (2,838 placed in func, 558 in shift) | check-hold-buffers |
-| SLVT share | < 25% of cells | 6.56% | check-vt |
+| Signal slew | <= 320 ps | pass at every corner (worst 253.7 ps) | signoff electrical |
+| Hold buffers | < 10% of cell area | 3.93% (3,625 HB cells) | check-hold-buffers |
+| SLVT share | < 25% of cells | 6.54% | check-vt |
 | Static IR drop | < 3% per rail | 1.59% VDD, 2.88% VSS | signoff ir |
 | Workload power | estimate | 227.4 mW | signoff power |
 | Routing, LVS | no violation | pass | signoff routing, lvs |
@@ -58,7 +56,8 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
   `.ci/run` installs what it needs and calls it.
 - `make model` runs the Murphi protocol models (outside CI).
 - `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`) and runs
-  the whole sign-off and the project's own checks. The layout picture above is drawn by `make final`.
+  the whole sign-off and the project's own checks. The flow's last repair runs on the routed database (`make eco`),
+  and the final stage reads its result. The layout picture above is drawn by `make final`.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from that run.
 
 `build/` holds every result and is never committed.
@@ -74,14 +73,12 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 
 ## Open items
 
-All are listed in `signoff/pending` with their figures.
+`signoff/pending` lists what is open.
 
-- Hold at FF, -4.7 ps on 2 lclk endpoints in `u_rx_crc` (func and shift). The two registers' leaves hang on lclk
-  branches 51 ps apart, and hold is repaired before routing on the placement estimate with 10 ps of margin.
-- The routed-database ECO that would mend such residue is not part of the build. With guides kept only on the
-  changed nets and the extraction in a process of its own, its detailed route on release run 1.1's database fell
-  from 1,026 to 101 violations in two iterations, stopped on a pin without access point (DRT-1231), and after the
-  retry kept 140 violations. The trials are in `runs/eco_trials.rst`.
 - Two of the three mutant survivors have neither a test nor a proof. One moves the TX FIFO restart after `prst_n`
   inside the specification's bound, and one delivers an extra flit at the RX FIFO in our two-clock model, which may
-  not reach the block's ports (*Turbanshell-LL verification*, section *Mutants*).
+  not reach the block's ports (*Turbanshell-LL verification*, section *Mutants*). Sign-off's mutants check passes
+  with them.
+- The hand-off Liberty views are written from the flow's own SPEF at each corner, not from sign-off's extraction.
+- The scan_clk balance subtracts offsets (46 and 49 ps) measured on one build, which can move with a floorplan or
+  tree change.
