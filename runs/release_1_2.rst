@@ -38,6 +38,13 @@ Verdict
 
 The block is signed off at this commit. ``--record`` wrote ``runs/signoff.csv`` from this run.
 
+The release bars were then run on the same build, in a folder of their own
+(``signoff run signoff/turbanshell_ll.toml --release``, 21 minutes). Its record check compared the run's figures
+with ``runs/signoff.csv`` (30 items) and passed::
+
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS turbanshell_ll: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Sign-off checks
 ---------------
 

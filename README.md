@@ -12,10 +12,10 @@ holds timeouts, thresholds, credits and error counters. The block is hardened fl
 **Status: signed off. Release 1.2 is commit 60a640f**, whose figures below come from one `make signoff` from a
 fresh clone with an empty build folder (`runs/release_1_2.rst`). Its whole sign-off run ended `SIGNOFF PASS` with
 28 checks passed, among them slack in func and shift at SS, TT and FF, electrical, DRC on every judged rule, LVS,
-routing, clocks, IR drop, power, bench, coverage, mutants and gate simulation, and every project check passes. The
-last hold misses (-4.7 ps at FF in release 1.1) are mended by the ECO stage, which repairs the router's database on
-extracted parasitics and routes the block again (`runs/eco_trials.rst`). Commits after 60a640f change only
-documents and records.
+routing, clocks, IR drop, power, bench, coverage, mutants and gate simulation, and every project check passes.
+Sign-off's release bars (`--release`) also pass on that build. The last hold misses (-4.7 ps at FF in release 1.1)
+are mended by the ECO stage, which repairs the router's database on extracted parasitics and routes the block again
+(`runs/eco_trials.rst`). Commits after 60a640f change only documents and records.
 
 ## Targets and results
 
