@@ -73,12 +73,14 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 
 ## Open items
 
-`signoff/pending` lists what is open.
+`signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as weaknesses.
 
 - Two of the three mutant survivors have neither a test nor a proof. One moves the TX FIFO restart after `prst_n`
   inside the specification's bound, and one delivers an extra flit at the RX FIFO in our two-clock model, which may
   not reach the block's ports (*Turbanshell-LL verification*, section *Mutants*). Sign-off's mutants check passes
   with them.
 - The hand-off Liberty views are written from the flow's own SPEF at each corner, not from sign-off's extraction.
+- On the latest lclk path at SS the clock mux stage takes 47.9 ps of its 35 ps line in the plan's insertion budget.
+  The tree below it takes 246.2 of 270, so insertion (294.2 ps) stays inside 350.
 - The scan_clk balance subtracts offsets (46 and 49 ps) measured on one build, which can move with a floorplan or
   tree change.
