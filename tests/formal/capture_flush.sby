@@ -1,26 +1,51 @@
 [tasks]
 search
 equal
+spec
+release
+release_wander
+spec_assisted
 model
+model_release
 
 [options]
 search: mode prove
 search: timeout 3600
 equal: mode prove
 equal: timeout 3600
+spec: mode prove
+spec: timeout 3600
+release: mode prove
+release: timeout 3600
+release_wander: mode prove
+release_wander: timeout 3600
+spec_assisted: mode prove
+spec_assisted: timeout 3600
 model: mode bmc
 model: depth 1
+model_release: mode bmc
+model_release: depth 1
 multiclock on
 
 [engines]
 search: abc pdr
 equal: abc pdr
+spec: abc pdr
+release: abc pdr
+release_wander: abc pdr
+spec_assisted: abc pdr
 model: smtbmc yices
+model_release: smtbmc yices
 
 [script]
 read_slang --top capture_flush_pair sync_cell.sv reset_sync.sv domain_reset.sv fakeregfile_64x64.v regfile_64x64.sv flit_cdc_fifo.sv rx_phy_capture.sv rx_phy_capture_mutant.sv capture_flush_pair.sv
 read_verilog -formal -sv capture_flush_check.sv
 equal: chparam -set CLOCKS 1 capture_flush_check
+spec: chparam -set CLOCKS 2 capture_flush_check
+release: chparam -set CLOCKS 2 -set GOAL 1 capture_flush_check
+release_wander: chparam -set GOAL 1 capture_flush_check
+spec_assisted: chparam -set CLOCKS 2 -set GOAL 2 capture_flush_check
+model_release: chparam -set GOAL 1 capture_flush_check
 prep -top capture_flush_check
 memory_map
 opt_clean

@@ -1,6 +1,7 @@
 // Both copies of the RX capture and FIFO on lclk and pclk, with the reset lengths of the specification.
 module capture_flush_check #(
-  parameter CLOCKS = 0
+  parameter CLOCKS = 0,
+  parameter GOAL = 0
 ) (
   input lclk,
   input pclk,
@@ -23,6 +24,8 @@ module capture_flush_check #(
   // CLOCKS 0: at most two rising edges of one clock come between two of the other, so the periods may
   //   wander anywhere within a ratio of two.
   // CLOCKS 1: equal periods of two steps at a fixed phase, as with pclk at the lclk period.
+  // CLOCKS 2: as CLOCKS 0, and an lclk edge comes between every two pclk edges, so lclk is never slower than
+  //   pclk and at most twice as fast. This holds for the clocks of the specification at any phase.
   reg       lclk_last = 1'b0;
   reg       pclk_last = 1'b0;
   reg [1:0] lclk_alone = 2'd0;              // lclk edges since the last pclk edge
@@ -59,7 +62,7 @@ module capture_flush_check #(
     if (!started) begin
       assume (!lclk && !pclk);
     end
-    if (CLOCKS == 0) begin
+    if (CLOCKS == 0 || CLOCKS == 2) begin
       if (lclk_last) begin
         assume (!lclk);
       end
@@ -70,7 +73,7 @@ module capture_flush_check #(
         assume (lclk_alone < 2'd2);
       end
       if (pclk && !lclk) begin
-        assume (pclk_alone < 2'd2);
+        assume (pclk_alone < (CLOCKS == 2 ? 2'd1 : 2'd2));
       end
     end
     if (CLOCKS == 1 && started) begin
@@ -125,6 +128,7 @@ module capture_flush_check #(
   wire        mutant_flush_done;
   wire        mutant_flush_remote;
   wire [15:0] mutant_drops_gray;
+  wire        original_released_frozen;
 
   capture_flush_pair u_pair (
     .lclk                  (lclk),
@@ -143,7 +147,8 @@ module capture_flush_check #(
     .mutant_read_data      (mutant_read_data),
     .mutant_flush_done     (mutant_flush_done),
     .mutant_flush_remote   (mutant_flush_remote),
-    .mutant_drops_gray     (mutant_drops_gray)
+    .mutant_drops_gray     (mutant_drops_gray),
+    .original_released_frozen (original_released_frozen)
   );
 
   // SAME OUTPUTS
@@ -155,8 +160,18 @@ module capture_flush_check #(
                         original_flush_done == mutant_flush_done && original_flush_remote == mutant_flush_remote &&
                         original_drops_gray == mutant_drops_gray;
 
+  // GOAL 0 compares the copies. GOAL 1 asks only that the unchanged copy never has a read side in RELEASED that
+  // sees FROZEN, which leaves the mutant and the storage out of the cone of the property. GOAL 2 compares the
+  // copies with the GOAL 1 property assumed, which is sound only where GOAL 1 is proved under the same clocks.
   always @* begin
-    assert (same_outputs);
+    if (GOAL == 1) begin
+      assert (!original_released_frozen);
+    end else begin
+      if (GOAL == 2) begin
+        assume (!original_released_frozen);
+      end
+      assert (same_outputs);
+    end
   end
 
 endmodule

@@ -17,7 +17,8 @@ module capture_flush_pair (
   output logic        mutant_read_data,
   output logic        mutant_flush_done,
   output logic        mutant_flush_remote,
-  output logic [15:0] mutant_drops_gray
+  output logic [15:0] mutant_drops_gray,
+  output logic        original_released_frozen
 );
 
   // DOMAIN RESETS
@@ -85,6 +86,10 @@ module capture_flush_pair (
     .read_flush_done     (original_flush_done),
     .read_flush_remote   (original_flush_remote)
   );
+
+  // The mutant's extra entry is written on the edge where the write side freezes, so only a read side in
+  // RELEASED that sees FROZEN can read it.
+  assign original_released_frozen = u_original_fifo.read_phase == 2'b10 && u_original_fifo.write_phase_at_read == 2'b01;
 
   // WITH THE MUTANT
   logic         mutant_write_ready;

@@ -47,11 +47,12 @@ rm -rf $(FORMAL_WORK)/capture_flush_* $(1); mkdir -p $(1); \
     $(FORMAL_RTL)/rx_phy_capture.sv > $(1)/rx_phy_capture_mutant.sv
 endef
 
-# $(1) staging folder. The model task only builds the model that SBY proves, and sim replays the inputs on it.
+# $(1) staging folder, $(2) model task (default model). The model task only builds the model that SBY proves, and
+# sim replays the inputs on it.
 define capture_flush_replay
-cd $(1) && $(SBY) -f --prefix ../capture_flush $(abspath $(FORMAL_SOURCES))/capture_flush.sby model \
+cd $(1) && $(SBY) -f --prefix ../capture_flush $(abspath $(FORMAL_SOURCES))/capture_flush.sby $(or $(2),model) \
   > ../capture_flush.log 2>&1 || { echo "capture_flush: the model was not built (../capture_flush.log)"; exit 2; }; \
-  yosys -q -p "read_rtlil ../capture_flush_model/model/design_prep.il; \
+  yosys -q -p "read_rtlil ../capture_flush_$(or $(2),model)/model/design_prep.il; \
     sim -r $(abspath $(CAPTURE_WITNESS)) -scope capture_flush_check -assert" > ../capture_flush_replay.log 2>&1; \
   if grep -q 'Assertion capture_flush_check.*failed' ../capture_flush_replay.log; then \
     echo "observed    capture_flush: $$(grep -m1 -o 'Assertion capture_flush_check.*failed' ../capture_flush_replay.log)"; \
@@ -120,11 +121,40 @@ formal-capture-flush-sweep-demo:
 	  echo "NOT CAUGHT  capture_flush sweep: no difference with phy_rx_valid inverted"; exit 1; \
 	else echo "caught      capture_flush sweep: differences with phy_rx_valid inverted"; fi
 
+# RX FIFO RELEASE RULE (survivor 23 at the clocks of the specification)
+# The mutant's extra entry is written on the edge where the RX FIFO write side freezes, and only a read side in
+# RELEASED that sees FROZEN can read it. The release task proves with abc pdr that the unchanged pair never reaches
+# that state while lclk is at least as fast as pclk and at most twice as fast (CLOCKS 2). One run took 10 minutes.
+# The demo replays the kept counterexample inputs, whose clocks leave that band, on the same property, where it must
+# fail. formal-capture-flush-release-wander searches without the band (CLOCKS 0) and must find a counterexample.
+
+formal: formal-capture-flush-release
+
+.PHONY: formal-capture-flush-release formal-capture-flush-release-demo formal-capture-flush-release-wander
+formal-capture-flush-release:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/release_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
+	@cd $(FORMAL_WORK)/release_src && $(SBY) -f --prefix ../release \
+	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby release > ../release.log 2>&1; status=$$?; \
+	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../release.log; exit $$status
+
+formal-capture-flush-release-demo:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/release_demo_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
+	@( $(call capture_flush_replay,$(FORMAL_WORK)/release_demo_src,model_release) ) | sed 's/^observed    capture_flush/caught      release/'; \
+	status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] || { echo "NOT CAUGHT  release: the property held on the kept inputs"; exit 1; }
+
+formal-capture-flush-release-wander:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/release_wander_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
+	@cd $(FORMAL_WORK)/release_wander_src && $(SBY) -f --prefix ../release \
+	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby release_wander > ../release_wander.log 2>&1; \
+	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../release_wander.log; \
+	if grep -q 'engine_0 (abc pdr) returned FAIL' ../release_wander.log; then echo "caught      release: CLOCKS 0"; \
+	else echo "NOT CAUGHT  release: no counterexample with CLOCKS 0"; exit 1; fi
+
 # FAILURE DEMONSTRATION
 # The replay proof on a retry_remote copy whose held word is kept through a parity stop, so that a word is held
 # outside a session. The proof must fail on its main assertion, not on a helper.
 
-formal-fail-demo:
+formal-fail-demo: formal-capture-flush-release-demo
 	@rm -rf $(FORMAL_WORK)/broken_src $(FORMAL_WORK)/replay_session_*
 	@mkdir -p $(FORMAL_WORK)/broken_src
 	@cp $(FORMAL_RTL)/crc16_pkg.sv $(FORMAL_RTL)/tx_mux.sv $(FORMAL_SOURCES)/replay_session_check.sv \
