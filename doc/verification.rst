@@ -542,9 +542,11 @@ Mutants
 (``build/s3_mut``, 349 s) it catches 29 of 30 (96.7%, bar 85%) and 18 of 20 (90%, bar 70%), as it did on the eleven
 runs before (``build/s_tb/mut``). Two of the five survivors of an earlier run are caught by the new cases. The same
 three mutants survive in ``build/s3_mut``, in a repeat of the check on two cores (``build/mut_base``, 423 s) and on
-the RTL change of section `Limits`_ (``build/mut_rtl_s4``, 519 s), under the same survivor numbers. Our own proof shows that one of them changes nothing at the ports of its block (section `Proofs`_). The other two
-stay survivors, each with its reason below, and for both our own runs show a change at the ports of their block or
-its FIFO.
+the RTL change of section `Limits`_ (``build/mut_rtl_s4``, 519 s), under the same survivor numbers. Our own proof
+shows that one of them changes nothing at the ports of its block (section `Proofs`_). The other two stay survivors,
+each with its reason below. For survivor 100 our own runs show a change at the ports of its block. Survivor 23
+changes the outputs of its FIFO only when the clock periods wander from cycle to cycle, and a second proof shows
+that it cannot with the clocks of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -567,25 +569,20 @@ its FIFO.
        copy of the RTL with the mutation made by hand.
    * - ``rx_phy_capture``, ``port_enable`` stuck at 1 in the capture valid (survivor 23)
      - survives
-     - ``port_enable`` is low while the logic reset is still high for one ``pclk`` cycle only, after the first
-       edge that sees ``prst_n``. The mutant takes a flit offered on the next edge and writes it one edge later,
-       on the edge where the RX FIFO write side moves from RUN to FROZEN. A read side in RUN freezes before it
-       can read that flit, because the new write pointer and the FROZEN phase cross to ``lclk`` through
-       synchronizers of equal depth, and the drop counter is cleared by the same reset. A read side still held in
-       RELEASED after a long ``lclk`` reset goes to RUN on seeing FROZEN and reads one entry. Our model of the
-       capture and the RX FIFO on both clocks (section `Proofs`_) reaches that case: both resets low for 64
-       cycles, ``prst_n`` released one cycle before ``lrst_n`` so that the ``pclk`` side runs while the ``lclk``
-       side is still held, and ``prst_n`` again 6 ``pclk`` cycles after its release with a flit on the second
-       edge after it. The mutant's RX FIFO then delivers one flit that the unchanged one does not, 12 ``lclk``
-       cycles after ``lrst_n`` rises. The mutant is therefore seen at the ports of the FIFO, and no proof of
-       unobservability can exist there. The counterexample needs the clock periods to change from cycle to cycle,
-       which the model allows up to a factor of two, and a sweep of 12,544 reset timings at each of eight fixed
-       clock settings found no difference. In the block the extra flit reaches decode about 15 ``lclk`` cycles
-       after the reset, and decode acts on no flit while the link is DOWN. DOWN usually lasts longer than that,
-       because it holds until the configuration refresh has crossed from ``cfgclk`` and the PHY has cycled the
-       link, but it can end within a few cycles when an APB access waiting across the reset completes the refresh
-       and ``phy_link_up`` rises right after the reset. We have not checked whether the block's ports can show
-       the flit in that case, so this survivor has neither a test that catches it nor a proof.
+     - ``port_enable`` is low while the logic reset is still high for one ``pclk`` cycle, after the first edge
+       that sees ``prst_n``. The mutant takes a flit offered on the next edge and writes it into the RX FIFO on
+       the edge where the write side moves from RUN to FROZEN. Only a read side in RELEASED that sees FROZEN can
+       read that entry (section `Proofs`_, *Release rule*). Our two-clock model reaches that case when the clock
+       periods may change from cycle to cycle by up to a factor of two, and the mutant's RX FIFO then delivers one
+       flit more, 12 ``lclk`` cycles after ``lrst_n`` rises. With ``lclk`` one to two times as fast as ``pclk``,
+       which the clocks of the specification meet at any phase, the proof ``release`` (``make formal``) shows that
+       the unchanged FIFO never reaches that state. The read side is free at least two ``lclk`` cycles before
+       FROZEN can reach it, so no input sequence within the specification lets it take the entry. The link state
+       would not have hidden the flit. After an ``lrst_n`` of the minimum length DOWN can end on the fifth
+       ``lclk`` edge, or on the 11th or 12th with a PHY that waits for ``phy_link_down_req`` to fall, and decode
+       would act on the flit on the 15th. The mutant stays a survivor because the last step, that the outputs of
+       the two copies are then equal, is argued and not proved, and ``signoff`` does not decide it. At the clocks
+       of the specification no bench run can catch it.
    * - ``tx_mux``, ``replay_active`` stuck at 1 in ``pick_replay`` (survivor 91)
      - proved unobservable
      - Proof ``replay_session`` (section `Proofs`_). A held replay word (``replay_valid``) implies a running
@@ -611,7 +608,7 @@ Proofs
 ------
 
 ``make formal`` runs the proofs in ``tests/formal`` with SymbiYosys on copies of the RTL (``FORMAL_RTL=PATH``
-selects another version), and ``make formal-fail-demo`` runs a proof on a broken copy, where it must fail.
+selects another version), and ``make formal-fail-demo`` shows each of them failing on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +629,12 @@ selects another version), and ``make formal-fail-demo`` runs a proof on a broken
      - ``smtbmc z3``, cover, depth 16
      - reached
      - 1 s
+   * - ``capture_flush``, task ``release``
+     - ``rx_phy_capture``, the RX FIFO and both ``domain_reset`` instances, clocks in a band and resets of the
+       specification's lengths (section `RX capture mutant`_)
+     - ``abc pdr``
+     - proved
+     - 8 min
 
 The proof asserts ``replay_valid`` implies ``replay_active`` in every cycle after the first. Its one assumption is
 that the logic reset is asserted in the first cycle. That links the pair to the block, where both modules take the
@@ -722,7 +725,7 @@ formal-capture-flush`` replays them in 3 s.
 The search time varies. The first run found the counterexample in 274 s. A second run, with the same property and
 assumptions on the harness without its cover and two unused taps, had no result after 21 minutes and was stopped.
 The harness as committed adds the equal-period mode and replays the kept inputs with the same result. None of these
-targets is in ``make formal`` or CI, since none is a proof.
+targets is in ``make formal`` or CI, since none is a proof. The release proof below is in both.
 
 The sweep drives the same pair at fixed clock periods: ``lclk`` at 0.94 ns against ``pclk`` at 1.0 ns (two phases),
 both at 1.0 ns (three phases), ``pclk`` at 0.52 ns against ``lclk`` at 0.94 ns, and ``lclk`` at 1.6 ns and at 0.6 ns
@@ -733,6 +736,142 @@ RELEASED when FROZEN arrived. With ``phy_rx_valid`` inverted in the copy, every 
 formal-capture-flush-sweep-demo``). The count of RELEASED against FROZEN was not seen to count anything, so that
 part of the sweep is untested. A sweep is bounded by its timings and is not a proof. A proof at the fixed
 frequencies of the specification needs 16 and 17 model steps a cycle, and we did not run it.
+
+Release rule
+^^^^^^^^^^^^
+
+The mutant differs from the RTL on one edge only, the second ``pclk`` edge after ``prst_n`` arrives, where
+``port_enable`` is already low and the logic reset is not yet active. It takes the flit offered on that edge and
+writes it into the RX FIFO on the next one, on which the write side moves from RUN to FROZEN. The new write pointer
+and FROZEN reach ``lclk`` through synchronizers of equal depth on the same edge. A read side in RUN then freezes
+without reading, and one in FROZEN or CLEARED does not read. Only a read side in RELEASED that sees FROZEN goes to
+RUN and reads the entry. The drop count is cleared by the same reset, so it does not differ.
+
+The read side is held in RELEASED only by its own request after a long ``lclk`` reset, and that hold ends a fixed
+number of edges after the reset, while the write side can reach RUN only after it has seen the read side in
+RELEASED. Counted from L0, the first ``lclk`` edge with the read side's logic out of reset, with L and P the
+``lclk`` and ``pclk`` periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 72 28
+
+   * - Step
+     - Time after L0
+   * - The read side's request falls. It was raised 32 cycles into the reset and acknowledged well before the end
+       of a reset of 64 cycles.
+     - 0
+   * - The fall crosses to ``pclk`` (2 edges) and the acknowledge follows it (1 edge)
+     - at most 3 P
+   * - The fall of the acknowledge crosses back (2 edges), and the read side may leave RELEASED from the next edge
+     - at most 3 P + 3 L
+   * - The read side enters RELEASED after its settle count
+     - 3 L at the earliest
+   * - The write side sees that on its third edge and may go from RELEASED to RUN
+     - more than 3 L + 2 P
+   * - It freezes with the extra entry at least one edge later
+     - more than 3 L + 3 P
+   * - The read side acts on FROZEN on its third edge after that
+     - more than 5 L + 3 P
+
+So the read side is free at least 2 L (1.9 ns) before it can act on FROZEN. The write side holds RELEASED or RUN
+for at least two ``pclk`` periods before it freezes, so the read side sees one of them once it is free, goes to RUN,
+and meets FROZEN there. The margin is lost only when the clock periods change by large factors from one cycle to
+the next, which the assumptions of the model above allow.
+
+The harness checks this as the property ``release``: the read side of the unchanged copy is never in RELEASED while
+it sees FROZEN. The property names only the unchanged copy, so the mutant and the storage drop out of its cone. The
+clocks are held to a band (``CLOCKS 2`` in ``capture_flush_check``): as above, and in addition an ``lclk`` edge
+comes between every two ``pclk`` edges or together with one of them. So ``lclk`` runs from about as fast as
+``pclk`` to twice as fast. The clocks of the specification, and ``pclk`` at the ``lclk`` period, meet this at any
+phase, and the periods may still change from cycle to cycle inside the band. The reset assumptions are those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 18 20 12
+
+   * - Run
+     - What
+     - Engine
+     - Result
+     - Time
+   * - ``make formal-capture-flush-release`` (``build/formal/release_release``)
+     - ``release``, clocks in the band
+     - ``abc pdr``
+     - proved
+     - 8 min
+   * - an earlier run of the same task (``build/formal_s6/cf_release``)
+     - as above, one core shared with another job for part of the run
+     - ``abc pdr``
+     - proved
+     - 13 min (10 min of process time)
+   * - ``make formal-capture-flush-release-wander`` (``build/formal/release_release_wander``)
+     - ``release``, clocks as in the search above
+     - ``abc pdr``
+     - counterexample at step 186
+     - 50 s
+   * - ``make formal-capture-flush-release-reach`` (``build/formal/release_release_reach``)
+     - clocks in the band, asserts that the mutant never writes on the freezing edge
+     - ``abc pdr``
+     - fails at step 179, so the band allows the extra write
+     - 50 s
+   * - ``make formal-capture-flush-release-demo``
+     - the kept counterexample inputs replayed by ``yosys sim`` on ``release``
+     - simulation
+     - the property fails
+     - 5 s
+   * - task ``spec`` (``build/formal_s6/cf_spec``)
+     - the property that compares the copies, clocks in the band
+     - ``abc pdr``
+     - no result, stopped twice
+     - 13 and 17 min
+   * - task ``spec_assisted`` (``build/formal_s6/cf_spec_assisted``)
+     - as above, with ``release`` assumed
+     - ``abc pdr``
+     - no result, stopped
+     - 45 min
+   * - task ``control_assisted`` (``build/formal_s6/cf_control_assisted``)
+     - as above without the read data, so the storage is out of the cone
+     - ``abc pdr``
+     - no result, stopped
+     - 27 min
+
+In the reach trace ``lrst_n`` is released one ``lclk`` edge before ``prst_n``, and ``prst_n`` falls again six
+``pclk`` edges after its release. The write side is then in RUN and writes the extra entry on its freezing edge, and
+the read side, already free of its hold, freezes without reading it.
+
+With ``release`` proved, the extra entry is never read while the clocks stay in the band, so the outputs of the two
+copies stay equal. The write pointer and the storage of the mutant differ only from the freezing edge until its
+write side clears, and the read side reads only entries written after that. This last step is argued here and not
+proved. The tasks that compare the copies directly (``spec``, and ``spec_assisted`` and ``control_assisted``, which
+assume ``release``) gave no result before they were stopped. Assuming ``release`` there is sound, because it is
+proved under the same clocks and resets. The release proof is in ``make formal``, which it lengthens by about 8
+minutes, and its demo is in ``make formal-fail-demo``. Like the model above, the proof starts from registers at zero
+with both resets low, and it covers functional mode only.
+
+Link state after ``lrst_n``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Had the flit been read, the link state would not have hidden it. Decode acts on no flit while the link is DOWN, but
+after an ``lrst_n`` of the minimum length DOWN can end on the fifth ``lclk`` edge after ``lrst_n`` rises.
+
+- Edges 1 and 2 release ``reset_sync`` and edge 3 the staging flops, so edge 4 is the first with the logic running
+  (one edge later if the release meets the first edge too closely).
+- The configuration refresh does not hold DOWN. Its request is set by the logic reset, ``cfgclk`` answers it during
+  the reset, and ``lclk`` takes the transfer on edge 4. An APB access waiting across the reset is taken there in
+  the same way, so it is not needed.
+- The link-down request falls on the first running edge that sees ``phy_link_up`` low, and DOWN ends on the next
+  edge that sees it high. With ``phy_link_up`` low through the reset and rising about two ``lclk`` cycles after
+  ``lrst_n``, that is edge 5.
+- A PHY that keeps ``phy_link_up`` low until ``phy_link_down_req`` has fallen, and raises it at the next ``pclk``
+  edge, ends DOWN on edge 11 or 12.
+
+In the counterexample the extra flit is at the RX FIFO read data after edge 12, so decode acts on it at edge 15,
+in INIT in both cases. There a bad CRC counts in ``CRC_ERRORS``, and any other flit is remembered as dropped and
+starts a RETRY.Req sequence at ACTIVE entry, so the APB or ``phy_tx`` would show it. These edges were read from the
+RTL and seen in an Icarus run of the block's RTL with a testbench written for the purpose and not kept in the
+repository (``build/probe_down``): 240 rise times of ``phy_link_up`` with and without a waiting APB read of
+``CRC_ERRORS`` for the first case, and 21 phases of the ``lrst_n`` release for the second.
 
 Added checks
 ============
@@ -805,9 +944,16 @@ Limits
 - The S2M loss window after ``phy_link_up`` falls is our own bound (section `What may be lost`_), and the M2S
   messages in ``rx_queue`` at a link-down are taken as optional although the specification keeps them.
 - The ack timer saturation is not covered (section `Coverage`_). Two mutants survive (section `Mutants`_). One
-  delivers an extra flit at the RX FIFO read port in our two-clock model when the clock periods may change from
-  cycle to cycle, and whether that reaches the block's ports is not known. The other moves the TX FIFO restart after
-  ``prst_n`` inside the specification's bound.
+  writes an extra entry into the RX FIFO, which is read only when the clock periods change by large factors from
+  cycle to cycle. With ``lclk`` one to two times as fast as ``pclk`` the read is proved never to happen, and that
+  the outputs are then equal is argued, not proved. The other moves the TX FIFO restart after ``prst_n`` inside the
+  specification's bound.
+- The block leaves DOWN on the ``lclk`` edge after it has seen ``phy_link_up`` low and then high, and does not wait
+  for ``phy_link_down_req`` to fall at the port. With a PHY that raised ``phy_link_up`` while the request was still
+  high, DOWN ended one ``lclk`` edge before the request fell (section `Proofs`_, *Link state after lrst_n*).
+  *Turbanshell-LL ports and registers*, section *Handshakes*, says that the block leaves DOWN only after the request
+  has fallen. That holds only for a PHY that keeps ``phy_link_up`` low while the request is high, which the
+  interface does not state as a rule for the PHY. The bench's PHY model keeps it.
 - A RETRY.Req in the cycle after a parity error is reached only when the clock phase allows it, so that case is
   covered by repetition, not by construction.
 - The frozen RTL failed ``test=window`` in three ways, each now a directed case of section `Requests that meet`_

@@ -4,7 +4,9 @@ equal
 spec
 release
 release_wander
+release_reach
 spec_assisted
+control_assisted
 model
 model_release
 
@@ -19,8 +21,12 @@ release: mode prove
 release: timeout 3600
 release_wander: mode prove
 release_wander: timeout 3600
+release_reach: mode prove
+release_reach: timeout 3600
 spec_assisted: mode prove
 spec_assisted: timeout 3600
+control_assisted: mode prove
+control_assisted: timeout 3600
 model: mode bmc
 model: depth 1
 model_release: mode bmc
@@ -33,7 +39,9 @@ equal: abc pdr
 spec: abc pdr
 release: abc pdr
 release_wander: abc pdr
+release_reach: abc pdr
 spec_assisted: abc pdr
+control_assisted: abc pdr
 model: smtbmc yices
 model_release: smtbmc yices
 
@@ -44,7 +52,9 @@ equal: chparam -set CLOCKS 1 capture_flush_check
 spec: chparam -set CLOCKS 2 capture_flush_check
 release: chparam -set CLOCKS 2 -set GOAL 1 capture_flush_check
 release_wander: chparam -set GOAL 1 capture_flush_check
+release_reach: chparam -set CLOCKS 2 -set GOAL 4 capture_flush_check
 spec_assisted: chparam -set CLOCKS 2 -set GOAL 2 capture_flush_check
+control_assisted: chparam -set CLOCKS 2 -set GOAL 3 capture_flush_check
 model_release: chparam -set GOAL 1 capture_flush_check
 prep -top capture_flush_check
 memory_map

@@ -24,8 +24,8 @@ module capture_flush_check #(
   // CLOCKS 0: at most two rising edges of one clock come between two of the other, so the periods may
   //   wander anywhere within a ratio of two.
   // CLOCKS 1: equal periods of two steps at a fixed phase, as with pclk at the lclk period.
-  // CLOCKS 2: as CLOCKS 0, and an lclk edge comes between every two pclk edges, so lclk is never slower than
-  //   pclk and at most twice as fast. This holds for the clocks of the specification at any phase.
+  // CLOCKS 2: as CLOCKS 0, and an lclk edge comes between every two pclk edges or together with one of them, so
+  //   lclk runs from about as fast as pclk to twice as fast. The clocks of the specification meet it at any phase.
   reg       lclk_last = 1'b0;
   reg       pclk_last = 1'b0;
   reg [1:0] lclk_alone = 2'd0;              // lclk edges since the last pclk edge
@@ -129,6 +129,7 @@ module capture_flush_check #(
   wire        mutant_flush_remote;
   wire [15:0] mutant_drops_gray;
   wire        original_released_frozen;
+  wire        mutant_frozen_write;
 
   capture_flush_pair u_pair (
     .lclk                  (lclk),
@@ -148,7 +149,8 @@ module capture_flush_check #(
     .mutant_flush_done     (mutant_flush_done),
     .mutant_flush_remote   (mutant_flush_remote),
     .mutant_drops_gray     (mutant_drops_gray),
-    .original_released_frozen (original_released_frozen)
+    .original_released_frozen (original_released_frozen),
+    .mutant_frozen_write   (mutant_frozen_write)
   );
 
   // SAME OUTPUTS
@@ -162,14 +164,26 @@ module capture_flush_check #(
 
   // GOAL 0 compares the copies. GOAL 1 asks only that the unchanged copy never has a read side in RELEASED that
   // sees FROZEN, which leaves the mutant and the storage out of the cone of the property. GOAL 2 compares the
-  // copies with the GOAL 1 property assumed, which is sound only where GOAL 1 is proved under the same clocks.
+  // copies with the GOAL 1 property assumed, which is sound only where GOAL 1 is proved under the same clocks, and
+  // GOAL 3 does the same without the read data, so that the storage drops out of the cone. GOAL 4 must fail, and
+  // its trace shows that the clock band still lets the mutant write its extra entry.
+  wire same_control;
+
+  assign same_control = original_read_valid == mutant_read_valid && original_flush_done == mutant_flush_done &&
+                        original_flush_remote == mutant_flush_remote && original_drops_gray == mutant_drops_gray;
+
   always @* begin
     if (GOAL == 1) begin
       assert (!original_released_frozen);
+    end else if (GOAL == 2) begin
+      assume (!original_released_frozen);
+      assert (same_outputs);
+    end else if (GOAL == 3) begin
+      assume (!original_released_frozen);
+      assert (same_control);
+    end else if (GOAL == 4) begin
+      assert (!mutant_frozen_write);
     end else begin
-      if (GOAL == 2) begin
-        assume (!original_released_frozen);
-      end
       assert (same_outputs);
     end
   end

@@ -18,7 +18,8 @@ module capture_flush_pair (
   output logic        mutant_flush_done,
   output logic        mutant_flush_remote,
   output logic [15:0] mutant_drops_gray,
-  output logic        original_released_frozen
+  output logic        original_released_frozen,
+  output logic        mutant_frozen_write
 );
 
   // DOMAIN RESETS
@@ -108,6 +109,8 @@ module capture_flush_pair (
     .drops_clear_toggle (drops_clear_toggle),
     .drops_gray         (mutant_drops_gray)
   );
+
+  assign mutant_frozen_write = mutant_write_enable & ~phy_reset_n;
 
   flit_cdc_fifo #(
     .DATA_WIDTH (1)

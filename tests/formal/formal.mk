@@ -124,13 +124,16 @@ formal-capture-flush-sweep-demo:
 # RX FIFO RELEASE RULE (survivor 23 at the clocks of the specification)
 # The mutant's extra entry is written on the edge where the RX FIFO write side freezes, and only a read side in
 # RELEASED that sees FROZEN can read it. The release task proves with abc pdr that the unchanged pair never reaches
-# that state while lclk is at least as fast as pclk and at most twice as fast (CLOCKS 2). One run took 10 minutes.
+# that state while lclk runs from about as fast as pclk to twice as fast (CLOCKS 2). One run took 8 minutes.
 # The demo replays the kept counterexample inputs, whose clocks leave that band, on the same property, where it must
-# fail. formal-capture-flush-release-wander searches without the band (CLOCKS 0) and must find a counterexample.
+# fail. Outside make formal, formal-capture-flush-release-wander searches without the band (CLOCKS 0) and must find a
+# counterexample, and formal-capture-flush-release-reach must find a trace inside the band in which the mutant
+# writes its extra entry, so that the band does not make the proof empty.
 
 formal: formal-capture-flush-release
 
-.PHONY: formal-capture-flush-release formal-capture-flush-release-demo formal-capture-flush-release-wander
+.PHONY: formal-capture-flush-release formal-capture-flush-release-demo formal-capture-flush-release-wander \
+  formal-capture-flush-release-reach
 formal-capture-flush-release:
 	@$(call capture_flush_stage,$(FORMAL_WORK)/release_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
 	@cd $(FORMAL_WORK)/release_src && $(SBY) -f --prefix ../release \
@@ -149,6 +152,14 @@ formal-capture-flush-release-wander:
 	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../release_wander.log; \
 	if grep -q 'engine_0 (abc pdr) returned FAIL' ../release_wander.log; then echo "caught      release: CLOCKS 0"; \
 	else echo "NOT CAUGHT  release: no counterexample with CLOCKS 0"; exit 1; fi
+
+formal-capture-flush-release-reach:
+	@$(call capture_flush_stage,$(FORMAL_WORK)/release_reach_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
+	@cd $(FORMAL_WORK)/release_reach_src && $(SBY) -f --prefix ../release \
+	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby release_reach > ../release_reach.log 2>&1; \
+	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../release_reach.log; \
+	if grep -q 'engine_0 (abc pdr) returned FAIL' ../release_reach.log; then echo "reached     release: extra entry written"; \
+	else echo "NOT REACHED release: no extra entry inside the clock band"; exit 1; fi
 
 # FAILURE DEMONSTRATION
 # The replay proof on a retry_remote copy whose held word is kept through a parity stop, so that a word is held
