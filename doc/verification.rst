@@ -575,8 +575,9 @@ that it cannot with the clocks of the specification.
        read that entry (section `Proofs`_, *Release rule*). Our two-clock model reaches that case when the clock
        periods may change from cycle to cycle by up to a factor of two, and the mutant's RX FIFO then delivers one
        flit more, 12 ``lclk`` cycles after ``lrst_n`` rises. With ``lclk`` one to two times as fast as ``pclk``,
-       which the clocks of the specification meet at any phase, the proof ``release`` (``make formal``) shows that
-       the unchanged FIFO never reaches that state. The read side is free at least two ``lclk`` cycles before
+       which the clocks of the specification meet at any phase, the proof ``release`` shows that the unchanged
+       FIFO never reaches that state. It is proved by ``make formal-capture-flush-release``, outside ``make
+       formal`` because its time varies, and ``make formal`` checks it to 170 steps. The read side is free at least two ``lclk`` cycles before
        FROZEN can reach it, so no input sequence within the specification lets it take the entry. The link state
        would not have hidden the flit. After an ``lrst_n`` of the minimum length DOWN can end on the fifth
        ``lclk`` edge, or on the 11th or 12th with a PHY that waits for ``phy_link_down_req`` to fall, and decode
@@ -629,12 +630,12 @@ selects another version), and ``make formal-fail-demo`` shows each of them faili
      - ``smtbmc z3``, cover, depth 16
      - reached
      - 1 s
-   * - ``capture_flush``, task ``release``
+   * - ``capture_flush``, task ``release_bounded``
      - ``rx_phy_capture``, the RX FIFO and both ``domain_reset`` instances, clocks in a band and resets of the
        specification's lengths (section `RX capture mutant`_)
-     - ``abc pdr``
-     - proved
-     - 8 min
+     - ``abc bmc3``, depth 170
+     - no failure (bounded)
+     - 193 to 220 s
 
 The proof asserts ``replay_valid`` implies ``replay_active`` in every cycle after the first. Its one assumption is
 that the logic reset is asserted in the first cycle. That links the pair to the block, where both modules take the
@@ -725,7 +726,7 @@ formal-capture-flush`` replays them in 3 s.
 The search time varies. The first run found the counterexample in 274 s. A second run, with the same property and
 assumptions on the harness without its cover and two unused taps, had no result after 21 minutes and was stopped.
 The harness as committed adds the equal-period mode and replays the kept inputs with the same result. None of these
-targets is in ``make formal`` or CI, since none is a proof. The release proof below is in both.
+targets is in ``make formal`` or CI, since none is a proof. The bounded check of the release rule below is in both.
 
 The sweep drives the same pair at fixed clock periods: ``lclk`` at 0.94 ns against ``pclk`` at 1.0 ns (two phases),
 both at 1.0 ns (three phases), ``pclk`` at 0.52 ns against ``lclk`` at 0.94 ns, and ``lclk`` at 1.6 ns and at 0.6 ns
@@ -795,7 +796,17 @@ phase, and the periods may still change from cycle to cycle inside the band. The
      - Engine
      - Result
      - Time
-   * - ``make formal-capture-flush-release`` (``build/formal/release_release``)
+   * - ``make formal-capture-flush-bounded`` (``build/formal/release_release_bounded``), in ``make formal``
+     - ``release``, clocks in the band, 170 steps
+     - ``abc bmc3``
+     - no failure (bounded)
+     - 193 to 220 s
+   * - ``make formal-capture-flush-bounded-demo``, in ``make formal-fail-demo``
+     - as above, clocks as in the search above
+     - ``abc bmc3``
+     - fails at step 151
+     - 55 s
+   * - ``make formal-capture-flush-release`` (``build/formal/release_release``, since overwritten)
      - ``release``, clocks in the band
      - ``abc pdr``
      - proved
@@ -805,6 +816,11 @@ phase, and the periods may still change from cycle to cycle inside the band. The
      - ``abc pdr``
      - proved
      - 13 min (10 min of process time)
+   * - the same task in ``make formal``, before it was taken out (``build/formal/release_release``)
+     - as above, with other proofs running beside it
+     - ``abc pdr``
+     - no result, time-out
+     - 60 min
    * - ``make formal-capture-flush-release-wander`` (``build/formal/release_release_wander``)
      - ``release``, clocks as in the search above
      - ``abc pdr``
@@ -840,14 +856,20 @@ In the reach trace ``lrst_n`` is released one ``lclk`` edge before ``prst_n``, a
 ``pclk`` edges after its release. The write side is then in RUN and writes the extra entry on its freezing edge, and
 the read side, already free of its hold, freezes without reading it.
 
+The time of ``abc pdr`` on this model depends on the load of the machine, because it gives up a frame after a limit
+of wall-clock time and retries it in a later pass. The same model was proved in 8 and 13 minutes and had no result after an hour in a third
+run, so the unbounded proof stays outside ``make formal``. ``make formal`` checks the property to 170 steps instead.
+With both clocks at their fastest in the model (a period of two steps) that covers the first reset of both sides
+and about 20 edges of each clock after it, and less with slower clocks. Without the band the same check fails at
+step 151, inside that bound.
+
 With ``release`` proved, the extra entry is never read while the clocks stay in the band, so the outputs of the two
 copies stay equal. The write pointer and the storage of the mutant differ only from the freezing edge until its
 write side clears, and the read side reads only entries written after that. This last step is argued here and not
 proved. The tasks that compare the copies directly (``spec``, and ``spec_assisted`` and ``control_assisted``, which
 assume ``release``) gave no result before they were stopped. Assuming ``release`` there is sound, because it is
-proved under the same clocks and resets. The release proof is in ``make formal``, which it lengthens by about 8
-minutes, and its demo is in ``make formal-fail-demo``. Like the model above, the proof starts from registers at zero
-with both resets low, and it covers functional mode only.
+proved under the same clocks and resets. Like the model above, the proof starts from registers at zero with both
+resets low, and it covers functional mode only.
 
 Link state after ``lrst_n``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

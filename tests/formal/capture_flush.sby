@@ -4,6 +4,8 @@ equal
 spec
 release
 release_wander
+release_bounded
+release_bounded_wander
 release_reach
 spec_assisted
 control_assisted
@@ -21,6 +23,10 @@ release: mode prove
 release: timeout 3600
 release_wander: mode prove
 release_wander: timeout 3600
+release_bounded: mode bmc
+release_bounded: depth 170
+release_bounded_wander: mode bmc
+release_bounded_wander: depth 170
 release_reach: mode prove
 release_reach: timeout 3600
 spec_assisted: mode prove
@@ -39,6 +45,8 @@ equal: abc pdr
 spec: abc pdr
 release: abc pdr
 release_wander: abc pdr
+release_bounded: abc bmc3
+release_bounded_wander: abc bmc3
 release_reach: abc pdr
 spec_assisted: abc pdr
 control_assisted: abc pdr
@@ -52,6 +60,8 @@ equal: chparam -set CLOCKS 1 capture_flush_check
 spec: chparam -set CLOCKS 2 capture_flush_check
 release: chparam -set CLOCKS 2 -set GOAL 1 capture_flush_check
 release_wander: chparam -set GOAL 1 capture_flush_check
+release_bounded: chparam -set CLOCKS 2 -set GOAL 1 capture_flush_check
+release_bounded_wander: chparam -set GOAL 1 capture_flush_check
 release_reach: chparam -set CLOCKS 2 -set GOAL 4 capture_flush_check
 spec_assisted: chparam -set CLOCKS 2 -set GOAL 2 capture_flush_check
 control_assisted: chparam -set CLOCKS 2 -set GOAL 3 capture_flush_check

@@ -123,22 +123,40 @@ formal-capture-flush-sweep-demo:
 
 # RX FIFO RELEASE RULE (survivor 23 at the clocks of the specification)
 # The mutant's extra entry is written on the edge where the RX FIFO write side freezes, and only a read side in
-# RELEASED that sees FROZEN can read it. The release task proves with abc pdr that the unchanged pair never reaches
-# that state while lclk runs from about as fast as pclk to twice as fast (CLOCKS 2). One run took 8 minutes.
-# The demo replays the kept counterexample inputs, whose clocks leave that band, on the same property, where it must
-# fail. Outside make formal, formal-capture-flush-release-wander searches without the band (CLOCKS 0) and must find a
+# RELEASED that sees FROZEN can read it. The property release says that the unchanged pair never reaches that state
+# while lclk runs from about as fast as pclk to twice as fast (CLOCKS 2).
+# make formal checks it by abc bmc3 to 170 steps, which takes about 4 minutes and is a bounded result. The demo runs
+# the same check without the band (CLOCKS 0), where it must fail. The shortest such failure is at step 151.
+# formal-capture-flush-release proves it without a bound by abc pdr. Its time depends on the load, because pdr retries
+# with wall-clock limits: two runs took 8 and 13 minutes and a third had no result after an hour, so it is not in
+# make formal. Also outside make formal: formal-capture-flush-release-demo replays the kept counterexample inputs,
+# where the property must fail, formal-capture-flush-release-wander searches without the band and must find a
 # counterexample, and formal-capture-flush-release-reach must find a trace inside the band in which the mutant
 # writes its extra entry, so that the band does not make the proof empty.
 
-formal: formal-capture-flush-release
+# $(1) task, $(2) log name
+define capture_flush_release_run
+$(call capture_flush_stage,$(FORMAL_WORK)/$(2)_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/); \
+  cd $(FORMAL_WORK)/$(2)_src && $(SBY) -f --prefix ../release $(abspath $(FORMAL_SOURCES))/capture_flush.sby $(1) \
+    > ../$(2).log 2>&1; status=$$?; \
+  grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../$(2).log
+endef
 
-.PHONY: formal-capture-flush-release formal-capture-flush-release-demo formal-capture-flush-release-wander \
-  formal-capture-flush-release-reach
+formal: formal-capture-flush-bounded
+
+.PHONY: formal-capture-flush-bounded formal-capture-flush-bounded-demo formal-capture-flush-release \
+  formal-capture-flush-release-demo formal-capture-flush-release-wander formal-capture-flush-release-reach
+formal-capture-flush-bounded:
+	@$(call capture_flush_release_run,release_bounded,release_bounded); exit $$status
+
+formal-capture-flush-bounded-demo:
+	@$(call capture_flush_release_run,release_bounded_wander,release_bounded_wander); \
+	if grep -q 'engine_0 (abc bmc3) returned FAIL' ../release_bounded_wander.log; then \
+	  echo "caught      release: $$(grep -m1 -o 'failed assertion.*' ../release_bounded_wander.log)"; \
+	else echo "NOT CAUGHT  release: no failure within the bound with CLOCKS 0"; exit 1; fi
+
 formal-capture-flush-release:
-	@$(call capture_flush_stage,$(FORMAL_WORK)/release_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
-	@cd $(FORMAL_WORK)/release_src && $(SBY) -f --prefix ../release \
-	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby release > ../release.log 2>&1; status=$$?; \
-	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../release.log; exit $$status
+	@$(call capture_flush_release_run,release,release); exit $$status
 
 formal-capture-flush-release-demo:
 	@$(call capture_flush_stage,$(FORMAL_WORK)/release_demo_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
@@ -146,18 +164,12 @@ formal-capture-flush-release-demo:
 	status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] || { echo "NOT CAUGHT  release: the property held on the kept inputs"; exit 1; }
 
 formal-capture-flush-release-wander:
-	@$(call capture_flush_stage,$(FORMAL_WORK)/release_wander_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
-	@cd $(FORMAL_WORK)/release_wander_src && $(SBY) -f --prefix ../release \
-	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby release_wander > ../release_wander.log 2>&1; \
-	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../release_wander.log; \
+	@$(call capture_flush_release_run,release_wander,release_wander); \
 	if grep -q 'engine_0 (abc pdr) returned FAIL' ../release_wander.log; then echo "caught      release: CLOCKS 0"; \
 	else echo "NOT CAUGHT  release: no counterexample with CLOCKS 0"; exit 1; fi
 
 formal-capture-flush-release-reach:
-	@$(call capture_flush_stage,$(FORMAL_WORK)/release_reach_src,s/$(CAPTURE_VALID)/$(CAPTURE_MUTANT)/)
-	@cd $(FORMAL_WORK)/release_reach_src && $(SBY) -f --prefix ../release \
-	  $(abspath $(FORMAL_SOURCES))/capture_flush.sby release_reach > ../release_reach.log 2>&1; \
-	grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../release_reach.log; \
+	@$(call capture_flush_release_run,release_reach,release_reach); \
 	if grep -q 'engine_0 (abc pdr) returned FAIL' ../release_reach.log; then echo "reached     release: extra entry written"; \
 	else echo "NOT REACHED release: no extra entry inside the clock band"; exit 1; fi
 
@@ -165,7 +177,7 @@ formal-capture-flush-release-reach:
 # The replay proof on a retry_remote copy whose held word is kept through a parity stop, so that a word is held
 # outside a session. The proof must fail on its main assertion, not on a helper.
 
-formal-fail-demo: formal-capture-flush-release-demo
+formal-fail-demo: formal-capture-flush-bounded-demo
 	@rm -rf $(FORMAL_WORK)/broken_src $(FORMAL_WORK)/replay_session_*
 	@mkdir -p $(FORMAL_WORK)/broken_src
 	@cp $(FORMAL_RTL)/crc16_pkg.sv $(FORMAL_RTL)/tx_mux.sv $(FORMAL_SOURCES)/replay_session_check.sv \

@@ -16,8 +16,8 @@ ended `SIGNOFF FAIL` on two pending rows that no longer had a miss under them (s
 With the rows rewritten from that run (and sign-off's slack and electrical checks run again on the same database),
 electrical passes and slack is open on hold at FF alone: -4.7 ps on 2 lclk endpoints in `u_rx_crc`, in func and in
 shift. Every project check passes, the clock trees included. Later commits change documents, records, models and
-targets for two mutant survivors (one proof is now part of `make formal`), a comment in the tree script and the ECO
-stage, which `make eco` runs on its own and which is not yet part of the build.
+targets for two mutant survivors (one bounded check is now part of `make formal`), a comment in the tree script and
+the ECO stage, which `make eco` runs on its own and which is not yet part of the build.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ Figures are from release run 1.1 (commit 7ad797f): sign-off's unless the row nam
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | signoff bench |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 28 ns port to port, bound 41.5 ns | signoff bench |
 | Coverage (sign-off bar 90%) | lines and branches | pass (4 + 4 points left out with reasons) | signoff coverage |
-| Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20; of 3 survivors one is proved unobservable (`make formal`), one changes its FIFO's outputs only with wandering clock periods (proved not to at the specified clocks, `make formal`), one moves the TX FIFO restart inside its bound | signoff mutants |
+| Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20; of 3 survivors one is proved unobservable (`make formal`), one changes its FIFO's outputs only with wandering clock periods (proved not to at the specified clocks, `make formal-capture-flush-release`), one moves the TX FIFO restart inside its bound | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,963 at depth 4 | signoff size |
 | Outline | fixed at 38,769 um2 | die 170.532 x 227.34 um, core 37,069 um2 | signoff goals |
 | Insertion delay lclk / pclk, SS | < 350 ps | 293.4 / 206.0 ps | check-clock-tree |
@@ -53,8 +53,8 @@ The project needs the machine's `signoff` command (the sign-off tool), OpenROAD-
 platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLayout.
 
 - `make ci` is the test command. It runs `signoff` on the lock, design, testbench, coverage and mutant checks,
-  runs the replay-session and RX FIFO release proofs (`make formal`, about 8 minutes) and shows each failing on a
-  bad input, takes the flow through
+  runs the replay-session proof and a bounded check of the RX FIFO release rule (`make formal`, about 4 minutes)
+  and shows each failing on a bad input, takes the flow through
   placement, holds the placed design to the floorplan and scan targets, and runs `signoff --early` on it.
   `.ci/run` installs what it needs and calls it.
 - `make model` runs the Murphi protocol models (outside CI).
@@ -86,5 +86,6 @@ All are listed in `signoff/pending` with their figures.
 - Two of the three mutant survivors have neither a test nor a full proof. One moves the TX FIFO restart after
   `prst_n` inside the specification's bound. The other writes an extra entry into the RX FIFO, which our two-clock
   model reads only when the clock periods change by large factors from cycle to cycle. With `lclk` one to two
-  times as fast as `pclk` a proof in `make formal` shows that it is never read, and that the outputs are then
-  equal is argued, not proved (*Turbanshell-LL verification*, section *Mutants*).
+  times as fast as `pclk` a proof (`make formal-capture-flush-release`, outside CI because its time varied from 8
+  minutes to over an hour) shows that it is never read, and that the outputs are then equal is argued, not proved
+  (*Turbanshell-LL verification*, section *Mutants*).
