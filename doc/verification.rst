@@ -577,13 +577,14 @@ that it cannot with the clocks of the specification.
        flit more, 12 ``lclk`` cycles after ``lrst_n`` rises. With ``lclk`` one to two times as fast as ``pclk``,
        which the clocks of the specification meet at any phase, the proof ``release`` shows that the unchanged
        FIFO never reaches that state. It is proved by ``make formal-capture-flush-release``, outside ``make
-       formal`` because its time varies, and ``make formal`` checks it to 170 steps. The read side is free at least two ``lclk`` cycles before
-       FROZEN can reach it, so no input sequence within the specification lets it take the entry. The link state
-       would not have hidden the flit. After an ``lrst_n`` of the minimum length DOWN can end on the fifth
-       ``lclk`` edge, or on the 11th or 12th with a PHY that waits for ``phy_link_down_req`` to fall, and decode
-       would act on the flit on the 15th. The mutant stays a survivor because the last step, that the outputs of
-       the two copies are then equal, is argued and not proved, and ``signoff`` does not decide it. At the clocks
-       of the specification no bench run can catch it.
+       formal`` because its time varies, and ``make formal`` checks it to 170 steps. The read side is free at
+       least two ``lclk`` cycles before FROZEN can reach it, so within the assumptions of the model no input
+       sequence that the specification allows lets it take the entry. The link state would not have hidden the
+       flit. After an ``lrst_n`` of the minimum length DOWN can end on the fifth ``lclk`` edge, or on the 11th or
+       12th with a PHY that waits for ``phy_link_down_req`` to fall, and decode would act on the flit on the 15th.
+       The mutant stays a survivor because the last step, that the outputs of the two copies are then equal, is
+       argued and not proved, and ``signoff`` does not decide it. At the clocks of the specification no bench run
+       can catch it.
    * - ``tx_mux``, ``replay_active`` stuck at 1 in ``pick_replay`` (survivor 91)
      - proved unobservable
      - Proof ``replay_session`` (section `Proofs`_). A held replay word (``replay_valid``) implies a running
@@ -879,9 +880,9 @@ after an ``lrst_n`` of the minimum length DOWN can end on the fifth ``lclk`` edg
 
 - Edges 1 and 2 release ``reset_sync`` and edge 3 the staging flops, so edge 4 is the first with the logic running
   (one edge later if the release meets the first edge too closely).
-- The configuration refresh does not hold DOWN. Its request is set by the logic reset, ``cfgclk`` answers it during
-  the reset, and ``lclk`` takes the transfer on edge 4. An APB access waiting across the reset is taken there in
-  the same way, so it is not needed.
+- The configuration refresh does not hold DOWN while ``cfgclk`` runs out of reset. Its request is set by the logic
+  reset, ``cfgclk`` answers it during the reset, and ``lclk`` takes the transfer on edge 4. An APB access waiting
+  across the reset is taken there in the same way, so it is not needed.
 - The link-down request falls on the first running edge that sees ``phy_link_up`` low, and DOWN ends on the next
   edge that sees it high. With ``phy_link_up`` low through the reset and rising about two ``lclk`` cycles after
   ``lrst_n``, that is edge 5.
