@@ -822,6 +822,11 @@ phase, and the periods may still change from cycle to cycle inside the band. The
      - ``abc pdr``
      - no result, time-out
      - 60 min
+   * - ``yosys-abc`` on the model of that task, ``read_aiger; fold; strash; pdr -v`` (``build/pdr_direct``)
+     - as above, without the limit of wall-clock time on each pass
+     - ``abc pdr``
+     - proved
+     - 27 min
    * - ``make formal-capture-flush-release-wander`` (``build/formal/release_release_wander``)
      - ``release``, clocks as in the search above
      - ``abc pdr``
@@ -858,11 +863,12 @@ In the reach trace ``lrst_n`` is released one ``lclk`` edge before ``prst_n``, a
 the read side, already free of its hold, freezes without reading it.
 
 The time of ``abc pdr`` on this model depends on the load of the machine, because it gives up a frame after a limit
-of wall-clock time and retries it in a later pass. The same model was proved in 8 and 13 minutes and had no result after an hour in a third
-run, so the unbounded proof stays outside ``make formal``. ``make formal`` checks the property to 170 steps instead.
-With both clocks at their fastest in the model (a period of two steps) that covers the first reset of both sides
-and about 20 edges of each clock after it, and less with slower clocks. Without the band the same check fails at
-step 151, inside that bound.
+of wall-clock time and retries it in a later pass. The same model was proved in 8 and 13 minutes and had no result
+after an hour in a third run. Run in ``yosys-abc`` without that limit, ``pdr`` proved it in 27 minutes, a time that
+does not depend on the load. The unbounded proof therefore stays outside ``make formal``, which checks the property
+to 170 steps instead. With both clocks at their fastest in the model (a period of two steps) that covers the first
+reset of both sides and about 20 edges of each clock after it, and less with slower clocks. Without the band the
+same check fails at step 151, inside that bound.
 
 With ``release`` proved, the extra entry is never read while the clocks stay in the band, so the outputs of the two
 copies stay equal. The write pointer and the storage of the mutant differ only from the freezing edge until its
