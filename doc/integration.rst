@@ -202,8 +202,8 @@ Link-up and link-down with the PHY
      - Lowers ``phy_link_up`` for at least 80 ``pclk`` cycles, retrains, raises it again
    * - Link-down by the block (``lclk`` reset, retry buffer parity error)
      - Raises ``phy_link_down_req`` and holds it until ``phy_link_up`` has been seen low
-     - Must lower ``phy_link_up`` for at least 80 ``pclk`` cycles, and may raise it again after
-       ``phy_link_down_req`` has fallen
+     - Must lower ``phy_link_up`` for at least 80 ``pclk`` cycles, and may raise it again only after
+       ``phy_link_down_req`` has fallen, since the block does not wait for that fall itself
    * - Reinit
      - Pulses ``phy_reinit_req`` for one ``pclk`` cycle, at least 8 ``lclk`` cycles apart, and keeps all
        link-layer state

@@ -280,8 +280,10 @@ Handshakes
 - **phy_link_up.** A high level must last at least 4 ``pclk`` cycles to be seen, and a low level at least 80
   ``pclk`` cycles. In every cycle after a ``pclk`` edge that samples ``phy_link_up`` low, ``phy_tx_valid`` is low and
   the block reads and drops what its TX FIFO holds. With the low level held for 80 cycles, no flit written before the
-  fall appears at ``phy_tx`` after the rise. The block leaves DOWN only after ``phy_link_down_req`` has fallen and
-  ``phy_link_up`` is seen high.
+  fall appears at ``phy_tx`` after the rise. The PHY must keep ``phy_link_up`` low while ``phy_link_down_req`` is
+  high. The block does not wait for the fall at the port itself, and a PHY that broke this rule was seen to have
+  the block leave DOWN one ``lclk`` cycle before the request fell. With the rule the block leaves DOWN only after
+  ``phy_link_down_req`` has fallen and ``phy_link_up`` is seen high.
 - **APB.** APB4 with wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle that ``apb_pready`` is
   high, and ``apb_prdata`` is 0 for writes and errors.
 

@@ -980,9 +980,9 @@ Limits
 - The block leaves DOWN on the ``lclk`` edge after it has seen ``phy_link_up`` low and then high, and does not wait
   for ``phy_link_down_req`` to fall at the port. With a PHY that raised ``phy_link_up`` while the request was still
   high, DOWN ended one ``lclk`` edge before the request fell (section `Proofs`_, *Link state after lrst_n*).
-  *Turbanshell-LL ports and registers*, section *Handshakes*, says that the block leaves DOWN only after the request
-  has fallen. That holds only for a PHY that keeps ``phy_link_up`` low while the request is high, which the
-  interface does not state as a rule for the PHY. The bench's PHY model keeps it.
+  *Turbanshell-LL ports and registers*, section *Handshakes*, now states as a rule for the PHY that ``phy_link_up``
+  stays low while the request is high, and the block leaves DOWN after the request has fallen only under that rule.
+  The bench's PHY model keeps it, and no test drives a PHY that breaks it.
 - A RETRY.Req in the cycle after a parity error is reached only when the clock phase allows it, so that case is
   covered by repetition, not by construction.
 - The frozen RTL failed ``test=window`` in three ways, each now a directed case of section `Requests that meet`_
