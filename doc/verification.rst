@@ -577,7 +577,7 @@ that it cannot with the clocks of the specification.
        flit more, 12 ``lclk`` cycles after ``lrst_n`` rises. With ``lclk`` one to two times as fast as ``pclk``,
        which the clocks of the specification meet at any phase, the proof ``release`` shows that the unchanged
        FIFO never reaches that state. It is proved by ``make formal-capture-flush-release``, outside ``make
-       formal`` because its time varies, and ``make formal`` checks it to 170 steps. The read side is free at
+       formal`` because its time varies, and ``make formal-capture-flush-bounded`` checks it to 170 steps. The read side is free at
        least two ``lclk`` cycles before FROZEN can reach it, so within the assumptions of the model no input
        sequence that the specification allows lets it take the entry. The link state would not have hidden the
        flit. After an ``lrst_n`` of the minimum length DOWN can end on the fifth ``lclk`` edge, or on the 11th or
@@ -631,12 +631,6 @@ selects another version), and ``make formal-fail-demo`` shows each of them faili
      - ``smtbmc z3``, cover, depth 16
      - reached
      - 1 s
-   * - ``capture_flush``, task ``release_bounded``
-     - ``rx_phy_capture``, the RX FIFO and both ``domain_reset`` instances, clocks in a band and resets of the
-       specification's lengths (section `RX capture mutant`_)
-     - ``abc bmc3``, depth 170
-     - no failure (bounded)
-     - 193 to 220 s
 
 The proof asserts ``replay_valid`` implies ``replay_active`` in every cycle after the first. Its one assumption is
 that the logic reset is asserted in the first cycle. That links the pair to the block, where both modules take the
@@ -727,7 +721,8 @@ formal-capture-flush`` replays them in 3 s.
 The search time varies. The first run found the counterexample in 274 s. A second run, with the same property and
 assumptions on the harness without its cover and two unused taps, had no result after 21 minutes and was stopped.
 The harness as committed adds the equal-period mode and replays the kept inputs with the same result. None of these
-targets is in ``make formal`` or CI, since none is a proof. The bounded check of the release rule below is in both.
+targets is in ``make formal`` or CI, since none is a proof. The release rule below is also outside them, to keep CI
+near its 20-minute aim.
 
 The sweep drives the same pair at fixed clock periods: ``lclk`` at 0.94 ns against ``pclk`` at 1.0 ns (two phases),
 both at 1.0 ns (three phases), ``pclk`` at 0.52 ns against ``lclk`` at 0.94 ns, and ``lclk`` at 1.6 ns and at 0.6 ns
@@ -797,12 +792,12 @@ phase, and the periods may still change from cycle to cycle inside the band. The
      - Engine
      - Result
      - Time
-   * - ``make formal-capture-flush-bounded`` (``build/formal/release_release_bounded``), in ``make formal``
+   * - ``make formal-capture-flush-bounded`` (``build/formal/release_release_bounded``)
      - ``release``, clocks in the band, 170 steps
      - ``abc bmc3``
      - no failure (bounded)
      - 193 to 220 s
-   * - ``make formal-capture-flush-bounded-demo``, in ``make formal-fail-demo``
+   * - ``make formal-capture-flush-bounded-demo``
      - as above, clocks as in the search above
      - ``abc bmc3``
      - fails at step 151
@@ -865,8 +860,10 @@ the read side, already free of its hold, freezes without reading it.
 The time of ``abc pdr`` on this model depends on the load of the machine, because it gives up a frame after a limit
 of wall-clock time and retries it in a later pass. The same model was proved in 8 and 13 minutes and had no result
 after an hour in a third run. Run in ``yosys-abc`` without that limit, ``pdr`` proved it in 27 minutes, a time that
-does not depend on the load. The unbounded proof therefore stays outside ``make formal``, which checks the property
-to 170 steps instead. With both clocks at their fastest in the model (a period of two steps) that covers the first
+does not depend on the load. The unbounded proof therefore stays outside ``make formal``, and
+``make formal-capture-flush-bounded`` checks the property to 170 steps in about 4 minutes. That check was in
+``make formal`` for one CI dry run (1,844 s on seven cores, against 1,602 s before it) and was taken out again to keep
+CI near its 20-minute aim. With both clocks at their fastest in the model (a period of two steps) that covers the first
 reset of both sides and about 20 edges of each clock after it, and less with slower clocks. Without the band the
 same check fails at step 151, inside that bound.
 

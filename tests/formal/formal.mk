@@ -125,8 +125,9 @@ formal-capture-flush-sweep-demo:
 # The mutant's extra entry is written on the edge where the RX FIFO write side freezes, and only a read side in
 # RELEASED that sees FROZEN can read it. The property release says that the unchanged pair never reaches that state
 # while lclk runs from about as fast as pclk to twice as fast (CLOCKS 2).
-# make formal checks it by abc bmc3 to 170 steps, which takes about 4 minutes and is a bounded result. The demo runs
-# the same check without the band (CLOCKS 0), where it must fail. The shortest such failure is at step 151.
+# formal-capture-flush-bounded checks it by abc bmc3 to 170 steps, which takes about 4 minutes and is a bounded
+# result, so it stays out of make formal and CI. The demo runs the same check without the band (CLOCKS 0), where it
+# must fail. The shortest such failure is at step 151.
 # formal-capture-flush-release proves it without a bound by abc pdr. Its time depends on the load, because pdr retries
 # with wall-clock limits: two runs took 8 and 13 minutes and a third had no result after an hour, so it is not in
 # make formal. Also outside make formal: formal-capture-flush-release-demo replays the kept counterexample inputs,
@@ -141,8 +142,6 @@ $(call capture_flush_stage,$(FORMAL_WORK)/$(2)_src,s/$(CAPTURE_VALID)/$(CAPTURE_
     > ../$(2).log 2>&1; status=$$?; \
   grep -E 'summary: (engine.*returned|Elapsed clock|  failed assertion)|DONE' ../$(2).log
 endef
-
-formal: formal-capture-flush-bounded
 
 .PHONY: formal-capture-flush-bounded formal-capture-flush-bounded-demo formal-capture-flush-release \
   formal-capture-flush-release-demo formal-capture-flush-release-wander formal-capture-flush-release-reach
@@ -177,7 +176,7 @@ formal-capture-flush-release-reach:
 # The replay proof on a retry_remote copy whose held word is kept through a parity stop, so that a word is held
 # outside a session. The proof must fail on its main assertion, not on a helper.
 
-formal-fail-demo: formal-capture-flush-bounded-demo
+formal-fail-demo:
 	@rm -rf $(FORMAL_WORK)/broken_src $(FORMAL_WORK)/replay_session_*
 	@mkdir -p $(FORMAL_WORK)/broken_src
 	@cp $(FORMAL_RTL)/crc16_pkg.sv $(FORMAL_RTL)/tx_mux.sv $(FORMAL_SOURCES)/replay_session_check.sv \

@@ -51,8 +51,7 @@ The project needs the machine's `signoff` command (the sign-off tool), OpenROAD-
 platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLayout.
 
 - `make ci` is the test command. It runs `signoff` on the lock, design, testbench, coverage and mutant checks,
-  runs the replay-session proof and a bounded check of the RX FIFO release rule (`make formal`, about 4 minutes)
-  and shows each failing on a bad input, takes the flow through
+  runs the replay-session proof (`make formal`) and shows it failing on a broken copy, takes the flow through
   placement, holds the placed design to the floorplan and scan targets, and runs `signoff --early` on it.
   `.ci/run` installs what it needs and calls it.
 - `make model` runs the Murphi protocol models (outside CI).
