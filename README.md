@@ -15,7 +15,8 @@ fresh clone with an empty build folder (`runs/release_1_2.rst`). Its whole sign-
 routing, clocks, IR drop, power, bench, coverage, mutants and gate simulation, and every project check passes.
 Sign-off's release bars (`--release`) also pass on that build. The last hold misses (-4.7 ps at FF in release 1.1)
 are mended by the ECO stage, which repairs the router's database on extracted parasitics and routes the block again
-(`runs/eco_trials.rst`). Commits after 60a640f change only documents and records.
+(`runs/eco_trials.rst`). Commits after 60a640f change documents, records and formal targets for a mutant
+survivor, none of which the flow or the sign-off run reads.
 
 ## Targets and results
 
