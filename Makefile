@@ -26,6 +26,7 @@ check-tools:
 -include flow/flow.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
+-include eco/eco1/eco1.mk
 
 # SIGN-OFF
 

@@ -280,10 +280,15 @@ Handshakes
 - **phy_link_up.** A high level must last at least 4 ``pclk`` cycles to be seen, and a low level at least 80
   ``pclk`` cycles. In every cycle after a ``pclk`` edge that samples ``phy_link_up`` low, ``phy_tx_valid`` is low and
   the block reads and drops what its TX FIFO holds. With the low level held for 80 cycles, no flit written before the
-  fall appears at ``phy_tx`` after the rise. The PHY must keep ``phy_link_up`` low while ``phy_link_down_req`` is
-  high. The block does not wait for the fall at the port itself, and a PHY that broke this rule was seen to have
-  the block leave DOWN one ``lclk`` cycle before the request fell. With the rule the block leaves DOWN only after
-  ``phy_link_down_req`` has fallen and ``phy_link_up`` is seen high.
+  fall appears at ``phy_tx`` after the rise. The block leaves DOWN only after ``phy_link_down_req`` has fallen at
+  the port and ``phy_link_up`` is then seen high. It samples ``phy_link_up`` on each ``pclk`` edge together with
+  the request that the port shows in the cycle before, and a high level that lasts at least 4 ``pclk`` cycles
+  after the fall is seen. The PHY may raise ``phy_link_up`` while the request is still high, and the link then
+  stays in DOWN until the request has fallen. A high level that ends before the fall brings no link-up.
+- **Releases.** The rule on leaving DOWN above holds from release 1.3, which is ECO 1 on release 1.2. Releases 1.0
+  to 1.2 do not wait for the fall at the port. With them the PHY must keep ``phy_link_up`` low while
+  ``phy_link_down_req`` is high, and a PHY that broke this rule was seen to have the block leave DOWN one ``lclk``
+  cycle before the request fell.
 - **APB.** APB4 with wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle that ``apb_pready`` is
   high, and ``apb_prdata`` is 0 for writes and errors.
 

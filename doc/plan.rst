@@ -575,6 +575,9 @@ Link state
 
 - **DOWN.** Every received flit is dropped. The link moves to INIT when ``phy_link_up`` is seen high, no link-down
   request is pending, and, after an ``lclk`` reset, the first configuration transfer from ``apb_regs`` has been taken.
+  From release 1.3 (ECO 1) it also waits until ``phy_link_up`` has been sampled high in a ``pclk`` cycle in which
+  ``phy_link_down_req`` was low at the port. That sample crosses to ``lclk`` through a synchronizer of its own, so
+  a PHY that raises ``phy_link_up`` before the request has fallen keeps the link in DOWN until the fall.
 - **INIT.** INIT.Param is sent on entry and every 64 cycles. Until a good INIT.Param with version 1 arrives from the
   peer, every other flit is dropped (a bad CRC is counted) and RETRY flits are not acted on. The peer's INIT.Param
   opens acceptance in ``rx_flit_decode`` in the same cycle, so the flit behind it is already judged by the rules of
