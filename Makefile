@@ -6,14 +6,15 @@ CONFIG := signoff/turbanshell_ll.toml
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: help ci check-tools bench-signoff early ci-flow signoff
+.PHONY: help ci check-tools bench-signoff bench-signoff-eco1 early ci-flow signoff
 
 help:
 	@echo "make ci        checks run on every landing (sign-off function groups, flow to global placement, early sign-off)"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make formal    proofs that the surviving mutants change nothing at the ports of their blocks"
 	@echo "make views     hand-off views of the routed block (GDS, LEF, Liberty by corner, netlist, SPEF, SDC, pin orders)"
-	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
+	@echo "make eco1      ECO 1 on release 1.2's routed database (builds release 1.2 first)"
+	@echo "make signoff   full rebuild of release 1.2 and ECO 1 to GDS and the whole sign-off run on both"
 
 # TOOLS
 
@@ -42,12 +43,24 @@ early: place
 
 ci-flow: place check-floorplan early
 
-ci: check-tools bench-signoff formal formal-fail-demo ci-flow
+# ECO 1's bench on its patched copy, with its lock and design checks
+bench-signoff-eco1: check-tools eco1-sources
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/turbanshell_ll_eco1_ci
 
-# Full rebuild to GDS and the hand-off views, then the whole sign-off run and the project's own checks. Both run
-# to the end so that every miss is reported. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-signoff: final views
+ci: check-tools bench-signoff bench-signoff-eco1 formal formal-fail-demo ci-flow
+
+# Full rebuild of release 1.2 and of ECO 1 on it, to GDS with the hand-off views, then the whole sign-off run and
+# the project's own checks on each. All run to the end so that every miss is reported. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from the runs.
+ECO1_CONFIG := signoff/turbanshell_ll_eco1.toml
+ECO1_CHECKS := CHECK_RESULTS=build/flow/results/asap7/turbanshell_ll/eco1 CHECK_WORK=build/checks/eco1 \
+	CHECK_RTL=build/eco1/rtl
+
+signoff: final views eco1
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-own || status=1; \
+	$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k check-own $(ECO1_CHECKS) || status=1; \
+	$(MAKE) eco1-views || status=1; \
 	exit $$status

@@ -92,7 +92,8 @@ their RTL order.
      - in
      - 1
      - pclk
-     - Level from the PHY, link trained. While low the link layer is DOWN, and a rise starts INIT.
+     - Level from the PHY, link trained. While low the link layer is DOWN. A rise starts INIT once
+       ``phy_link_down_req`` is low (section `Handshakes`_).
    * - ``m2s_req_valid``
      - out
      - 1
@@ -275,20 +276,32 @@ Handshakes
 - **phy_reinit_req.** High for one ``pclk`` cycle per pulse. Pulses are at least 8 ``lclk`` cycles apart, and
   reinit requests that come within that spacing merge into one pulse.
 - **phy_link_down_req.** Rises within 16 ``pclk`` cycles of an ``lrst_n`` assertion or a retry buffer parity error.
-  It is held at least until ``lrst_n`` has been released and ``phy_link_up`` has been seen low, and falls within 16
-  ``pclk`` cycles of that. It is low while the ``pclk`` domain is in reset.
+  It is held at least until ``lrst_n`` has been released and ``phy_link_up`` has been seen low after that, and
+  falls within 16 ``pclk`` cycles of that. Until the PHY takes ``phy_link_up`` low, the request stays high and the
+  link stays in DOWN, since the block has no time-out. After a fall, a new ``lrst_n`` can raise it again within a
+  few ``pclk`` cycles, and each rise is a new request. It is low while the ``pclk`` domain is in reset, from the
+  third ``pclk`` edge after ``prst_n`` is asserted. While ``prst_n`` overlaps ``lrst_n`` the request is therefore
+  low, and after ``prst_n`` ends it rises only if ``phy_link_up`` has not been seen low since ``lrst_n`` ended,
+  possibly for a single cycle. A ``phy_link_up`` fall within a few cycles of a parity error can likewise leave the
+  request out or one cycle long.
 - **phy_link_up.** A high level must last at least 4 ``pclk`` cycles to be seen, and a low level at least 80
   ``pclk`` cycles. In every cycle after a ``pclk`` edge that samples ``phy_link_up`` low, ``phy_tx_valid`` is low and
   the block reads and drops what its TX FIFO holds. With the low level held for 80 cycles, no flit written before the
-  fall appears at ``phy_tx`` after the rise. The block leaves DOWN only after ``phy_link_down_req`` has fallen at
-  the port and ``phy_link_up`` is then seen high. It samples ``phy_link_up`` on each ``pclk`` edge together with
-  the request that the port shows in the cycle before, and a high level that lasts at least 4 ``pclk`` cycles
-  after the fall is seen. The PHY may raise ``phy_link_up`` while the request is still high, and the link then
-  stays in DOWN until the request has fallen. A high level that ends before the fall brings no link-up.
+  fall appears at ``phy_tx`` after the rise.
+- **Leaving DOWN.** The block leaves DOWN only on a ``phy_link_up`` high that it samples on a ``pclk`` edge where
+  ``phy_link_down_req`` was low in the cycle that ends at that edge, so the first edge that counts is the one after
+  the request's fall. A ``pclk`` reset holds the port low, and it counts as a fall only once the ``lclk`` side has
+  withdrawn the request, so the link never leaves DOWN while the request is high at the port or will be high when
+  the reset ends. A high level that lasts at
+  least 4 ``pclk`` cycles from the first cycle with the request low is seen, and one that ends before that cycle
+  brings no link-up. Once its low level has lasted 80 cycles, the PHY may raise ``phy_link_up`` while the request
+  is still high, and the link then stays in DOWN until the request has fallen. If the request has not fallen 16
+  ``pclk`` cycles after such a rise, the block has not seen the low (it can fall wholly inside ``lrst_n``), and the
+  PHY must take ``phy_link_up`` low again.
 - **Releases.** The rule on leaving DOWN above holds from release 1.3, which is ECO 1 on release 1.2. Releases 1.0
   to 1.2 do not wait for the fall at the port. With them the PHY must keep ``phy_link_up`` low while
   ``phy_link_down_req`` is high, and a PHY that broke this rule was seen to have the block leave DOWN one ``lclk``
-  cycle before the request fell.
+  cycle before the request fell. A PHY that keeps that rule works with every release.
 - **APB.** APB4 with wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle that ``apb_pready`` is
   high, and ``apb_prdata`` is 0 for writes and errors.
 
@@ -580,7 +593,7 @@ An access in the first cycle after a reset ends sees the following.
   ``tx_ingress`` until the link is ACTIVE with credits. ``m2s_*_valid`` stays low because the queues are empty. A
   pending APB write completes after the ports open, and ``lclk`` then holds the written value whatever the order of
   the write and the configuration refresh. Counters read 0 and ``STATUS`` reads DOWN. ``phy_link_down_req`` stays
-  high until ``phy_link_up`` has been seen low.
+  high until ``phy_link_up`` has been seen low after the reset.
 - **After ``prst_n``.** A flit on ``phy_rx_*`` is dropped without counting until the ``pclk`` ports open, then dropped
   and counted until the RX FIFO runs, then written. ``phy_tx_valid`` stays low until ``lclk`` writes the TX FIFO
   again, and that first flit carries an inverted CRC whatever its type (*Turbanshell-LL specification*, section

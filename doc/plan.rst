@@ -576,8 +576,9 @@ Link state
 - **DOWN.** Every received flit is dropped. The link moves to INIT when ``phy_link_up`` is seen high, no link-down
   request is pending, and, after an ``lclk`` reset, the first configuration transfer from ``apb_regs`` has been taken.
   From release 1.3 (ECO 1) it also waits until ``phy_link_up`` has been sampled high in a ``pclk`` cycle in which
-  ``phy_link_down_req`` was low at the port. That sample crosses to ``lclk`` through a synchronizer of its own, so
-  a PHY that raises ``phy_link_up`` before the request has fallen keeps the link in DOWN until the fall.
+  ``phy_link_down_req`` was low at the port and the request's synchronizer in ``pclk`` was low too, the latter for a
+  ``pclk`` reset, which holds the port low. That sample crosses to ``lclk`` through a synchronizer of its own, so a
+  PHY that raises ``phy_link_up`` before the request has fallen keeps the link in DOWN until the fall.
 - **INIT.** INIT.Param is sent on entry and every 64 cycles. Until a good INIT.Param with version 1 arrives from the
   peer, every other flit is dropped (a bad CRC is counted) and RETRY flits are not acted on. The peer's INIT.Param
   opens acceptance in ``rx_flit_decode`` in the same cycle, so the flit behind it is already judged by the rules of
@@ -619,7 +620,7 @@ The link goes DOWN when ``phy_link_up`` falls, on an ``lclk`` reset and on a ret
   side that was not reset, then the messages packed after the next INIT. Lost are the messages in flits that the
   receiver had not accepted, and the ``rx_queue`` and ``tx_ingress`` contents of a side that was reset.
 - ``phy_link_down_req`` is raised on an ``lclk`` reset and on a parity error, and is held until the ``lclk`` reset
-  has ended and ``phy_link_up`` has been seen low. A link-down by the PHY alone raises no request.
+  has ended and ``phy_link_up`` has been seen low after it. A link-down by the PHY alone raises no request.
 - ``phy_reinit_req`` asks the PHY to retrain and keeps all link-layer state. It pulses when the retry count exceeds
   ``RETRY_THRESHOLD`` and on a window error. Pulses are at least 8 ``lclk`` cycles apart, and requests that come
   within that spacing merge into one pulse. Because the sequence numbers survive a retrain, the PHY must not drop or

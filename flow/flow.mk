@@ -122,8 +122,16 @@ flow_picture = mkdir -p $(FLOW_OBJECTS) && \
 VIEWS := $(FLOW_WORK)/views/$(FLOW_VARIANT)
 VIEW_CORNERS := SS TT FF
 
-.PHONY: views
+# VIEW_SPEF_DIR names a folder with one SPEF a corner (CORNER.spef) for the Liberty views, such as sign-off's own
+# extraction. Without it every view reads the flow's SPEF.
+VIEW_SPEF_DIR ?=
+view_spef = $(if $(VIEW_SPEF_DIR),$(abspath $(VIEW_SPEF_DIR))/$(1).spef,$(FLOW_RESULTS)/6_final.spef)
+
+.PHONY: views views-write
 views: final
+	$(MAKE) --no-print-directory views-write
+
+views-write:
 	@mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/turbanshell_ll.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/turbanshell_ll.v
@@ -144,7 +152,7 @@ views: final
 	openroad -python -no_splash -exit $(FLOW_PROJECT)/scripts/pin_order.py $(FLOW_RESULTS)/6_final.odb \
 	  --design $(FLOW_PROJECT)/design.json --out $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef SDC_FILE=$(VIEWS)/model_func.sdc \
+	  ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(call view_spef,$$corner) SDC_FILE=$(VIEWS)/model_func.sdc \
 	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner VIEW_FILE=$(VIEWS)/turbanshell_ll_$$corner.lib \
 	    openroad -no_splash -exit $(FLOW_PROJECT)/scripts/write_views.tcl > $(VIEWS)/view_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/view_$$corner.log; exit 1; }; \

@@ -13,6 +13,7 @@ CLOCK_SPEF ?= $(FINAL_SPEF)
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
 SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+CHECK_RTL ?= rtl
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 CHECK_CORNERS ?= SS TT FF
@@ -73,7 +74,7 @@ check-vt:
 # SIMULATIONS
 
 check-reset-x:
-	$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --netlist $(SYNTH_NETLIST) --rtl rtl \
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --netlist $(SYNTH_NETLIST) --rtl $(CHECK_RTL) \
 	  --work $(CHECK_WORK)/reset_x
 
 check-scan-shift:

@@ -173,3 +173,10 @@ reason = "held in cfgclk from the request until the acknowledge returns; lclk ta
 scheme = "qualified"
 from = ["u_apb_regs.snapshot"]
 reason = "held in lclk from the request's edge until the next request; cfgclk reads it only on the synchronized acknowledge"
+
+# ECO 1 ON RELEASE 1.2
+# The start is release 1.2's routed database as make rebuilds it. Only the patch's cells, the repairs' cells and
+# the nets that they touch may differ.
+[frozen]
+start = "build/flow/results/asap7/turbanshell_ll/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

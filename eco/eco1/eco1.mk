@@ -12,3 +12,60 @@ eco1-sources:
 	cp -r rtl tb $(ECO1_WORK)/
 	patch -d $(ECO1_WORK) -p1 --no-backup-if-mismatch < $(ECO1_DIR)/rtl.patch
 	$(if $(wildcard $(ECO1_DIR)/tb.patch),patch -d $(ECO1_WORK) -p1 --no-backup-if-mismatch < $(ECO1_DIR)/tb.patch)
+
+# ECO STAGES
+# Release 1.2 is built first (base), and the ECO's stages run in the variant eco1 from its routed database. Each
+# stage's stamp holds the hash of its inputs, as in flow/flow.mk.
+ECO1_VERILOG = $(addprefix $(abspath $(ECO1_WORK))/,$(sort $(wildcard rtl/*.sv)))
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=eco1 VERILOG_FILES="$(ECO1_VERILOG)"
+BASE_RESULTS := build/flow/results/asap7/turbanshell_ll/base
+BASE_STAMPS := build/flow/stamps/base
+ECO1_LIBS := $(addprefix --lib ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib)
+
+.PHONY: eco1 eco1-synth eco1-stages
+
+eco1-synth: eco1-sources
+	$(ECO1_MAKE) synth
+
+eco1: final eco1-synth
+	$(ECO1_MAKE) eco1-stages
+
+ifeq ($(FLOW_VARIANT),eco1)
+ECO1_PATCH_INPUTS := $(BASE_STAMPS)/final flow/eco1/functional_patch.py flow/eco1/patch.tcl flow/eco1/scope.tcl flow/eco/common.tcl \
+	flow/report/summary.tcl flow/settings/route.mk
+ECO1_ROUTE_INPUTS := flow/eco1/route.tcl flow/eco1/scope.tcl constraints/shift.sdc
+
+eco1-stages: $(FLOW_STAMPS)/eco1_final
+
+$(FLOW_STAMPS)/eco1_patch: $(FLOW_STAMPS)/synth FORCE
+	$(call flow_stage,eco1_patch,synth,$(ECO1_PATCH_INPUTS),run patch,\
+	  python3 flow/eco1/functional_patch.py --released $(BASE_RESULTS)/1_2_yosys.v --patched $(FLOW_RESULTS)/1_2_yosys.v \
+	    $(ECO1_LIBS) --work $(ECO1_WORK)/patch --tcl $(ECO1_WORK)/patch/edits.tcl --report $(ECO1_WORK)/patch/report.txt && \
+	  cp $(BASE_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_0_release.odb && \
+	  cp $(BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_release.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1/patch.tcl RUN_LOG_NAME_STEM=6_2_eco1_func \
+	    ECO1_EDITS=$(abspath $(ECO1_WORK))/patch/edits.tcl ECO1_CHAINS_IN=$(abspath $(BASE_RESULTS))/scan_chains.txt && \
+	  $(call flow_result,6_2_eco1_func,FLW-0973))
+
+$(FLOW_STAMPS)/eco1_route: $(FLOW_STAMPS)/eco1_patch FORCE
+	$(call flow_stage,eco1_route,eco1_patch,$(ECO1_ROUTE_INPUTS),run route,\
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=6_3_eco1_route && \
+	  $(call flow_result,6_3_eco1_route,FLW-0971))
+
+$(FLOW_STAMPS)/eco1_final: $(FLOW_STAMPS)/eco1_route FORCE
+	$(call flow_stage,eco1_final,eco1_route,$(FINAL_INPUTS),do-finish do-gds,\
+	  $(ORFS) do-finish && $(ORFS) do-gds && \
+	  $(call flow_picture,6_final,M3 M4 M5 M6 M7 OUTLINE PR_bndry))
+endif
+
+# HAND-OFF VIEWS
+# The Liberty views read sign-off's extraction of each corner, so the ECO's sign-off run comes first.
+.PHONY: eco1-views
+eco1-views:
+	@for corner in SS TT FF; do \
+	  [ -f build/signoff/turbanshell_ll_eco1/parasitics/$$corner.spef ] || \
+	    { echo "eco1-views: no sign-off extraction build/signoff/turbanshell_ll_eco1/parasitics/$$corner.spef"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory views-write FLOW_VARIANT=eco1 VIEW_SPEF_DIR=build/signoff/turbanshell_ll_eco1/parasitics

@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+"""Functional patch of ECO 1: compares the released and the patched synthesis netlists register by register and
+writes the Tcl that copies the changed registers' fan-in cones into the routed database."""
+
+import argparse
+import gzip
+import hashlib
+import random
+import json
+import os
+import re
+import subprocess
+import sys
+import threading
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)")
+PATTERNS = 4096
+TIE = {"0": "TIELOx1_ASAP7_75t_L", "1": "TIEHIx1_ASAP7_75t_L"}
+
+
+# CELL FUNCTIONS
+# Output functions of the combinational cells, from Liberty, as Python expressions on bit-parallel integers.
+def read_functions(libs):
+    functions = {}
+    for lib in libs:
+        opener = gzip.open if lib.endswith(".gz") else open
+        with opener(lib, "rt") as handle:
+            cell = pin = None
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]+)"', line)
+                if match and cell and pin:
+                    expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+# NETLIST
+def read_netlist(path, libs, work, tag):
+    json_path = os.path.join(work, f"{tag}.json")
+    script = "".join(f"read_liberty -lib {lib}; " for lib in libs)
+    script += f"read_verilog {path}; hierarchy -top turbanshell_ll; write_json {json_path}"
+    subprocess.run(["yosys", "-q", "-p", script], check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    with open(json_path) as handle:
+        design = json.load(handle)
+    return Netlist(design["modules"]["turbanshell_ll"], design["modules"])
+
+
+class Netlist:
+    def __init__(self, module, library):
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.names = {}
+        for name, data in module["netnames"].items():
+            for index, bit in enumerate(data["bits"]):
+                if isinstance(bit, int):
+                    label = name if len(data["bits"]) == 1 else f"{name}[{index + data.get('offset', 0)}]"
+                    if bit not in self.names or data.get("hide_name", 0) == 0:
+                        self.names.setdefault(bit, label)
+        self.drivers = {}
+        self.loads = {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions") or library.get(cell["type"], {}).get("port_directions", {})
+            if not directions and cell["type"] in library:
+                directions = {pin: port["direction"] for pin, port in library[cell["type"]]["ports"].items()}
+            cell["dirs"] = directions
+            for pin, bits in cell["connections"].items():
+                if pin not in directions:
+                    raise ValueError(f"{name}: no direction for pin {pin} of {cell['type']}")
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if directions[pin] == "output":
+                        self.drivers[bit] = (name, pin)
+                    else:
+                        self.loads.setdefault(bit, []).append((name, pin))
+        self.inputs = {}
+        self.outputs = {}
+        for name, port in self.ports.items():
+            for index, bit in enumerate(port["bits"]):
+                label = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+                if port["direction"] == "input":
+                    self.inputs[bit] = label
+                else:
+                    self.outputs[label] = bit
+        self.memo = {}
+        self.values = {}
+
+    def sequential(self, name):
+        return bool(SEQUENTIAL.match(self.cells[name]["type"]))
+
+    def bit(self, cell, pin):
+        return self.cells[cell]["connections"][pin][0]
+
+    # A net's cone as a hash of cell types, pins and leaves: ports, constants and register or macro outputs.
+    def signature(self, bit):
+        if not isinstance(bit, int):
+            return f"C{bit}"
+        if bit in self.memo:
+            return self.memo[bit]
+        if bit in self.inputs:
+            value = f"P{self.inputs[bit]}"
+        elif bit not in self.drivers:
+            value = "U"
+        else:
+            cell, pin = self.drivers[bit]
+            if self.sequential(cell):
+                value = f"R{cell}/{pin}"
+            else:
+                self.memo[bit] = "LOOP"
+                parts = [self.cells[cell]["type"], pin]
+                for input_pin in sorted(self.cells[cell]["connections"]):
+                    if self.cells[cell]["dirs"][input_pin] != "output":
+                        parts.append(f"{input_pin}={self.signature(self.bit(cell, input_pin))}")
+                value = hashlib.sha1("|".join(parts).encode()).hexdigest()
+        self.memo[bit] = value
+        return value
+
+    # Bit-parallel value of a net under random leaves, keyed by leaf name so that both netlists see the same ones.
+    def value(self, bit, functions, leaves, mask):
+        if not isinstance(bit, int):
+            return mask if bit == "1" else 0
+        if bit in self.values:
+            return self.values[bit]
+        if bit in self.inputs:
+            key = f"P{self.inputs[bit]}"
+        elif bit not in self.drivers:
+            key = "U"
+        elif self.sequential(self.drivers[bit][0]):
+            key = "R{}/{}".format(*self.drivers[bit])
+        else:
+            key = None
+        if key is not None:
+            if key not in leaves:
+                leaves[key] = random.Random(key).getrandbits(mask.bit_length())
+            result = leaves[key]
+        else:
+            cell, pin = self.drivers[bit]
+            data = self.cells[cell]
+            expression = functions.get(data["type"], {}).get(pin)
+            if expression is None:
+                raise SystemExit(f"FAIL  no Liberty function for {data['type']}/{pin}")
+            scope = {input_pin: self.value(bits[0], functions, leaves, mask)
+                     for input_pin, bits in data["connections"].items() if data["dirs"][input_pin] != "output"}
+            result = eval(expression, {"__builtins__": {}}, scope) & mask
+        self.values[bit] = result
+        return result
+
+    # The bit ahead of any buffers that drive it. Synthesis buffers high-fanout nets, and the copy needs none.
+    def unbuffered(self, bit, functions):
+        while isinstance(bit, int) and bit in self.drivers:
+            cell, pin = self.drivers[bit]
+            data = self.cells[cell]
+            expression = functions.get(data["type"], {}).get(pin)
+            if self.sequential(cell) or expression not in data["connections"]:
+                break
+            bit = data["connections"][expression][0]
+        return bit
+
+    # Combinational cells from the bit back to the leaves, drivers first, buffers left out.
+    def cone(self, bit, seen, order, functions):
+        bit = self.unbuffered(bit, functions)
+        if not isinstance(bit, int) or bit in self.inputs or bit not in self.drivers:
+            return
+        cell, _ = self.drivers[bit]
+        if self.sequential(cell) or cell in seen:
+            return
+        seen.add(cell)
+        for pin, bits in self.cells[cell]["connections"].items():
+            if self.cells[cell]["dirs"][pin] != "output":
+                self.cone(bits[0], seen, order, functions)
+        order.append(cell)
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--released", required=True, help="release 1.2's synthesis netlist")
+    parser.add_argument("--patched", required=True, help="the patched RTL's synthesis netlist")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty files of the cells and macros")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--tcl", required=True, help="edits for the routed database")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    released = read_netlist(args.released, args.lib, args.work, "released")
+    patched = read_netlist(args.patched, args.lib, args.work, "patched")
+
+    # CHANGED REGISTERS
+    # A register input whose cone differs from the release's, or a register that the release lacks.
+    functions = read_functions(args.lib)
+    leaves = {}
+    mask = (1 << PATTERNS) - 1
+    restructured = 0
+    report = []
+    changed = []
+    added = []
+    for name, cell in sorted(patched.cells.items()):
+        if not patched.sequential(name):
+            continue
+        if name not in released.cells:
+            added.append(name)
+            continue
+        if released.cells[name]["type"] != cell["type"]:
+            raise SystemExit(f"FAIL  {name} is {released.cells[name]['type']} in the release and {cell['type']} now")
+        for pin, bits in cell["connections"].items():
+            if cell["dirs"][pin] == "output":
+                continue
+            if patched.signature(bits[0]) == released.signature(released.bit(name, pin)):
+                continue
+            restructured += 1
+            if patched.value(bits[0], functions, leaves, mask) != released.value(released.bit(name, pin), functions,
+                                                                              leaves, mask):
+                changed.append((name, pin))
+    report.append(f"register inputs whose cone synthesis restructured: {restructured}, of which "
+                  f"{len(changed)} differ under {PATTERNS} random patterns")
+    removed = [name for name in released.cells if released.sequential(name) and name not in patched.cells]
+    outputs = [port for port, bit in patched.outputs.items()
+               if patched.value(bit, functions, leaves, mask) != released.value(released.outputs[port], functions,
+                                                                            leaves, mask)]
+    if removed or outputs:
+        raise SystemExit(f"FAIL  registers removed {removed}, outputs changed {outputs}: not handled by this patch")
+    report.append(f"registers added: {len(added)}")
+    report += [f"  {name} ({patched.cells[name]['type']})" for name in added]
+    report.append(f"register inputs changed: {len(changed)}")
+    report += [f"  {name}/{pin}" for name, pin in changed]
+
+    # CONES
+    seen = set()
+    order = []
+    roots = [(name, "D") for name in added] + changed
+    for name, pin in roots:
+        patched.cone(patched.bit(name, pin), seen, order, functions)
+    report.append(f"cone cells copied: {len(order)}")
+    kinds = {}
+    for cell in order:
+        kinds[patched.cells[cell]["type"]] = kinds.get(patched.cells[cell]["type"], 0) + 1
+    report += [f"  {kind} {count}" for kind, count in sorted(kinds.items())]
+
+    # TCL
+    lines = ["# Generated by flow/eco1/functional_patch.py from the two synthesis netlists; do not edit.", ""]
+    net_of = {}
+    counter = 0
+
+    def net(bit):
+        nonlocal counter
+        bit = patched.unbuffered(bit, functions)
+        if not isinstance(bit, int):
+            return f"[eco1_constant {bit}]"
+        if bit in net_of:
+            return net_of[bit]
+        if bit in patched.inputs:
+            reference = f"[eco1_port_net {tcl_name(patched.inputs[bit])}]"
+        elif bit in patched.drivers and patched.sequential(patched.drivers[bit][0]):
+            cell, pin = patched.drivers[bit]
+            reference = f"[eco1_register_net {tcl_name(cell)} {pin}]"
+        else:
+            counter += 1
+            reference = f"$eco1_net({counter})"
+            lines.append(f"set eco1_net({counter}) [eco1_new_net]")
+        net_of[bit] = reference
+        return reference
+
+    lines.append("# REGISTERS ADDED")
+    for name in added:
+        cell = patched.cells[name]
+        clock = patched.bit(name, "CLK")
+        peers = [other for other, _ in patched.loads.get(clock, [])
+                 if other != name and other in released.cells and patched.sequential(other)]
+        if not peers:
+            raise SystemExit(f"FAIL  no released register shares the clock of {name}")
+        # The peer with the most of the name in common lends its clock leaf and its place in a scan chain.
+        peer = max(peers, key=lambda other: (len(os.path.commonprefix([other, name]))
+                                             + len(os.path.commonprefix([other[::-1], name[::-1]])), other))
+        lines.append(f"eco1_add_register {tcl_name(name)} {cell['type']} {tcl_name(peer)}")
+    lines.append("")
+    lines.append("# CONE CELLS")
+    for cell in order:
+        data = patched.cells[cell]
+        pins = []
+        for pin, bits in sorted(data["connections"].items()):
+            pins.append(f"{pin} {net(bits[0])}")
+        lines.append(f"eco1_add_cell {data['type']} [list {' '.join(pins)}]")
+    lines.append("")
+    lines.append("# REGISTER INPUTS")
+    for name, pin in roots:
+        lines.append(f"eco1_connect {tcl_name(name)} {pin} {net(patched.bit(name, pin))}")
+    with open(args.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.setrecursionlimit(200000)
+    threading.stack_size(512 * 1024 * 1024)
+    result = []
+    worker = threading.Thread(target=lambda: result.append(main()))
+    worker.start()
+    worker.join()
+    sys.exit(result[0] if result else 1)
