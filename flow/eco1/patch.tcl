@@ -15,12 +15,6 @@ set_propagated_clock [all_clocks]
 # The fill goes back after the detailed route. Without it the new and resized cells can be legalized.
 remove_fillers
 
-# EXTRACTED PARASITICS
-estimate_parasitics -placement
-eco_read_extracted 6_1_eco1_before
-source $::env(PROJECT_DIR)/flow/report/summary.tcl
-flow_summary 6_1_eco1_before
-
 # STATE BEFORE
 set before [eco_state]
 set out [open $::env(OBJECTS_DIR)/6_1_eco1_state.tcl w]
@@ -217,10 +211,18 @@ for {set pass 0} {$pass < 10 && [llength $unplaced]} {incr pass} {
 if {[llength $unplaced]} { utl::error FLW 983 "[llength $unplaced] new cells have no placed neighbour" }
 utl::info FLW 980 "functional patch: [llength $::eco1_cells] cells added, $removed dead cells removed"
 
+# EXTRACTED PARASITICS
+# The nets that the patch touched lose their wires first, so they keep the placement estimate and every other net
+# is timed as extracted.
+eco_destroy_wires [eco_touched_nets $before]
+estimate_parasitics -placement
+eco_read_extracted 6_1_eco1_patched
+source $::env(PROJECT_DIR)/flow/report/summary.tcl
+flow_summary 6_1_eco1_patched
+
 # REPAIR
 # The margins are the routed-database ECO stage's: setup with 10 ps to spare, hold with HOLD_SLACK_MARGIN.
 source $::env(PROJECT_DIR)/flow/eco1/scope.tcl
-estimate_parasitics -placement
 set held [eco1_scope $before]
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_design_helper

@@ -49,15 +49,73 @@ close $out
 
 # DETAILED ROUTE
 # Only the nets without wires are routed, and every other wire of the release stands. The arguments are the route
-# stage's. A stop on DRT-1231 (a pin without access point) ends the stage: its pins and the attempt are in the log.
+# stage's. The router's own check reads release 1.2's routing with several hundred markers (end-of-line keep-out
+# and spacing) that its route ended without and that sign-off's deck does not flag, and its first iteration
+# reroutes nets around them. That can stop it on DRT-1231 at a pin that no session changed. The nets of the cells
+# within a row and 1 um of each blocked pin then lose their wires too, and the route starts again, at most three
+# times in all. Only after a third stop does the whole block lose its wires and route again from its guides.
+proc eco1_neighbour_nets {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set margin [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+        || [$other_box yMax] < [$box yMin] - [$box getDY] || [$other_box yMin] > [$box yMax] + [$box getDY]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 set_thread_count $::env(NUM_CORES)
-if {[catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_3_eco1_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-} message]} {
-  utl::error FLW 976 "detailed route stopped: $message"
+set rerouted [llength $unwired]
+set blocked {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_3_eco1_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  } message]} break
+  if {![string match *DRT-1231* $message] || $attempt > 3} {
+    utl::error FLW 976 "detailed route attempt $attempt stopped: $message"
+  }
+  set log [open $::env(LOG_DIR)/6_3_eco1_route.log]
+  set text "$message\n[read $log]"
+  close $log
+  set pins [regexp -all -inline -line {Pin (\S+)/\w+ does not have access point} $text]
+  foreach {line name} $pins { lappend blocked $name }
+  set blocked [lsort -unique $blocked]
+  if {$attempt == 3} {
+    set freed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    set rerouted [llength [eco_unwired_nets]]
+    utl::warn FLW 987 "third stop on DRT-1231 ($blocked): the whole block is routed again, $freed more nets unwired"
+    continue
+  }
+  set freed {}
+  foreach name $blocked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 976 "DRT-1231 names $name, which is not in the database" }
+    foreach net [eco1_neighbour_nets $inst] {
+      if {[$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend freed [$net getName]
+    }
+  }
+  incr rerouted [llength $freed]
+  utl::info FLW 975 "attempt $attempt stopped on DRT-1231 at $blocked: wires taken off [llength $freed] nets\
+    beside the blocked pins: $freed"
 }
 set violations [detailed_route_num_drvs]
+utl::info FLW 988 "detailed route attempt $attempt ended with $violations violations, $rerouted nets rerouted"
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -73,4 +131,4 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/6_0_release.sdc $::env(RESULTS_DIR)/5_route.sdc
 eco_read_extracted 6_4_eco1_after
 flow_summary 6_4_eco1_after
-utl::info FLW 971 "routed database after ECO 1 written, with no router violations, [llength $unwired] nets rerouted"
+utl::info FLW 971 "routed database after ECO 1 written, with no router violations, $rerouted nets rerouted"
