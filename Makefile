@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 help:
 	@echo "make ci        checks run on every landing (sign-off function groups, flow to global placement, early sign-off)"
-	@echo "make model     protocol models (outside CI)"
+	@echo "make model     protocol models (outside CI); make model-fail-demo shows the link run catching release 1.2's exit"
 	@echo "make formal    proofs that the surviving mutants change nothing at the ports of their blocks"
 	@echo "make views     hand-off views of the routed block (GDS, LEF, Liberty by corner, netlist, SPEF, SDC, pin orders)"
 	@echo "make eco1      ECO 1 on release 1.2's routed database (builds release 1.2 first)"
@@ -50,16 +50,22 @@ bench-signoff-eco1: check-tools eco1-sources
 ci: check-tools bench-signoff bench-signoff-eco1 formal formal-fail-demo ci-flow
 
 # Full rebuild of release 1.2 and of ECO 1 on it, to GDS with the hand-off views, then the whole sign-off run and
-# the project's own checks on each. All run to the end so that every miss is reported. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from the runs.
+# the project's own checks on each. ECO 1's stages run in the background beside release 1.2's sign-off, and its
+# log is shown when they end. Everything runs to the end so that every miss is reported. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from the runs, one after the other.
 ECO1_CONFIG := signoff/turbanshell_ll_eco1.toml
 ECO1_CHECKS := CHECK_RESULTS=build/flow/results/asap7/turbanshell_ll/eco1 CHECK_WORK=build/checks/eco1 \
 	CHECK_RTL=build/eco1/rtl
 
-signoff: final views eco1
+signoff: final views
+	@mkdir -p build
 	status=0; \
+	{ $(MAKE) --no-print-directory eco1 > build/eco1_flow.log 2>&1; echo $$? > build/eco1_flow.status; } & \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-own || status=1; \
+	wait; \
+	grep -E 'FLW-09|Error|FAIL' build/eco1_flow.log; \
+	[ "$$(cat build/eco1_flow.status)" = 0 ] || { echo "eco1: FAIL, the ECO's stages stopped (build/eco1_flow.log)"; status=1; }; \
 	$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-own $(ECO1_CHECKS) || status=1; \
 	$(MAKE) eco1-views || status=1; \

@@ -97,7 +97,8 @@ Sizes
 Sequence numbers run modulo N = 4, so the window is three words. A protocol flit needs at most one word
 unacknowledged and an LLCRD at most two, which keeps one word in reserve as at full size (253 and 254 of 256).
 ``ACK_THRESHOLD`` is 2, which is both the least value that cannot ping-pong and N - 2. No single size fits in 300 s,
-so the model has three runs, chosen by two constants at the top of the file.
+so the model has four runs, chosen by three constants at the top of the file. The fourth, the link run, carries the
+handshake with the PHY that ends DOWN (section `Leaving DOWN`_).
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +128,17 @@ so the model has three runs, chosen by two constants at the top of the file.
      - 3 flits
      - 2
      - at most one
+   * - link
+     - 1
+     - 1
+     - 2 flits
+     - 1
+     - at most one, besides the PHY's own link-downs on a held request
 
 The retry run has every pair of corruptions and early timeouts, the window run fills the window with protocol flits
 (with one credit a side, a credit return always carries the ack that frees the window), and the reset run has each
 reset against a corruption or an early timeout. Each run starts with both links DOWN, so the INIT exchange is in
-every run, and the sequence numbers wrap in every run.
+every run, and the sequence numbers wrap in every run. The link run starts both sides in an ``lclk`` reset.
 
 The 255-flit ambiguity of design review case DR1 depends only on the window being N - 1 rather than N, not on N. At a
 window of N, a RETRY.Req whose number equals the write pointer means either an empty replay or a replay of all N
@@ -168,6 +175,8 @@ Properties
      - Liveness ``quiescent``: from every reachable state a state can be reached where both links are ACTIVE, the
        channels are empty, no side discards, retries or owes an LLCRD, every message has been delivered, the queues
        are empty and all credits are back. Rumur checks that such a state is reachable from each state.
+   * - Leaving DOWN
+     - Link run only, see section `Leaving DOWN`_.
    * - Coverage
      - Covers: both retry buffers full, sequence numbers wrap, an empty RETRY.Ack, a sequenced flit reaching a side
        in INIT, and, in the retry and reset runs, requests that cross, a RETRY.Req reaching a side that sends its own
@@ -239,10 +248,84 @@ timer expires at most once. The TX FIFO always takes the flit, as the table assu
    * - Retry state
      - Invariant: discard is set exactly while a RETRY.Req is being sent or awaited.
 
+Leaving DOWN
+============
+
+Release 1.3 (ECO 1) leaves DOWN only after ``phy_link_down_req`` has fallen at the port and ``phy_link_up`` is then
+seen high (*Turbanshell-LL ports and registers*, section *Handshakes*, and *Turbanshell-LL specification*, section
+*Link state*). The ``pclk`` sample that lets the link leave DOWN counts only while the request is low both at the
+port and at the output of its ``pclk`` synchronizer, the value that the port flop takes next. A ``pclk`` reset holds
+the port low, and without the second term it could hide a request that ``lclk`` still makes (F10). The models carry
+the rule as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Model
+     - Link state and the rule for leaving DOWN
+   * - Message model, retry, window and reset runs
+     - DOWN, INIT and ACTIVE, and link-downs as single steps. A side leaves DOWN at any time, which includes every
+       time at which release 1.2 or 1.3 can leave it, so these runs hold for both releases and say nothing about the
+       rule itself. The handshake is switched off in them, and their state counts are the same as before it was
+       added.
+   * - Message model, link run
+     - The PHY handshake on each side, register by register, with the rule of release 1.3, or of release 1.2 when
+       ``RELEASE_1_2`` is 1.
+   * - Pipeline model
+     - No link state. It runs with the link ACTIVE throughout and is unchanged.
+   * - Python reference model
+     - No link state, ``phy_link_up`` or ``phy_link_down_req``. It and its vectors are unchanged.
+
+In the link run each register of ``link_control`` on the path is a variable of its own, and each register load or
+crossing is a step of its own, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Variable
+     - Stands for
+   * - ``down_request``
+     - The request register in ``lclk``. Set by an ``lclk`` reset or a parity error, cleared once ``phy_link_up`` is
+       seen low.
+   * - ``down_request_pclk``
+     - Its synchronizer output in ``pclk``.
+   * - ``down_req_port``
+     - ``phy_link_down_req``, loaded from ``down_request_pclk`` and held low through a ``pclk`` reset.
+   * - ``link_up_port``
+     - ``phy_link_up``. The PHY may raise it at any time, also while the request is high.
+   * - ``link_up_pclk``, ``up_released_pclk``
+     - The ``pclk`` samples of ``phy_link_up``. The second is high only while ``down_req_port`` and
+       ``down_request_pclk`` are both low.
+   * - ``link_up``, ``up_released``
+     - The two samples seen in ``lclk``. Both synchronizers have the same depth and take one step together.
+
+A side leaves DOWN when ``down_request`` is clear and ``link_up`` and ``up_released`` are set. With ``RELEASE_1_2``
+set it does not wait for ``up_released``. Both sides start in an ``lclk`` reset, with the request high at the port
+and the PHY down. The one fault is a corruption, an early timeout, a ``pclk`` reset, or a link-down from the PHY alone,
+from a parity error (the request is raised and ``rx_queue`` is kept) or from an ``lclk`` reset. The request is held
+until ``phy_link_up`` has been seen low. A PHY that raises ``phy_link_up`` while the request is high must take it
+low again if the request has not fallen 16 ``pclk`` cycles after the rise. The untimed PHY of the model may do so at
+any time while the request is high at the port and ``phy_link_up`` is high, and this is not counted as a fault.
+
+The invariant ``DOWN left only after the request fell and phy_link_up was then high`` states the rule. No side is out
+of DOWN while ``phy_link_down_req`` is high, and a side out of DOWN has had ``phy_link_up`` high at the port since
+the last fall of its request. A ghost flag keeps the latter, and every link-down and every rise of the request
+clears it. A fall of the request at the start of a ``pclk`` reset counts as a fall. Covers: ``phy_link_up`` seen in
+DOWN while the request is still high at the port (the state in which release 1.2 leaves DOWN), ``phy_link_up`` seen
+before the request has cleared, the request held low at the port by a ``pclk`` reset, and ``phy_link_up`` high in
+DOWN while a ``pclk`` reset holds the port low and the synchronizer still carries a request that ``lclk`` has
+already cleared (the state from which F10 left DOWN).
+
+``make model`` runs the link run with release 1.3. ``make model-fail-demo`` runs it with ``RELEASE_1_2`` set and
+passes only when the checker stops on this invariant.
+
 Results
 =======
 
-Run of ``make model`` (rumur 2025.02.02, two threads, this machine). Times are the checker's own figures.
+Run of ``make model`` with the ECO 1 sample in the link run (rumur 2025.02.02, two threads, this machine). Times
+are the checker's own figures. All five checkers pass.
 
 .. list-table::
    :header-rows: 1
@@ -256,27 +339,62 @@ Run of ``make model`` (rumur 2025.02.02, two threads, this machine). Times are t
    * - ``link_messages_retry``
      - 5,363,489
      - 14,267,232
-     - 212 s
+     - 242 s
      - no error, all covers hit
    * - ``link_messages_window``
      - 5,365,370
      - 12,626,645
-     - 203 s
+     - 215 s
      - no error, all covers hit
    * - ``link_messages_reset``
      - 4,352,550
      - 14,702,164
-     - 223 s
+     - 233 s
      - no error, all covers hit
    * - ``replay_pipeline``
      - 3,237,459
      - 21,062,456
-     - 98 s
+     - 91 s
      - no error, all covers hit
+   * - ``link_messages_link``
+     - 420,070
+     - 1,119,796
+     - 17 s
+     - no error, all covers hit
+   * - ``link_messages_release_1_2`` (``make model-fail-demo``)
+     - 190
+     - 727
+     - 0 s
+     - caught, DOWN exit invariant, as the target requires
 
-Most of each message run is the liveness pass, which rumur runs on one thread after the search. The whole target
-took about 12.5 minutes. The three message runs use 68 to 75% of the 300 s limit, so a slower or busier machine can
-push one of them past it, and ``make model`` then fails.
+Most of each message run is the liveness pass, which rumur runs on one thread after the search. The three message
+runs use 72 to 81% of the 300 s limit, so a slower or busier machine can push one of them past it. The handshake adds
+36 bits to every state of these runs (41 to 46 bytes) although they do not use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Before the link run
+     - Link run, first ECO 1 patch
+     - Link run, ECO 1 sample
+   * - ``make model``, wall time
+     - 705 s (4 passed)
+     - 785 s (4 passed, 1 failed)
+     - 844 s (5 passed)
+   * - Link run
+     - none
+     - 0 s (F10)
+     - 17 s
+   * - Retry run alone, side by side on one machine
+     - 195 s
+     - 213 s
+     - not run
+
+The wall times come from ``/usr/bin/time make model``. The passing link run adds 17 s. The rest of the difference
+is the larger state and a busy machine, whose load average read about 3 during the first run, about 10 at the end
+of the second and between 4.6 and 8 during the third. The message runs have the same state counts in all three.
 
 The target itself was seen to fail three ways: with a broken model in place of ``link_messages.m`` (the checker
 reports the error and ``make`` stops), with the time limit set to 5 s, and with ``rumur`` missing from the path.
@@ -303,6 +421,12 @@ The specification left these open, and the models take them as follows.
   block as a bad CRC, or ``phy_link_up`` must fall. The model has no retrain beyond this assumption.
 - In the pipeline, a matching RETRY.Ack wins over a retry timeout in the same cycle, and the retry count is not
   modelled.
+- The request for a link-down is held until ``phy_link_up`` has been seen low after the ``lclk`` reset. A PHY that
+  raises ``phy_link_up`` before that, for instance after its 80 low cycles inside a long ``lrst_n``, keeps the
+  request high, and the link stays DOWN until the PHY takes the link down again. The model first took the drop as an
+  assumption, and *Turbanshell-LL ports and registers*, section *Handshakes*, now requires it within 16 ``pclk``
+  cycles of the rise. Without that step the link run fails its liveness property (211,695 states, in a copy of the
+  model that is not kept).
 
 Counterexamples
 ===============
@@ -356,6 +480,33 @@ And the pipeline model found three.
   behind, and requests 0 again. The second request is now outside the window, and its early frame 1 interrupts the
   running RETRY.Ack sequence, which starts again from frame 1, so the first replayed flit goes out well after cycle
   11. A correct peer never sends such a request, so the limit is not checked after one.
+
+Against the first ECO 1 patch the link run found one, which ECO 1 now fixes.
+
+- **F10**, DOWN left while ``phy_link_down_req`` is high (link run, 219 states). Both sides start in an ``lclk``
+  reset. A ``pclk`` reset at B holds ``phy_link_down_req`` low, and B's PHY raises ``phy_link_up``, which ``pclk``
+  samples high with the request low at the port. ``lclk`` still sees ``phy_link_up`` low, so it clears its request,
+  and then sees both samples high and leaves DOWN. After the reset ``phy_link_down_req`` takes the request from its
+  synchronizer, which still holds it high, so the request is high at the port with the link in INIT. The rule of
+  release 1.3 is kept to the letter (the request fell at the start of the ``pclk`` reset and ``phy_link_up`` was
+  then seen high), but the link is out of DOWN while the request is high. The case was also seen in an Icarus run
+  of ``link_control`` alone with the ECO patch applied, with a testbench written for the purpose and not kept in the
+  repository. With ``phy_link_up`` rising after 100 low cycles under both resets, ``phy_logic_reset_n`` released 0
+  to 3 ``pclk`` cycles after the rise and ``logic_reset_n`` 0.5 to 2.6 ns after it, 28 of the 988 release times
+  tried with the ``pclk`` reset left DOWN with the request high at the port, and release 1.2 did so in 76 of them.
+  That run takes the configuration in the first running ``lclk`` cycle, as the refresh does when ``cfgclk`` runs
+  through the reset (*Turbanshell-LL verification*, section *Link state after lrst_n*). With the configuration taken
+  5, 10 or 30 cycles later, neither release left DOWN with the request high.
+
+  The ECO 1 patch now gates the ``pclk`` sample with the request's synchronizer output as well as with the port
+  (``up_released_phy`` in ``link_control``), so a ``pclk`` reset cannot hide a request that is still pending. The
+  link run carries this sample and passes (420,070 states, 17 s, all covers hit), and it reaches the state from
+  which F10 left DOWN (cover hit 126 times). A copy with the sample gated by the port alone, as in the first patch,
+  still stops on the DOWN exit invariant (440 states on one thread, 187 on two) after seven steps: ``pclk`` reset at
+  B, B's PHY raises ``phy_link_up``, ``pclk`` sample, request cleared in ``lclk``, samples seen in ``lclk``,
+  link-up, and ``phy_link_down_req`` high again. The Icarus sweep found no exit with the request high when it was run
+  on the proposed sample. It is not kept and was not run again on the ECO 1 patch, whose sample is the same
+  expression.
 
 Checks seen to fail
 ===================
@@ -415,6 +566,25 @@ Each property was seen to fail once on a rule broken on purpose, in a copy of th
    * - Session restart keeps the reads in flight
      - pipeline
      - replay stream out of order
+   * - ``RELEASE_1_2`` set, DOWN left without ``up_released`` (kept as ``make model-fail-demo``)
+     - link
+     - DOWN exit invariant (190 states). B's PHY raises ``phy_link_up`` while the request is high, ``lclk`` clears
+       its request on the last low sample, then sees ``phy_link_up`` high and leaves DOWN before the request falls
+       at the port
+   * - Release sample gated by the port alone (the first ECO 1 patch)
+     - link
+     - DOWN exit invariant (440 states, F10)
+   * - PHY that never takes the link down again on a held request
+     - link
+     - liveness, the link stays DOWN (211,695 states)
+   * - No ``pclk`` reset among the faults
+     - link
+     - the two covers that need a ``pclk`` reset are not hit (72,936 states)
+
+The link run was also seen to pass where it should not. A first version took each ``pclk`` sample and its arrival in
+``lclk`` as one step and passed (418,024 states). That step hides F10, because the sample then always sees the
+request as it is when ``lclk`` reads it. Without the ``pclk`` reset among the faults the link run of the first ECO 1
+patch passed (72,936 states), so at this size F10 was the only way in which that patch broke the rule.
 
 The LLCRD reserve word was not seen to matter. With the LLCRD limit lowered to that of protocol flits, all three
 runs still passed in earlier versions of the model, and so did a window run at N = 5 with no fault (481,319 states)
@@ -432,3 +602,13 @@ What the models leave out
 - The pipeline model has no ``pclk`` reset, INIT or parity, treats LLCRD and protocol flits alike, and acknowledges
   at most one word a flit. The TX FIFO always takes a flit.
 - The upper bound of ``ACK_THRESHOLD`` (254) is argued, not checked.
+- The link run is untimed. It leaves out the 4-cycle high and 80-cycle low levels of ``phy_link_up``, the
+  synchronizer latencies and the skew of one cycle between the two synchronizers of ``phy_link_up``, the reset
+  lengths, the 16-cycle bounds on ``phy_link_down_req``, the PHY's 16 cycles to drop an early ``phy_link_up`` and
+  the configuration transfer that holds DOWN after an ``lclk`` reset. Within these limits every order of the
+  register loads and crossings is explored, including orders that the timing rules forbid.
+- A link-down takes every end of the link to DOWN in one step, with ``phy_link_up`` seen low at once. A high level
+  of ``phy_link_up`` that ends before the request falls occurs only as the PHY's own link-down on a held request.
+  ``phy_reinit_req``, the PHY retrain and the metastability of a single synchronizer are not modelled.
+- The pipeline model and the Python reference model carry no link state, so ECO 1 changes neither of them.
+  ``make reference-check`` passes unchanged (12 self-tests, vectors equal to those committed).

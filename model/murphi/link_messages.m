@@ -1,19 +1,23 @@
 -- CONSTANTS
 
--- One model, three runs. The retry run (both switches 0) has two faults and no
+-- One model, four runs. The retry run (all switches 0) has two faults and no
 -- resets. The window run has two credits a side so that the window fills with
 -- protocol flits, and one fault. The reset run has one message a side, a
--- longer channel and one reset among its two faults.
+-- longer channel and one reset among its two faults. The link run adds the
+-- PHY handshake that leaves DOWN, starts both sides in an lclk reset and has
+-- one fault, which may be a reset.
 const
   WINDOW_RUN: 0;
   RESET_RUN: 0;
+  LINK_RUN: 0;
+  RELEASE_1_2: 0;                   -- DOWN left without waiting for the request to fall at the port
   N: 4;                             -- sequence numbers and retry words
-  MESSAGES: 2 - RESET_RUN;          -- protocol messages each side sends
+  MESSAGES: 2 - RESET_RUN - LINK_RUN;  -- protocol messages each side sends
   QUEUE_DEPTH: 1 + WINDOW_RUN;      -- rx_queue entries, one channel
   CREDIT_INIT: 1 + WINDOW_RUN;
   CAPACITY: 2 + RESET_RUN;          -- flits in flight one way
-  FAULTS: 2 - WINDOW_RUN;           -- corruptions, early timeouts, pclk resets, link-downs
-  RESETS: RESET_RUN;                -- pclk resets and link-downs among the faults
+  FAULTS: 2 - WINDOW_RUN - LINK_RUN;  -- corruptions, early timeouts, pclk resets, link-downs
+  RESETS: RESET_RUN + LINK_RUN;     -- pclk resets and link-downs among the faults
   ACK_THRESHOLD: 2;                 -- at least 2 and at most N-2
 
 -- TYPES
@@ -60,6 +64,18 @@ type
     flit: array [slot_t] of flit_t;
   end;
 
+  port_t: record
+    down_request: boolean;       -- lclk register
+    down_request_pclk: boolean;  -- its synchronizer output in pclk
+    down_req_port: boolean;      -- phy_link_down_req, low in a pclk reset
+    link_up_port: boolean;       -- phy_link_up
+    link_up_pclk: boolean;       -- pclk sample of phy_link_up
+    up_released_pclk: boolean;   -- pclk sample of phy_link_up with the request low at the port and its synchronizer
+    link_up: boolean;            -- the two samples seen in lclk
+    up_released: boolean;
+    up_after_fall: boolean;      -- ghost, phy_link_up high at the port since the request fell
+  end;
+
   layer_t: record
     link: link_t;
 
@@ -93,6 +109,7 @@ type
 var
   layer: array [side_t] of layer_t;
   channel: array [side_t] of channel_t;     -- indexed by sender
+  port: array [side_t] of port_t;
   faults: 0..FAULTS;
   resets: 0..RESETS;
   epoch: boolean;                           -- ghost
@@ -196,6 +213,52 @@ begin
   layer[x].rx_lap := false;
   layer[x].next_message := next_message;
   layer[x].expected_message := expected_message;
+end;
+
+-- Every end sees phy_link_up low at once, and the side that asked for the
+-- link-down keeps its request high.
+procedure phy_link_down(x: side_t; requested: boolean);
+begin
+  for y: side_t do
+    port[y].link_up_port := false;
+    port[y].link_up_pclk := false;
+    port[y].up_released_pclk := false;
+    port[y].link_up := false;
+    port[y].up_released := false;
+    port[y].up_after_fall := false;
+  end;
+  if requested then
+    port[x].down_request := true;
+    port[x].down_request_pclk := true;
+    port[x].down_req_port := true;
+  end;
+end;
+
+-- No flit sent before a link-down is sent after it. Only the side that took
+-- the lclk reset loses its rx_queue.
+procedure link_down(x: side_t; lclk_reset: boolean);
+begin
+  epoch := !epoch;
+  drop_tail(x, channel[x].fill);
+  drop_tail(peer(x), channel[peer(x)].fill);
+  reset_layer(x, lclk_reset ? 0 : layer[x].queue,
+              layer[x].next_message, layer[peer(x)].next_message);
+  reset_layer(peer(x), layer[peer(x)].queue,
+              layer[peer(x)].next_message, layer[x].next_message);
+end;
+
+-- Only the link run carries the handshake. The other runs leave DOWN at any
+-- time, which includes every time that either release can.
+function may_leave_down(x: side_t): boolean;
+begin
+  return LINK_RUN = 0
+       | (!port[x].down_request & port[x].link_up
+          & (RELEASE_1_2 = 1 | port[x].up_released));
+end;
+
+function released_sample(x: side_t): boolean;
+begin
+  return port[x].link_up_port & !port[x].down_req_port & !port[x].down_request_pclk;
 end;
 
 procedure start_request(x: side_t);
@@ -533,6 +596,17 @@ begin
     undefine channel[x];
     channel[x].fill := 0;
   end;
+  for x: side_t do
+    port[x].down_request := LINK_RUN = 1;
+    port[x].down_request_pclk := LINK_RUN = 1;
+    port[x].down_req_port := LINK_RUN = 1;
+    port[x].link_up_port := LINK_RUN = 0;
+    port[x].link_up_pclk := LINK_RUN = 0;
+    port[x].up_released_pclk := LINK_RUN = 0;
+    port[x].link_up := LINK_RUN = 0;
+    port[x].up_released := LINK_RUN = 0;
+    port[x].up_after_fall := LINK_RUN = 0;
+  end;
   faults := FAULTS;
   resets := RESETS;
   epoch := false;
@@ -605,7 +679,7 @@ ruleset x: side_t do
   end;
 
   rule "link up"
-    layer[x].link = DOWN
+    layer[x].link = DOWN & may_leave_down(x)
   ==>
     layer[x].link := INIT;
     if room(x) then
@@ -622,6 +696,11 @@ ruleset x: side_t do
       resets := resets - 1;
       drop_tail(x, tx_lost);
       drop_head(peer(x), rx_lost);
+      -- phy_link_down_req is held low through the reset
+      if port[x].down_req_port & LINK_RUN = 1 then
+        port[x].down_req_port := false;
+        port[x].up_after_fall := port[x].link_up_port;
+      end;
       switch layer[x].link
       case INIT:
         layer[x].init_dropped := true;
@@ -633,22 +712,80 @@ ruleset x: side_t do
     end;
   end;
 
-  -- No flit sent before a link-down is sent after it. Only the side that took
-  -- the lclk reset loses its rx_queue.
-  ruleset lclk_reset: boolean do
+  -- In the link run a link-down comes from the PHY alone, or from a request
+  -- after a parity error or an lclk reset.
+  ruleset lclk_reset: boolean; requested: boolean do
     rule "link down"
       faults > 0 & resets > 0
+      & (LINK_RUN = 1 ? (requested | !lclk_reset) : !requested)
     ==>
       faults := faults - 1;
       resets := resets - 1;
-      epoch := !epoch;
-      drop_tail(x, channel[x].fill);
-      drop_tail(peer(x), channel[peer(x)].fill);
-      reset_layer(x, lclk_reset ? 0 : layer[x].queue,
-                  layer[x].next_message, layer[peer(x)].next_message);
-      reset_layer(peer(x), layer[peer(x)].queue,
-                  layer[peer(x)].next_message, layer[x].next_message);
+      link_down(x, lclk_reset);
+      if LINK_RUN = 1 then
+        phy_link_down(x, requested);
+      end;
     end;
+  end;
+
+  -- PHY HANDSHAKE
+
+  -- From release 1.3 the PHY may raise phy_link_up while the request is high.
+  rule "PHY raises phy_link_up"
+    LINK_RUN = 1 & !port[x].link_up_port
+  ==>
+    port[x].link_up_port := true;
+    port[x].up_after_fall := !port[x].down_req_port;
+  end;
+
+  -- The release sample also needs the synchronizer output low, because a pclk
+  -- reset holds the port low while lclk may still ask for the link-down.
+  rule "phy_link_up sampled in pclk"
+    LINK_RUN = 1
+    & (port[x].link_up_pclk != port[x].link_up_port
+       | port[x].up_released_pclk != released_sample(x))
+  ==>
+    port[x].link_up_pclk := port[x].link_up_port;
+    port[x].up_released_pclk := released_sample(x);
+  end;
+
+  -- One step for both synchronizers. They have the same depth, and a low level
+  -- of at least 80 pclk cycles hides a skew of one cycle between them.
+  rule "pclk samples seen in lclk"
+    LINK_RUN = 1
+    & (port[x].link_up != port[x].link_up_pclk
+       | port[x].up_released != port[x].up_released_pclk)
+  ==>
+    port[x].link_up := port[x].link_up_pclk;
+    port[x].up_released := port[x].up_released_pclk;
+  end;
+
+  rule "down request cleared"
+    LINK_RUN = 1 & port[x].down_request & !port[x].link_up
+  ==>
+    port[x].down_request := false;
+  end;
+
+  rule "down request reaches pclk"
+    LINK_RUN = 1 & port[x].down_request_pclk != port[x].down_request
+  ==>
+    port[x].down_request_pclk := port[x].down_request;
+  end;
+
+  rule "phy_link_down_req follows the request"
+    LINK_RUN = 1 & port[x].down_req_port != port[x].down_request_pclk
+  ==>
+    port[x].down_req_port := port[x].down_request_pclk;
+    port[x].up_after_fall := !port[x].down_req_port & port[x].link_up_port;
+  end;
+
+  -- The request is held until phy_link_up is seen low, so a PHY that came up
+  -- before that must take the link down again. It is not counted as a fault.
+  rule "PHY takes the link down on request"
+    LINK_RUN = 1 & port[x].down_req_port & port[x].link_up_port
+  ==>
+    link_down(x, false);
+    phy_link_down(x, false);
   end;
 
 end;
@@ -659,6 +796,11 @@ invariant "discard only while a request is open"
   forall x: side_t do
     layer[x].discard
     = (layer[x].local = LOCAL_FRAME | layer[x].local = LOCAL_REQ | layer[x].local = LOCAL_WAIT)
+  end;
+
+invariant "DOWN left only after the request fell and phy_link_up was then high"
+  LINK_RUN = 0 | forall x: side_t do
+    layer[x].link != DOWN -> (!port[x].down_req_port & port[x].up_after_fall)
   end;
 
 function next_flit_is(x: side_t; kind: kind_t): boolean;
@@ -703,6 +845,25 @@ cover "stale RETRY.Ack reaches a side that is not discarding"
 
 cover "freed retry word on its way"
   FAULTS < 2 | exists x: side_t do in_channel(x, FREED_WORD) end;
+
+-- Covers below are checked in the link run.
+
+cover "phy_link_up seen in DOWN while the request is still high at the port"
+  LINK_RUN = 0 | exists x: side_t do
+    layer[x].link = DOWN & !port[x].down_request & port[x].link_up & port[x].down_req_port
+  end;
+
+cover "phy_link_up seen before the down request cleared"
+  LINK_RUN = 0 | exists x: side_t do port[x].down_request & port[x].link_up end;
+
+cover "request held low at the port by a pclk reset"
+  LINK_RUN = 0 | exists x: side_t do port[x].down_request_pclk & !port[x].down_req_port end;
+
+cover "phy_link_up high in DOWN while a pclk reset hides a request that lclk has cleared"
+  LINK_RUN = 0 | exists x: side_t do
+    layer[x].link = DOWN & !port[x].down_request & port[x].down_request_pclk
+    & !port[x].down_req_port & port[x].link_up_port
+  end;
 
 liveness "quiescent"
   forall x: side_t do
