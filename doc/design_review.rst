@@ -559,3 +559,100 @@ column names the check that decides it.
      - An ECO that starts an incremental global route before the edits and destroys the wires of every touched
        net (``runs/eco_trials.rst``).
      - Open. Its reroute of 584 changed nets on a trial database rose to 1.28 million violations and was stopped.
+
+ECO 1 review
+============
+
+ECO 1 makes the block leave DOWN only after ``phy_link_down_req`` has fallen at the port (release 1.3). Its
+specification change and RTL patch were reviewed from the requirements, the plan and the patch alone, by working the
+cases below through the patched ``link_control`` and by simulating that unit alone with its own models of the
+synchronizer, the resets and five kinds of PHY. The protocol model's link run (``make model``) and the patched bench
+added F10 and EB1. The bench cases named are those of ``test=link_rules`` in the ECO's bench (*Turbanshell-LL
+verification*, section *Leaving DOWN (ECO 1)*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - The new text let the PHY raise ``phy_link_up`` while the request is high. A PHY whose whole low falls inside
+       ``lrst_n`` is never seen low after the reset, so the request stays high and the link stays in DOWN while the
+       PHY waits for the fall (115 of 180 unit runs with that PHY).
+     - high
+     - Interface rule: once its low has lasted 80 cycles the PHY may rise early, and if the request has not fallen
+       16 ``pclk`` cycles after such a rise it must take ``phy_link_up`` low again. Port behaviour during ``lrst_n``
+       is unchanged.
+     - Bench case "rise on the first edge" (the request stays high, the PHY drops again and the link comes up), and
+       the link run's liveness check, which fails on a copy without the PHY's second drop.
+   * - ER2
+     - Release 1.2 left DOWN before the request fell when the PHY rose early (300 of 300 unit runs).
+     - high
+     - The patch.
+     - Bench early-rise cases, which fail on the frozen RTL, and ``make model-fail-demo``.
+   * - ER3
+     - An ``lrst_n`` that comes while a fall is crossing to ``pclk`` lets the request fall up to 3 cycles into the
+       reset and rise again.
+     - low
+     - Stated in the interface: each rise is a new request.
+     - Bench reset cases, where such a fall is printed as a note, not failed. No directed test fails on it.
+   * - ER4
+     - A ``pclk`` reset holds the port low and counted as the fall, so the link could leave DOWN inside ``prst_n``.
+     - low
+     - Interface text. With F10's fix a ``pclk`` reset counts as a fall only once ``lclk`` has withdrawn the
+       request.
+     - Bench ``prst_n`` cases and the link run.
+   * - ER5
+     - ``cfgrst_n`` in the wait.
+     - none
+     - None.
+     - Bench ``cfgrst_n`` cases.
+   * - ER6
+     - With all three resets the request can stay low throughout or last one cycle.
+     - low
+     - Stated in the interface.
+     - ``test=reset_all`` on the patched RTL and the link run, which has resets among its faults. No bench case
+       drives the six release orders.
+   * - ER7
+     - A parity error in the wait, or one next to a ``phy_link_up`` fall, can leave the request out or one cycle
+       long.
+     - low
+     - Stated in the interface.
+     - ``test=parity`` on the patched RTL. No bench case puts the error in the wait.
+   * - ER8
+     - A PHY that never drops ``phy_link_up`` holds the link in DOWN for good, and the text did not say so.
+     - low
+     - Stated in the interface (no time-out).
+     - Reasoning only. No bench case drives such a PHY.
+   * - ER9
+     - The first wording of the rule was ambiguous about the sampled cycle, a request that never rose and the
+       ``phy_link_up`` row of the port table.
+     - low
+     - The bullet *Leaving DOWN* and the port table rewritten.
+     - Text only.
+   * - ER10
+     - ``link_up`` and the new sample cross in two synchronizers and meet in one condition.
+     - none
+     - None. A low on either holds DOWN, so a cycle of skew only moves the exit, and the crossing is listed in the
+       ECO's sign-off configuration.
+     - Unit simulation with random settling, and sign-off's crossings check on the ECO.
+   * - ER11
+     - The three new flops need scan, hold repair on their paths, and a known state after reset.
+     - low
+     - The ECO stitches each into its peer's chain and repairs hold on the ECO's register inputs.
+     - The ECO's scan shift, four-state reset and sign-off timing (``runs/eco1.rst``).
+   * - F10
+     - With ``lrst_n`` and ``prst_n`` overlapping, the ``pclk`` sample saw the port low under the reset, ``lclk``
+       cleared its request on its last low sample and left DOWN, and the request rose again after ``prst_n``.
+     - high
+     - The sample is also gated by the request's synchronizer in ``pclk``.
+     - The link run of ``make model``, which fails on a copy with the ungated sample.
+   * - EB1
+     - A PHY that rises before the block has seen it low after ``lrst_n`` gets no link-up.
+     - low
+     - Same rule as ER1.
+     - Bench case "rise on the first edge".

@@ -159,6 +159,106 @@ fall after ``phy_link_up`` are our own bound.
      - A flit with an inverted CRC within 1 us of the RETRY.Ack, and all four Req credits back at the peer once
        its replay is done
 
+Leaving DOWN (ECO 1)
+====================
+
+From release 1.3 the block leaves DOWN only after ``phy_link_down_req`` has fallen at the port and ``phy_link_up``
+is then seen high, and the PHY may raise ``phy_link_up`` while the request is still high (*Turbanshell-LL ports and
+registers*, section *Handshakes*). The ECO's bench is the released bench with the patch in ``eco/eco1``. Its cases run
+at the end of ``test=link_rules``, after the run's own cases and drain, and ``+test=down_wait`` runs them alone. The
+released bench in ``tb`` is unchanged.
+
+The PHY model keeps the old rule unless a case sets an early rise. It then raises ``phy_link_up`` on the chosen
+``pclk`` edge whatever the request shows, once its 80 low cycles have passed. It lets the request that it saw at the
+rise fall, and takes one that is still high 19 cycles later (16 and a 3-cycle crossing) as a new request and drops
+the link again.
+
+Each case holds ``lrst_n`` for 120 ns in traffic, longer than the minimum so that the PHY has been low for 80 cycles
+by the early rise, and releases it just after a ``pclk`` edge. ``pclk`` runs at the ``lclk`` period, so every case
+meets the same clock phase and the request falls on the same edge after the release. We call the first edge that
+samples ``phy_link_up`` high with the request low in the cycle before it the qualifying edge. The interface gives no
+latency from there to the first INIT.Param, so the cases are compared with each other. A PHY that rises after the
+fall gives the reference delay, and no case may send its first INIT.Param sooner after the qualifying edge. Every
+case checks that:
+
+- no flit leaves between the release and the first INIT.Param, and no INIT.Param leaves before the qualifying edge,
+- the first INIT.Param is no nearer the qualifying edge than the reference delay,
+- the link reaches ACTIVE with its credits, and messages pass both ways in the next 300 ns,
+- the request falls only after ``phy_link_up`` has been sampled low since the release. This takes the place of the
+  check of every run that ``phy_link_up`` is low at the fall, which an early rise breaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Case
+     - Stimulus
+     - Further checks
+   * - Rise after the fall
+     - The PHY as released, retraining 24 cycles after the fall
+     - Gives the edge of the fall and a reference delay
+   * - Rise on the edge after the fall
+     - ``phy_link_up`` first sampled high on the edge after the fall
+     - Gives a reference delay
+   * - Early rise
+     - First sampled high 3, 2 and 1 edges before the fall, and on the edge of the fall
+     - The request falls on the same edge as in the first case, so the lead is the one set
+   * - Rise on the first edge
+     - First sampled high on the first edge after the release, before the block can have seen it low
+     -
+   * - Reset with the request high
+     - Early rise 3 edges ahead, then ``lrst_n``, ``prst_n`` or ``cfgrst_n`` alone at its minimum length, asserted in
+       the cycle after the rise
+     - After ``lrst_n`` the request is high 17 ``pclk`` edges into the reset. After ``prst_n`` the first flit
+       carries an inverted CRC.
+   * - Reset after the fall
+     - As above, asserted in the cycle after the qualifying edge
+     - As above
+
+The bench check of ``signoff`` on ``signoff/turbanshell_ll_eco1.toml`` passes all twelve runs on the patched RTL, and ``test=link_rules`` now takes
+11.5 us of simulated time. The request falls on edge 6 after the release, and the first INIT.Param leaves 11 edges
+after the qualifying edge in every case except those with ``prst_n``, where it waits for the flush (77 and 81
+edges). In the case that rises on the first edge the request stayed high, the PHY dropped the link again after 19
+cycles, and the link came up after its next 80 low cycles.
+
+The same bench on the frozen RTL, through a copy of that configuration whose design file names ``rtl``, passes eleven runs and fails ``test=link_rules`` in the four early-rise cases and in the
+two ``cfgrst_n`` cases, which also rise 3 edges ahead:
+
+.. code-block:: text
+
+   BENCH FAIL 5804.339 ns: first INIT.Param 9 pclk edges after phy_link_up was first seen high with phy_link_down_req
+   low, 11 with a PHY that rose after the fall: the block left DOWN before the request fell
+
+The frozen block leaves DOWN two ``pclk`` cycles early for a rise 1 to 3 edges ahead, and one cycle early for a rise
+on the edge of the fall. Its ``lrst_n`` and ``prst_n`` cases pass. After an ``lrst_n`` of the minimum length the
+PHY's 80 low cycles end after the fall, so it cannot rise early, and in its ``prst_n`` cases the ``lclk`` side has already
+withdrawn the request, so the reset counts as the fall. In our own Verilator build, seeds 1 to 40 of ``test=link_rules`` and ``test=down_wait`` pass on the
+patched RTL, and all 40 seeds of ``test=link_rules`` fail in the same six cases on the frozen RTL.
+
+In a copy of the frozen RTL changed by hand so that DOWN ends without waiting for the link-down request, the case
+that rises on the first edge also failed (``INIT.Param left 16 pclk edges after lrst_n rose, before
+phy_link_down_req fell with phy_link_up high``), in our own build. The other new checks have not been seen to fail:
+a flit ahead of the first INIT.Param, the fall on another edge than in the first case, the request low 17 edges
+into ``lrst_n``, the fall before ``phy_link_up`` was sampled low, and no traffic after the link came up.
+
+The coverage check of the ECO configuration (run folder ``/var/cache/turbanshell/wt_tb_cov``) gives 100% of lines
+(880 of 880) and 99.49% of branches (386 of 388). The two branches missed are those of section `Coverage`_, the ack
+timer at 0xFFFF and the restart of an owed sequence in ``tx_mux``. The mutant check (run folder
+``/var/cache/turbanshell/wt_tb_mut``) catches 29 of 30 mutants of the whole draw and 18 of 20 in control logic,
+and its three survivors are those already on the pending list. No mutant of the draw falls in the ECO's new logic.
+
+Open points:
+
+- With ``lrst_n`` asserted while the request was already crossing to its fall, the request fell on edge 2 or 3 of the
+  reset and rose again before edge 17, on both RTLs. *Handshakes* says that the request is held until ``lrst_n`` has
+  been released. We read that as holding from the rise that the new reset causes, because the fall was decided
+  before it, so in these cases a fall in the first 6 ``pclk`` edges of ``lrst_n`` is printed and not failed. The
+  other runs keep the strict check.
+- A PHY that rises before the block has seen ``phy_link_up`` low after ``lrst_n`` gets no link-up, and the request
+  stays high. The interface gives the PHY no rule for this, and our model drops the link again after 19 cycles.
+- The reference delay is measured in the run, at one clock phase for each seed, and is not a specified figure. A
+  high level that ends before the fall, and the 4-cycle minimum high level after it, are not tested.
+
 Requests that meet
 ==================
 

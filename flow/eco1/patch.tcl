@@ -152,7 +152,7 @@ close $out
 # DEAD GATES
 # Cones that fed only the reconnected register inputs go, back to the first net that still has a load. Nets are
 # held by name, since one can be reached twice.
-set removed 0
+set removed {}
 set work {}
 foreach net $::eco1_old_nets { lappend work [$net getName] }
 while {[llength $work]} {
@@ -172,8 +172,8 @@ while {[llength $work]} {
     foreach term [$inst getITerms] {
       if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend work [[$term getNet] getName] }
     }
+    lappend removed [$inst getName]
     odb::dbInst_destroy $inst
-    incr removed
   }
   if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
@@ -209,7 +209,8 @@ for {set pass 0} {$pass < 10 && [llength $unplaced]} {incr pass} {
   set unplaced $left
 }
 if {[llength $unplaced]} { utl::error FLW 983 "[llength $unplaced] new cells have no placed neighbour" }
-utl::info FLW 980 "functional patch: [llength $::eco1_cells] cells added, $removed dead cells removed"
+utl::info FLW 980 "functional patch: [llength $::eco1_cells] cells added, [llength $removed] dead cells removed:\
+  $removed"
 
 # EXTRACTED PARASITICS
 # The nets that the patch touched lose their wires first, so they keep the placement estimate and every other net

@@ -49,46 +49,75 @@ close $out
 
 # DETAILED ROUTE
 # Only the nets without wires are routed, and every other wire of the release stands. The arguments are the route
-# stage's. The router's own check reads release 1.2's routing with several hundred markers (end-of-line keep-out
-# and spacing) that its route ended without and that sign-off's deck does not flag, and its first iteration
-# reroutes nets around them. That can stop it on DRT-1231 at a pin that no session changed. The nets of the cells
-# within a row and 1 um of each blocked pin then lose their wires too, and the route starts again, at most three
-# times in all. Only after a third stop does the whole block lose its wires and route again from its guides.
-proc eco1_neighbour_nets {inst} {
+# stage's. The router's own check reads release 1.2's routing with several hundred markers (end-of-line keep-out,
+# spacing) that its route ended without and that sign-off's deck does not flag, and its first iteration reroutes
+# nets around them. That can stop it on DRT-1231 at a pin that no session changed, or leave markers that it cannot
+# clear without moving wires that it keeps. Either way the signal nets of the cells within 1 um of each blocked pin
+# or marker, and the nets that a marker names, lose their wires too, and the route runs again. After a third
+# attempt the whole block loses its wires and routes again from its guides.
+proc eco1_nets_near {box nets} {
   set block [ord::get_db_block]
-  set box [$inst getBBox]
   set margin [$block getDbUnitsPerMicron]
-  set nets {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
-        || [$other_box yMax] < [$box yMin] - [$box getDY] || [$other_box yMin] > [$box yMax] + [$box getDY]} continue
-    foreach iterm [$other getITerms] {
+  lassign $box x1 y1 x2 y2
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    if {[$b xMax] < $x1 - $margin || [$b xMin] > $x2 + $margin || [$b yMax] < $y1 - $margin
+        || [$b yMin] > $y2 + $margin} continue
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      lappend nets $net
+      dict set nets [$net getName] $net
     }
   }
-  return [lsort -unique $nets]
+  return $nets
 }
 
 set_thread_count $::env(NUM_CORES)
 set rerouted [llength $unwired]
-set blocked {}
+set drc_report $::env(REPORTS_DIR)/6_3_eco1_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_3_eco1_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+  file delete $drc_report
+  set stopped [catch {
+    detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  } message]} break
-  if {![string match *DRT-1231* $message] || $attempt > 3} {
+  } message]
+  if {!$stopped && [detailed_route_num_drvs] == 0} break
+  if {$stopped && ![string match *DRT-1231* $message]} {
     utl::error FLW 976 "detailed route attempt $attempt stopped: $message"
   }
-  set log [open $::env(LOG_DIR)/6_3_eco1_route.log]
-  set text "$message\n[read $log]"
-  close $log
-  set pins [regexp -all -inline -line {Pin (\S+)/\w+ does not have access point} $text]
-  foreach {line name} $pins { lappend blocked $name }
-  set blocked [lsort -unique $blocked]
+  if {$attempt == 4} break
+
+  # Nets to free: beside each blocked pin, or named by and beside each marker.
+  set nets [dict create]
+  if {$stopped} {
+    set log [open $::env(LOG_DIR)/6_3_eco1_route.log]
+    set text "$message\n[read $log]"
+    close $log
+    foreach {line name} [regexp -all -inline -line {Pin (\S+)/\w+ does not have access point} $text] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { utl::error FLW 976 "DRT-1231 names $name, which is not in the database" }
+      set b [$inst getBBox]
+      set nets [eco1_nets_near [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] $nets]
+    }
+    set why "stopped on DRT-1231"
+  } else {
+    set stream [open $drc_report]
+    set text [read $stream]
+    close $stream
+    set dbu [$block getDbUnitsPerMicron]
+    set pattern {srcs: ([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)}
+    foreach {all sources x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && [set net [$block findNet $name]] ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+      set box {}
+      foreach value [list $x1 $y1 $x2 $y2] { lappend box [expr {round($value * $dbu)}] }
+      set nets [eco1_nets_near $box $nets]
+    }
+    set why "ended with [detailed_route_num_drvs] violations"
+  }
   if {$attempt == 3} {
     set freed 0
     foreach net [$block getNets] {
@@ -97,22 +126,18 @@ for {set attempt 1} {1} {incr attempt} {
       incr freed
     }
     set rerouted [llength [eco_unwired_nets]]
-    utl::warn FLW 987 "third stop on DRT-1231 ($blocked): the whole block is routed again, $freed more nets unwired"
+    utl::warn FLW 987 "attempt 3 $why: the whole block is routed again, $freed more nets unwired"
     continue
   }
   set freed {}
-  foreach name $blocked {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 976 "DRT-1231 names $name, which is not in the database" }
-    foreach net [eco1_neighbour_nets $inst] {
-      if {[$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      lappend freed [$net getName]
-    }
+  dict for {name net} $nets {
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend freed $name
   }
+  if {![llength $freed]} { utl::error FLW 976 "attempt $attempt $why, and no net near it has wires left to free" }
   incr rerouted [llength $freed]
-  utl::info FLW 975 "attempt $attempt stopped on DRT-1231 at $blocked: wires taken off [llength $freed] nets\
-    beside the blocked pins: $freed"
+  utl::info FLW 975 "attempt $attempt $why: wires taken off [llength $freed] more nets: [lrange $freed 0 39]"
 }
 set violations [detailed_route_num_drvs]
 utl::info FLW 988 "detailed route attempt $attempt ended with $violations violations, $rerouted nets rerouted"
