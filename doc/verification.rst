@@ -241,11 +241,12 @@ phy_link_down_req fell with phy_link_up high``), in our own build. The other new
 a flit ahead of the first INIT.Param, the fall on another edge than in the first case, the request low 17 edges
 into ``lrst_n``, the fall before ``phy_link_up`` was sampled low, and no traffic after the link came up.
 
-The coverage check of the ECO configuration (run folder ``/var/cache/turbanshell/wt_tb_cov``) gives 100% of lines
+On the first version of the patch, before the fix of F10 (*Turbanshell-LL design review*, section *ECO 1 review*),
+the coverage check of the ECO configuration gave 100% of lines
 (880 of 880) and 99.49% of branches (386 of 388). The two branches missed are those of section `Coverage`_, the ack
-timer at 0xFFFF and the restart of an owed sequence in ``tx_mux``. The mutant check (run folder
-``/var/cache/turbanshell/wt_tb_mut``) catches 29 of 30 mutants of the whole draw and 18 of 20 in control logic,
+timer at 0xFFFF and the restart of an owed sequence in ``tx_mux``. The mutant check caught 29 of 30 mutants of the whole draw and 18 of 20 in control logic,
 and its three survivors are those already on the pending list. No mutant of the draw falls in the ECO's new logic.
+The figures of the patch as released are those of the release run (``runs/eco1.rst``).
 
 Open points:
 

@@ -155,7 +155,7 @@ reason = "level request and acknowledge of the crossing FIFO's initial phase"
 scheme = "synchroniser"
 from = ["u_link_control.link_up_phy", "u_link_control.up_released_phy", "u_link_control.down_request",
         "u_link_control.reinit_toggle"]
-reason = "link-up level and link-up after the request's fall to lclk, link-down request level and reinit toggle to pclk"
+reason = "link-up level and link-up after the request's fall to lclk, which meet only in the DOWN exit, where a low on either holds DOWN, so one cycle of skew between them only moves the exit; link-down request level and reinit toggle to pclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -180,3 +180,32 @@ reason = "held in lclk from the request's edge until the next request; cfgclk re
 [frozen]
 start = "build/flow/results/asap7/turbanshell_ll/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The patch's three registers are new sinks on existing leaf nets of the lclk and pclk trees (clock_tree), and five
+# gates of the old DOWN exit are swept as dead after the two register inputs were reconnected (placement).
+except = ["u_link_control.up_released_phy$_DFF_P_", "u_link_control.u_up_released_sync.stage_first$_DFF_P_",
+          "u_link_control.u_up_released_sync.data_out$_DFF_P_", "_57157_", "_57158_", "_57160_", "_57163_", "_88805_"]
+reason = "ECO 1 adds three registers on existing clock leaves and removes five gates of the old DOWN exit that drive nothing once the exit's two registers take the new cones"
+
+# ECO SIZE
+# The patch copies 15 gates and 3 registers and touches about 45 nets. Hold cells on the patch's own register inputs
+# may come on top, and the route frees the nets beside any pin or marker that stops it. The bars are about twice
+# the patch and far below a whole-block reroute (some 65,000 nets), and no cell of the release may move or change.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000

@@ -48,7 +48,8 @@ proc eco1_register_net {name pin} {
   return $net
 }
 
-# An input port's net behind the buffer that the flow put at its pin.
+# An input port's net behind the buffer or hold delay cell that the flow put at its pin, so that the port still
+# meets a buffer first.
 proc eco1_port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} { utl::error FLW 981 "no port $name" }
@@ -56,7 +57,7 @@ proc eco1_port_net {name} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
     }
   }

@@ -52,9 +52,29 @@ close $out
 # stage's. The router's own check reads release 1.2's routing with several hundred markers (end-of-line keep-out,
 # spacing) that its route ended without and that sign-off's deck does not flag, and its first iteration reroutes
 # nets around them. That can stop it on DRT-1231 at a pin that no session changed, or leave markers that it cannot
-# clear without moving wires that it keeps. Either way the signal nets of the cells within 1 um of each blocked pin
-# or marker, and the nets that a marker names, lose their wires too, and the route runs again. After a third
-# attempt the whole block loses its wires and routes again from its guides.
+# clear without moving wires that it keeps. After a stop, the signal nets of the cells within a row and 1 um of each
+# blocked pin lose their wires too, and after an end with markers, the nets that each marker names and those of the
+# cells within 1 um of it. The route then runs again. After a third attempt the whole block loses its wires and
+# routes again from its guides.
+# Signal nets of the cells within a row and 1 um of a blocked pin's cell
+proc eco1_neighbour_nets {inst nets} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set margin [$block getDbUnitsPerMicron]
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] < [$box xMin] - $margin || [$b xMin] > [$box xMax] + $margin
+        || [$b yMax] < [$box yMin] - [$box getDY] || [$b yMin] > [$box yMax] + [$box getDY]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Signal nets of the cells within 1 um of a box
 proc eco1_nets_near {box nets} {
   set block [ord::get_db_block]
   set margin [$block getDbUnitsPerMicron]
@@ -96,8 +116,7 @@ for {set attempt 1} {1} {incr attempt} {
     foreach {line name} [regexp -all -inline -line {Pin (\S+)/\w+ does not have access point} $text] {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { utl::error FLW 976 "DRT-1231 names $name, which is not in the database" }
-      set b [$inst getBBox]
-      set nets [eco1_nets_near [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] $nets]
+      set nets [eco1_neighbour_nets $inst $nets]
     }
     set why "stopped on DRT-1231"
   } else {
