@@ -42,7 +42,8 @@ eco1-stages: $(FLOW_STAMPS)/eco1_final
 $(FLOW_STAMPS)/eco1_patch: $(FLOW_STAMPS)/synth FORCE
 	$(call flow_stage,eco1_patch,synth,$(ECO1_PATCH_INPUTS),run patch,\
 	  python3 flow/eco1/functional_patch.py --released $(BASE_RESULTS)/1_2_yosys.v --patched $(FLOW_RESULTS)/1_2_yosys.v \
-	    $(ECO1_LIBS) --work $(ECO1_WORK)/patch --tcl $(ECO1_WORK)/patch/edits.tcl --report $(ECO1_WORK)/patch/report.txt && \
+	    $(ECO1_LIBS) --work $(ECO1_WORK)/patch --tcl $(ECO1_WORK)/patch/edits.tcl --report $(ECO1_WORK)/patch/report.txt \
+	    --netlist $(FLOW_RESULTS)/1_3_eco1_synth.v && \
 	  cp $(BASE_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_0_release.odb && \
 	  cp $(BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_release.sdc && \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1/patch.tcl RUN_LOG_NAME_STEM=6_2_eco1_func \

@@ -50,7 +50,10 @@ def read_netlist(path, libs, work, tag):
     subprocess.run(["yosys", "-q", "-p", script], check=True, env=dict(os.environ, TMPDIR="/tmp"))
     with open(json_path) as handle:
         design = json.load(handle)
-    return Netlist(design["modules"]["turbanshell_ll"], design["modules"])
+    netlist = Netlist(design["modules"]["turbanshell_ll"], design["modules"])
+    netlist.design = design
+    netlist.module = design["modules"]["turbanshell_ll"]
+    return netlist
 
 
 class Netlist:
@@ -179,6 +182,84 @@ class Netlist:
         order.append(cell)
 
 
+# RELEASE NETLIST WITH THE PATCH
+# The same edits on release 1.2's synthesis netlist give the ECO's synthesis netlist: unchanged cones keep their
+# release structure, as they do in the database, so sign-off's equivalence check compares like with like.
+def write_patched_release(released, patched, added, peers, order, roots, functions, libs, work, verilog):
+    module = released.module
+    cells = module["cells"]
+    bits = [bit for cell in cells.values() for value in cell["connections"].values() for bit in value]
+    bits += [bit for port in module["ports"].values() for bit in port["bits"]]
+    next_bit = max(bit for bit in bits if isinstance(bit, int)) + 1
+    port_bits = {label: bit for bit, label in released.inputs.items()}
+    mapped = {}
+
+    def new_bit():
+        nonlocal next_bit
+        next_bit += 1
+        module["netnames"][f"eco1_net_{next_bit}"] = {"hide_name": 0, "bits": [next_bit], "attributes": {}}
+        return next_bit
+
+    def released_bit(bit):
+        bit = patched.unbuffered(bit, functions)
+        if not isinstance(bit, int):
+            return bit
+        if bit not in mapped:
+            if bit in patched.inputs:
+                mapped[bit] = port_bits[patched.inputs[bit]]
+            elif (bit in patched.drivers and patched.sequential(patched.drivers[bit][0])
+                  and patched.drivers[bit][0] not in added):
+                mapped[bit] = released.bit(*patched.drivers[bit])
+            else:
+                mapped[bit] = new_bit()
+        return mapped[bit]
+
+    def copy_cell(name, data, connections):
+        cells[name] = {"hide_name": 0, "type": data["type"], "parameters": {}, "attributes": {},
+                       "port_directions": dict(data["dirs"]), "connections": connections}
+
+    for name in added:
+        data = patched.cells[name]
+        copy_cell(name, data, {"CLK": [released.bit(peers[name], "CLK")], "QN": [released_bit(patched.bit(name, "QN"))]})
+    for name in order:
+        data = patched.cells[name]
+        copy_cell(f"eco1_{name}", data, {pin: [released_bit(value[0])] for pin, value in data["connections"].items()})
+    old = []
+    for name, pin in roots:
+        if name in released.cells and name not in added:
+            old.append(cells[name]["connections"][pin][0])
+        cells[name]["connections"][pin] = [released_bit(patched.bit(name, pin))]
+
+    # Dead gates, as in the database
+    outputs = set(released.outputs.values())
+    removed = []
+    while old:
+        bit = old.pop()
+        if not isinstance(bit, int) or bit in outputs:
+            continue
+        loads = [name for name, cell in cells.items() for pin, value in cell["connections"].items()
+                 if bit in value and cell.get("port_directions", cell.get("dirs", {})).get(pin) != "output"]
+        if loads:
+            continue
+        for name, cell in list(cells.items()):
+            directions = cell.get("port_directions") or cell.get("dirs", {})
+            if any(bit in value and directions.get(pin) == "output" for pin, value in cell["connections"].items()):
+                if SEQUENTIAL.match(cell["type"]):
+                    continue
+                old += [value[0] for pin, value in cell["connections"].items() if directions.get(pin) != "output"]
+                removed.append(name)
+                del cells[name]
+    for cell in cells.values():
+        cell.pop("dirs", None)
+    json_path = os.path.join(work, "release_patched.json")
+    with open(json_path, "w") as handle:
+        json.dump({"creator": released.design.get("creator", ""), "modules": {"turbanshell_ll": module}}, handle)
+    script = "".join(f"read_liberty -lib {lib}; " for lib in libs)
+    script += f"read_json {json_path}; hierarchy -top turbanshell_ll; write_verilog -noattr {verilog}"
+    subprocess.run(["yosys", "-q", "-p", script], check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    return removed
+
+
 def tcl_name(name):
     return "{" + name + "}"
 
@@ -191,6 +272,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--tcl", required=True, help="edits for the routed database")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", required=True, help="release 1.2's synthesis netlist with the patch")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -273,6 +355,7 @@ def main():
         return reference
 
     lines.append("# REGISTERS ADDED")
+    peer_of = {}
     for name in added:
         cell = patched.cells[name]
         clock = patched.bit(name, "CLK")
@@ -283,6 +366,7 @@ def main():
         # The peer with the most of the name in common lends its clock leaf and its place in a scan chain.
         peer = max(peers, key=lambda other: (len(os.path.commonprefix([other, name]))
                                              + len(os.path.commonprefix([other[::-1], name[::-1]])), other))
+        peer_of[name] = peer
         lines.append(f"eco1_add_register {tcl_name(name)} {cell['type']} {tcl_name(peer)}")
     lines.append("")
     lines.append("# CONE CELLS")
@@ -298,6 +382,27 @@ def main():
         lines.append(f"eco1_connect {tcl_name(name)} {pin} {net(patched.bit(name, pin))}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    removed = write_patched_release(released, patched, added, peer_of, order, roots, functions, args.lib, args.work,
+                                    args.netlist)
+    report.append(f"release netlist with the patch: {len(order) + len(added)} cells added, {len(removed)} removed")
+
+    # The patched release netlist must match the patched RTL's synthesis at every register input and output port,
+    # under the same random patterns that found the changes above.
+    written = read_netlist(args.netlist, args.lib, args.work, "written")
+    differ = [f"{name}/{pin}" for name, cell in patched.cells.items() if patched.sequential(name)
+              for pin, value in cell["connections"].items() if cell["dirs"][pin] != "output"
+              and (name not in written.cells
+                   or patched.value(value[0], functions, leaves, mask)
+                   != written.value(written.bit(name, pin), functions, leaves, mask))]
+    differ += [port for port, bit in patched.outputs.items()
+               if patched.value(bit, functions, leaves, mask) != written.value(written.outputs[port], functions, leaves,
+                                                                           mask)]
+    report.append(f"release netlist with the patch against the patched RTL's synthesis: {len(differ)} register "
+                  f"inputs and outputs differ under {PATTERNS} random patterns {differ[:10]}")
+    if differ:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(report) + "\n")
+        raise SystemExit("FAIL  " + report[-1])
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))

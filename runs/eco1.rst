@@ -1,0 +1,93 @@
+ECO 1 on release 1.2
+====================
+
+ECO 1 makes the block leave DOWN only after ``phy_link_down_req`` has fallen at the port (*Turbanshell-LL ports and
+registers*, section *Handshakes*). It is applied to release 1.2's routed database as ``make`` rebuilds it, with
+``rtl/`` and the release's scripts unchanged, and the result is release 1.3. ``make eco1`` runs it in the flow
+variant ``eco1``:
+
+- ``eco1-sources``: ``rtl/`` and ``tb/`` copied to ``build/eco1`` and patched from ``eco/eco1``;
+- ``synth``: the patched RTL synthesized by the release's synthesis settings, which gives ``files.synth`` of the ECO;
+- ``eco1_patch`` (``flow/eco1/functional_patch.py``, ``flow/eco1/patch.tcl``): the functional patch, then repair
+  in func;
+- ``eco1_route`` (``flow/eco1/route.tcl``): hold in shift and the detailed route of the changed nets;
+- ``eco1_final``: the stock final stage and GDS on the ECO's routed database.
+
+The ECO's sign-off configuration is ``signoff/turbanshell_ll_eco1.toml``. Its ``[frozen]`` table starts from
+release 1.2's ``6_final.odb`` and keeps ports, pins, pin order, outline, clock tree and placement, with the three
+new registers and five swept gates named under ``except``.
+
+Functional patch
+----------------
+
+No tool computes the patch. ``functional_patch.py`` reads the synthesis netlists of release 1.2 and of the patched
+RTL and compares each register input. Synthesis restructures thousands of cones after any change, so a cone that
+differs in structure is simulated in both netlists, bit-parallel with 4,096 random patterns on the register
+outputs and ports, keyed by name so that both netlists see the same leaves. Only the inputs that differ there are
+patched. Sign-off's ``equiv`` then proves the whole final netlist against the patched synthesis, so a missed input
+would fail there. The cone of each changed input is copied back to register outputs and ports, without the
+synthesis buffers, and the new registers go in as scan flops on their peer's clock leaf, scan enable and chain
+position. Gates that fed only the reconnected inputs are swept::
+
+    register inputs whose cone synthesis restructured: 5643, of which 2 differ under 4096 random patterns
+    registers added: 3
+      u_link_control.u_up_released_sync.data_out$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)
+      u_link_control.u_up_released_sync.stage_first$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)
+      u_link_control.up_released_phy$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)
+    register inputs changed: 2
+      u_link_control.link_down$_SDFFE_PP1P_/D
+      u_link_control.link_state[0]$_SDFFE_PP0P_/D
+    cone cells copied: 15
+    [INFO FLW-0980] functional patch: 18 cells added, 5 dead cells removed
+
+``up_released_phy`` joins pclk chain 14 after ``link_up_phy``, and the two synchronizer flops join lclk chain 0 after
+the two flops of ``u_link_up_sync``. ``scan_chains.txt`` of the variant is rewritten with the new lengths.
+
+Repair scope
+------------
+
+The first trial repaired as the routed-database ECO stage does, over the whole block. The flow's SDC leaves
+``scan_en`` free, so the func session saw 612 endpoints under the 10 ps hold margin, nearly all scan paths that
+sign-off passed in release 1.2, and inserted 558 hold buffers on 1,160 nets. That would have touched timing that
+integration has already taken, so the repairs now keep the margins but act only on the ECO's own nets: every cell
+and net of the release is dont_touch during ``repair_design`` and setup repair, and hold is mended at the register
+inputs on nets that the ECO touched, with HB delay cells ahead of the pin while setup stays 40 ps clear. In the
+development runs func needed no delay cell and shift three.
+
+Detailed route
+--------------
+
+The router's own check reads release 1.2's routed database with 747 markers (503 end-of-line keep-out, 119 metal
+spacing, 54 corner spacing, 53 end-of-line spacing, 18 minimum width, over the whole die), although its route
+ended with none and sign-off's deck passes the GDS. The patched database read 753, the six more being shorts at the
+unrouted new nets. The first iteration of an incremental route therefore reroutes nets around markers far from the
+patch. The attempts on the development build (release 1.2's database rebuilt at commit 5214288, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Attempt
+     - Nets without wires
+     - Result
+   * - 1
+     - the 45 nets that the patch and the repairs changed
+     - stopped at 70% of iteration 0 on ``[ERROR DRT-1231] Pin u_tx_pack.out_payload\[190\]$_SDFFCE_PN0P_/SE does
+       not have access point``, a register 40 um from any new cell, in both runs that reached it
+   * - 2
+     - and the 27 nets of the cells within a row and 1 um of the blocked pin
+     - 244, 120, 113, 57, then 56 for the remaining iterations; 16 shorts at the new cells, 33 spacing markers
+       between the rails and clock trunk wires that were kept, 7 end-of-line markers
+   * - 3 (from attempt 2's database)
+     - and the 870 nets named by a marker or on a cell within 1 um of one
+     - 1,540, 85, 14, 2, 2, 0 in 17 minutes, 26.4 GB peak
+
+On the first version of the patch (before the fix of F10 in *Turbanshell-LL design review*), attempt 2 with the nets
+within 1 um all round the blocked pin (42 nets) converged as well (258, 77, 64, 0). ``route.tcl`` runs the three
+attempts in one session and routes the whole block from its guides only after a third failure (FLW-0987), which
+would change the parasitics of every net that integration has timed.
+
+Release run
+-----------
+
+The release run's figures follow in this section once ``make signoff`` has ended.
