@@ -194,7 +194,8 @@ Link-up and link-down with the PHY
      - Block
      - PHY
    * - Link-up
-     - Leaves DOWN once ``phy_link_up`` is seen high and no link-down request is pending, then exchanges
+     - Leaves DOWN once ``phy_link_up`` is seen high and no link-down request is pending, from release 1.3 only
+       on a ``phy_link_up`` high sampled after ``phy_link_down_req`` has fallen at the port, then exchanges
        INIT.Param with the peer
      - Raises ``phy_link_up`` when trained and carries flits
    * - Link loss at the PHY
@@ -202,8 +203,10 @@ Link-up and link-down with the PHY
      - Lowers ``phy_link_up`` for at least 80 ``pclk`` cycles, retrains, raises it again
    * - Link-down by the block (``lclk`` reset, retry buffer parity error)
      - Raises ``phy_link_down_req`` and holds it until ``phy_link_up`` has been seen low
-     - Must lower ``phy_link_up`` for at least 80 ``pclk`` cycles, and may raise it again only after
-       ``phy_link_down_req`` has fallen, since the block does not wait for that fall itself
+     - Must lower ``phy_link_up`` for at least 80 ``pclk`` cycles. With releases 1.0 to 1.2 it may raise it
+       again only after ``phy_link_down_req`` has fallen, since those releases do not wait for the fall. From
+       release 1.3 it may raise it earlier, and must lower it again if the request is still high 16 ``pclk``
+       cycles after the rise
    * - Reinit
      - Pulses ``phy_reinit_req`` for one ``pclk`` cycle, at least 8 ``lclk`` cycles apart, and keeps all
        link-layer state

@@ -1075,12 +1075,13 @@ Limits
   cycle to cycle. With ``lclk`` one to two times as fast as ``pclk`` the read is proved never to happen, and that
   the outputs are then equal is argued, not proved. The other moves the TX FIFO restart after ``prst_n`` inside the
   specification's bound.
-- The block leaves DOWN on the ``lclk`` edge after it has seen ``phy_link_up`` low and then high, and does not wait
-  for ``phy_link_down_req`` to fall at the port. With a PHY that raised ``phy_link_up`` while the request was still
-  high, DOWN ended one ``lclk`` edge before the request fell (section `Proofs`_, *Link state after lrst_n*).
-  *Turbanshell-LL ports and registers*, section *Handshakes*, now states as a rule for the PHY that ``phy_link_up``
-  stays low while the request is high, and the block leaves DOWN after the request has fallen only under that rule.
-  The bench's PHY model keeps it, and no test drives a PHY that breaks it.
+- Releases 1.0 to 1.2 leave DOWN on the ``lclk`` edge after they have seen ``phy_link_up`` low and then high, and
+  do not wait for ``phy_link_down_req`` to fall at the port. With a PHY that raised ``phy_link_up`` while the request
+  was still high, DOWN ended one ``lclk`` edge before the request fell (section `Proofs`_, *Link state after
+  lrst_n*). For them *Turbanshell-LL ports and registers*, section *Handshakes*, keeps the rule that the PHY holds
+  ``phy_link_up`` low while the request is high, and the released bench's PHY model keeps it. Release 1.3 (ECO 1)
+  waits for the fall, and its bench drives a PHY that rises early (section `Leaving DOWN (ECO 1)`_). Its cases do
+  not drive a high level that ends before the fall, nor the 4-cycle minimum high after it.
 - A RETRY.Req in the cycle after a parity error is reached only when the clock phase allows it, so that case is
   covered by repetition, not by construction.
 - The frozen RTL failed ``test=window`` in three ways, each now a directed case of section `Requests that meet`_
