@@ -18,6 +18,14 @@ are mended by the ECO stage, which repairs the router's database on extracted pa
 (`runs/eco_trials.rst`). Commits after 60a640f change documents, records and formal targets for a mutant
 survivor, none of which the flow or the sign-off run reads.
 
+**ECO 1 (release 1.3) is built but not yet signed off.** ECO 1 makes the block leave DOWN only after
+`phy_link_down_req` has fallen at the port (`doc/interface.rst`, section *Handshakes*). It is applied to release
+1.2's routed database as `make` rebuilds it, with `rtl/` and `tb/` as released: `eco/eco1` holds the RTL and bench
+patches, `make eco1` runs the functional patch, the scoped repair and the incremental route (`runs/eco1.rst`), and
+`signoff/turbanshell_ll_eco1.toml` is its sign-off configuration. Its release run, one `make signoff` that rebuilds
+release 1.2 and then the ECO and signs off both, has not ended at this commit, so no figure of the ECO'd block is
+claimed here yet.
+
 ## Targets and results
 
 Figures are from release run 1.2 (commit 60a640f): sign-off's unless the row names the project's own check.
@@ -56,10 +64,14 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
   placement, holds the placed design to the floorplan and scan targets, and runs `signoff --early` on it.
   `.ci/run` installs what it needs and calls it.
 - `make model` runs the Murphi protocol models (outside CI).
-- `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`) and runs
-  the whole sign-off and the project's own checks. The flow's last repair runs on the routed database (`make eco`),
+- `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`), then ECO 1
+  on release 1.2's routed database (`make eco1`, beside release 1.2's sign-off), and runs the whole sign-off and
+  the project's own checks on both configurations, `signoff/turbanshell_ll.toml` and
+  `signoff/turbanshell_ll_eco1.toml`. The ECO's hand-off views (`make eco1-views`) come last, since their Liberty
+  views read sign-off's extraction of each corner. The flow's last repair runs on the routed database (`make eco`),
   and the final stage reads its result. The layout picture above is drawn by `make final`.
-  `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from that run.
+  `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from those runs.
+- `make ci` also runs the ECO's lock, design and bench checks on its patched copy.
 
 `build/` holds every result and is never committed.
 
