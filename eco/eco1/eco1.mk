@@ -52,8 +52,16 @@ $(FLOW_STAMPS)/eco1_patch: $(FLOW_STAMPS)/synth FORCE
 
 $(FLOW_STAMPS)/eco1_route: $(FLOW_STAMPS)/eco1_patch FORCE
 	$(call flow_stage,eco1_route,eco1_patch,$(ECO1_ROUTE_INPUTS),run route,\
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=6_3_eco1_route && \
-	  $(call flow_result,6_3_eco1_route,FLW-0971))
+	  rm -f $(FLOW_RESULTS)/5_route.odb && \
+	  for attempt in 1 2 3 4; do \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=6_3_eco1_route_$$attempt \
+	      ECO1_ATTEMPT=$$attempt || exit 1; \
+	    grep 'FLW-09[0-9][0-9]' $(FLOW_LOGS)/6_3_eco1_route_$$attempt.log; \
+	    grep -q 'FLW-0971' $(FLOW_LOGS)/6_3_eco1_route_$$attempt.log && break; \
+	    grep -q 'FLW-0989' $(FLOW_LOGS)/6_3_eco1_route_$$attempt.log || \
+	      { echo "6_3_eco1_route_$$attempt: FAIL, no FLW-0971 or FLW-0989 in the log"; exit 1; }; \
+	  done && \
+	  [ -f $(FLOW_RESULTS)/5_route.odb ])
 
 $(FLOW_STAMPS)/eco1_final: $(FLOW_STAMPS)/eco1_route FORCE
 	$(call flow_stage,eco1_final,eco1_route,$(FINAL_INPUTS),do-finish do-gds,\

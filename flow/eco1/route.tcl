@@ -1,51 +1,88 @@
 # ECO 1: hold repair in shift on the patched database, then the detailed route of the nets that the patch and the
-# repairs changed, on top of every other wire of release 1.2.
+# repairs changed, on top of every other wire of release 1.2. ECO1_ATTEMPT counts the route's attempts, each in a
+# session of its own (see DETAILED ROUTE).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/eco/common.tcl
-set out [open $::env(RESULTS_DIR)/6_2_eco1_shift.sdc w]
-puts $out "set ::clock_tree_built 1"
-puts $out "source $::env(PROJECT_DIR)/constraints/shift.sdc"
-close $out
-load_design 6_2_eco1_func.odb 6_2_eco1_shift.sdc
+set attempt $::env(ECO1_ATTEMPT)
+source $::env(PROJECT_DIR)/flow/report/summary.tcl
+if {$attempt == 1} {
+  set out [open $::env(RESULTS_DIR)/6_2_eco1_shift.sdc w]
+  puts $out "set ::clock_tree_built 1"
+  puts $out "source $::env(PROJECT_DIR)/constraints/shift.sdc"
+  close $out
+  load_design 6_2_eco1_func.odb 6_2_eco1_shift.sdc
+} else {
+  load_design 6_3_eco1_attempt[expr {$attempt - 1}].odb 6_2_eco1_shift.sdc
+}
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source $::env(OBJECTS_DIR)/6_1_eco1_state.tcl
 
-# EXTRACTED PARASITICS
-estimate_parasitics -placement
-eco_read_extracted 6_3_eco1_shift_before
-source $::env(PROJECT_DIR)/flow/report/summary.tcl
-flow_summary 6_3_eco1_shift_before
+if {$attempt == 1} {
+  # EXTRACTED PARASITICS
+  estimate_parasitics -placement
+  eco_read_extracted 6_3_eco1_shift_before
+  source $::env(PROJECT_DIR)/flow/report/summary.tcl
+  flow_summary 6_3_eco1_shift_before
 
-# HOLD IN SHIFT
-# The delay cells of this session are numbered on from 1000, clear of the func session's names.
-source $::env(PROJECT_DIR)/flow/eco1/scope.tcl
-set ::eco1_count 1000
-set start [eco_state]
-global_route -start_incremental
-eco1_repair_hold [eco1_endpoints $::eco_before]
-eco_legalize $start
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/6_3_eco1_shift_congestion.rpt
+  # HOLD IN SHIFT
+  # The delay cells of this session are numbered on from 1000, clear of the func session's names.
+  source $::env(PROJECT_DIR)/flow/eco1/scope.tcl
+  set ::eco1_count 1000
+  set start [eco_state]
+  global_route -start_incremental
+  eco1_repair_hold [eco1_endpoints $::eco_before]
+  eco_legalize $start
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/6_3_eco1_shift_congestion.rpt
 
-# CHANGED NETS
-set destroyed [eco_destroy_wires [eco_touched_nets $start]]
-set touched [eco_touched_nets $::eco_before]
-incr destroyed [eco_destroy_wires $touched]
-set unwired [eco_unwired_nets]
-set unguided {}
-foreach net $unwired {
-  if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
+  # CHANGED NETS
+  set destroyed [eco_destroy_wires [eco_touched_nets $start]]
+  set touched [eco_touched_nets $::eco_before]
+  incr destroyed [eco_destroy_wires $touched]
+  set unwired [eco_unwired_nets]
+  set unguided {}
+  foreach net $unwired {
+    if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
+  }
+  utl::info FLW 970 "func and shift: [eco_changed_cells $::eco_before] cells new, resized or moved,\
+    [dict size $touched] nets changed ($destroyed unwired here), [llength $unwired] nets without wires,\
+    [llength $unguided] of them without guides"
+  if {[llength $unguided]} {
+    utl::error FLW 979 "nets without wires and without guides: [lrange $unguided 0 19]"
+  }
+  set out [open $::env(REPORTS_DIR)/6_3_eco1_rerouted.txt w]
+  foreach net $unwired { puts $out [$net getName] }
+  close $out
+  set rerouted [llength $unwired]
+} else {
+  # NETS FREED AFTER THE LAST ATTEMPT
+  set stream [open $::env(OBJECTS_DIR)/6_3_eco1_free.txt]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  set stream [open $::env(OBJECTS_DIR)/6_3_eco1_rerouted_count.txt]
+  set rerouted [string trim [read $stream]]
+  close $stream
+  set freed 0
+  if {$names eq "*"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    set rerouted [llength [eco_unwired_nets]]
+    utl::warn FLW 987 "attempt $attempt: the whole block is routed again, $freed nets unwired"
+  } else {
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    incr rerouted $freed
+    utl::info FLW 975 "attempt $attempt: wires taken off $freed more nets"
+  }
 }
-utl::info FLW 970 "func and shift: [eco_changed_cells $::eco_before] cells new, resized or moved,\
-  [dict size $touched] nets changed ($destroyed unwired here), [llength $unwired] nets without wires,\
-  [llength $unguided] of them without guides"
-if {[llength $unguided]} {
-  utl::error FLW 979 "nets without wires and without guides: [lrange $unguided 0 19]"
-}
-set out [open $::env(REPORTS_DIR)/6_3_eco1_rerouted.txt w]
-foreach net $unwired { puts $out [$net getName] }
-close $out
 
 # DETAILED ROUTE
 # Only the nets without wires are routed, and every other wire of the release stands. The arguments are the route
@@ -93,24 +130,30 @@ proc eco1_nets_near {box nets} {
 }
 
 set_thread_count $::env(NUM_CORES)
-set rerouted [llength $unwired]
-set drc_report $::env(REPORTS_DIR)/6_3_eco1_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  set stopped [catch {
-    detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  } message]
-  if {!$stopped && [detailed_route_num_drvs] == 0} break
-  if {$stopped && ![string match *DRT-1231* $message]} {
-    utl::error FLW 976 "detailed route attempt $attempt stopped: $message"
-  }
-  if {$attempt == 4} break
+set drc_report $::env(REPORTS_DIR)/6_3_eco1_drc_$attempt.rpt
+set stopped [catch {
+  detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+} message]
+if {$stopped && ![string match *DRT-1231* $message]} {
+  utl::error FLW 976 "detailed route attempt $attempt stopped: $message"
+}
+set violations [expr {$stopped ? -1 : [detailed_route_num_drvs]}]
 
-  # Nets to free: beside each blocked pin, or named by and beside each marker.
+# NEXT ATTEMPT
+# Every retry runs in a new session from the database that the last attempt wrote. Within one session, attempts
+# after the first kept exactly the markers that the one before had left (56 on the release run's database), and
+# a new session from that database cleared them.
+if {$violations != 0} {
+  if {$attempt == 4} {
+    if {$violations > 0} { filler_placement $::env(FILL_CELLS) }
+    orfs_write_db $::env(RESULTS_DIR)/6_3_eco1_failed.odb
+    utl::error FLW 976 "attempt 4, the whole block routed again, $message $violations violations, written to\
+      6_3_eco1_failed.odb"
+  }
   set nets [dict create]
   if {$stopped} {
-    set log [open $::env(LOG_DIR)/6_3_eco1_route.log]
+    set log [open $::env(LOG_DIR)/6_3_eco1_route_$attempt.log]
     set text "$message\n[read $log]"
     close $log
     foreach {line name} [regexp -all -inline -line {Pin (\S+)/\w+ does not have access point} $text] {
@@ -135,31 +178,25 @@ for {set attempt 1} {1} {incr attempt} {
       foreach value [list $x1 $y1 $x2 $y2] { lappend box [expr {round($value * $dbu)}] }
       set nets [eco1_nets_near $box $nets]
     }
-    set why "ended with [detailed_route_num_drvs] violations"
+    set why "ended with $violations violations"
   }
+  set out [open $::env(OBJECTS_DIR)/6_3_eco1_free.txt w]
   if {$attempt == 3} {
-    set freed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr freed
+    puts $out "*"
+  } else {
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { puts $out $name }
     }
-    set rerouted [llength [eco_unwired_nets]]
-    utl::warn FLW 987 "attempt 3 $why: the whole block is routed again, $freed more nets unwired"
-    continue
   }
-  set freed {}
-  dict for {name net} $nets {
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    lappend freed $name
-  }
-  if {![llength $freed]} { utl::error FLW 976 "attempt $attempt $why, and no net near it has wires left to free" }
-  incr rerouted [llength $freed]
-  utl::info FLW 975 "attempt $attempt $why: wires taken off [llength $freed] more nets: [lrange $freed 0 39]"
+  close $out
+  set out [open $::env(OBJECTS_DIR)/6_3_eco1_rerouted_count.txt w]
+  puts $out $rerouted
+  close $out
+  orfs_write_db $::env(RESULTS_DIR)/6_3_eco1_attempt$attempt.odb
+  utl::info FLW 989 "attempt $attempt $why: [dict size $nets] nets beside it, attempt [expr {$attempt + 1}] follows"
+  exit
 }
-set violations [detailed_route_num_drvs]
-utl::info FLW 988 "detailed route attempt $attempt ended with $violations violations, $rerouted nets rerouted"
+utl::info FLW 988 "detailed route attempt $attempt ended with no violations, $rerouted nets rerouted"
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -167,10 +204,6 @@ global_connect
 check_placement -verbose
 
 # RESULT
-if {$violations} {
-  orfs_write_db $::env(RESULTS_DIR)/6_3_eco1_failed.odb
-  utl::error FLW 976 "detailed route ended with $violations violations, written to 6_3_eco1_failed.odb"
-}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/6_0_release.sdc $::env(RESULTS_DIR)/5_route.sdc
 eco_read_extracted 6_4_eco1_after
