@@ -59,7 +59,7 @@ $(FLOW_STAMPS)/eco1_route: $(FLOW_STAMPS)/eco1_patch FORCE
 	    grep 'FLW-09[0-9][0-9]' $(FLOW_LOGS)/6_3_eco1_route_$$attempt.log; \
 	    grep -q 'FLW-0971' $(FLOW_LOGS)/6_3_eco1_route_$$attempt.log && break; \
 	    grep -q 'FLW-0989' $(FLOW_LOGS)/6_3_eco1_route_$$attempt.log || \
-	      { echo "6_3_eco1_route_$$attempt: FAIL, no FLW-0971 or FLW-0989 in the log"; exit 1; }; \
+	      { echo "6_3_eco1_route_$$attempt: FAIL as the log has no FLW-0971 or FLW-0989"; exit 1; }; \
 	  done && \
 	  [ -f $(FLOW_RESULTS)/5_route.odb ])
 
