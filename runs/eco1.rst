@@ -61,7 +61,7 @@ The router's own check reads release 1.2's routed database with 747 markers (503
 spacing, 54 corner spacing, 53 end-of-line spacing, 18 minimum width, over the whole die), although its route
 ended with none and sign-off's deck passes the GDS. The patched database read 753, the six more being shorts at the
 unrouted new nets. The first iteration of an incremental route therefore reroutes nets around markers far from the
-patch. The attempts on the development build (release 1.2's database rebuilt at commit 5214288, 8 threads):
+patch. The attempts on the development build (a copy of release run 1.2's build folder, 8 threads):
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ patch. The attempts on the development build (release 1.2's database rebuilt at 
        not have access point``, a register 40 um from any new cell, in both runs that reached it
    * - 2
      - and the 27 nets of the cells within a row and 1 um of the blocked pin
-     - 244, 120, 113, 57, then 56 for the remaining iterations; 16 shorts at the new cells, 33 spacing markers
+     - 244, 120, 113, 57, then 56 until the router stopped; 16 shorts at the new cells, 33 spacing markers
        between the rails and clock trunk wires that were kept, 7 end-of-line markers
    * - 3 (from attempt 2's database)
      - and the 870 nets named by a marker or on a cell within 1 um of one
@@ -90,4 +90,60 @@ would change the parasitics of every net that integration has timed.
 Release run
 -----------
 
-The release run's figures follow in this section once ``make signoff`` has ended.
+The release run was one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit b42cde8 with an empty
+build folder, started at 18:25 UTC on 8 threads. It rebuilt release 1.2 and signed it off, and ECO 1's route did
+not converge, so no release 1.3 was made. ``make signoff`` ended with exit 2.
+
+Release 1.2 came out as before. The router's database (``5_2_route.odb``) is byte for byte release run 1.2's, the
+ECO stage's route went 21,710 to 0 again (32 minutes, 30.8 GB peak), and its sign-off run ended::
+
+    SIGNOFF PASS turbanshell_ll: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` left ``runs/signoff.csv`` unchanged, and every project check passed on it (clock trees, clock-pin
+slew, hold buffers 3.93%, SLVT 6.54%, four-state reset, scan shift of all 16 chains).
+
+ECO 1 ran beside that sign-off. The patch and the repairs made the changes of the development runs::
+
+    [INFO FLW-0980] functional patch: 18 cells added, 5 dead cells removed: _88805_ _57163_ _57158_ _57160_ _57157_
+    [INFO FLW-0985] repair scope: 42 nets touched by the ECO, 135008 cells and nets held
+    [INFO FLW-0986] hold on 21 register inputs of the ECO: 0 delay cells inserted, 0 still under the 10 ps margin:
+    [INFO FLW-0986] hold on 21 register inputs of the ECO: 2 delay cells inserted, 0 still under the 10 ps margin:
+    [INFO FLW-0970] func and shift: 20 cells new, resized or moved, 44 nets changed (0 unwired here), 44 nets without wires, 0 of them without guides
+
+The route then ran its four attempts in one session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Attempt
+     - Nets without wires
+     - Violations after each iteration
+   * - 1
+     - the 44 changed nets
+     - stopped at 70% of iteration 0 on DRT-1231 at ``u_tx_pack.out_payload[190]/SE``, as in development
+   * - 2
+     - and 27 beside the blocked pin
+     - 253, 120, 113, 57, then 56 in five more iterations
+   * - 3
+     - and 897 at the markers
+     - 1,613, 122, 81, then 56 in five more iterations
+   * - 4
+     - the whole block (64,994 nets)
+     - 21,779, 3,688, 2,607, 187, 71, 57, 57, then 56 in five more iterations (32 minutes, 28.3 GB peak)
+
+Attempt 4 therefore wrote ``6_3_eco1_failed.odb`` and stopped the stage (FLW-0976). The ECO's sign-off run found
+no database and failed every layout and timing check. Its function checks passed on the patched RTL and bench:
+design (14 of 14), bench (18 of 18), coverage, mutants (29 of 30 and 18 of 20, the same three survivors as release
+1.2), size (49,976 cells) and the synthesis half of gatesim.
+
+Cause and fix
+-------------
+
+Attempts 2, 3 and 4 all ended on exactly 56 markers, although attempt 3 freed almost 900 nets around them and
+attempt 4 every net, and release 1.2's own whole-block route of the same kind converges to 0. In development the
+same 56 markers were cleared by one attempt in a new session that read attempt 2's database (1,540 to 0). The
+router evidently keeps state from its first run in a session, and the markers that it carries over do not go.
+Since commit cbecaa3 each attempt runs in a session of its own: an attempt that stops or leaves markers writes its
+database (``6_3_eco1_attemptN.odb``) and the nets for the next, and ``make`` starts the next session from it, up to
+the whole-block attempt 4. This has not yet run to the end, so ECO 1 stays open.

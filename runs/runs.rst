@@ -180,3 +180,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - router 0 (ECO route 21,710 to 0 in seven iterations); sign-off: every judged rule passes
      - 9,416.4 um2, hold cells 3.93%, SLVT 6.54%
      - `Release run 1.2 <release_1_2.rst>`_
+   * - release run for 1.3 (commit b42cde8, fresh clone, empty build)
+     - release 1.2 rebuilt and signed off again (PASS); ECO 1 patched and repaired, its route stopped
+     - release 1.2 as in its run; ECO 1 not measured
+     - 0 (release 1.2)
+     - release 1.2 as in its run; ECO 1 not measured
+     - 0 (release 1.2)
+     - release 1.2: router 0; ECO 1: 56 left after four attempts in one session
+     - ECO 1: 18 cells and 2 hold cells added, 5 removed
+     - `ECO 1 on release 1.2 <eco1.rst>`_

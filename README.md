@@ -18,13 +18,18 @@ are mended by the ECO stage, which repairs the router's database on extracted pa
 (`runs/eco_trials.rst`). Commits after 60a640f change documents, records and formal targets for a mutant
 survivor, none of which the flow or the sign-off run reads.
 
-**ECO 1 (release 1.3) is built but not yet signed off.** ECO 1 makes the block leave DOWN only after
-`phy_link_down_req` has fallen at the port (`doc/interface.rst`, section *Handshakes*). It is applied to release
-1.2's routed database as `make` rebuilds it, with `rtl/` and `tb/` as released: `eco/eco1` holds the RTL and bench
-patches, `make eco1` runs the functional patch, the scoped repair and the incremental route (`runs/eco1.rst`), and
-`signoff/turbanshell_ll_eco1.toml` is its sign-off configuration. Its release run, one `make signoff` that rebuilds
-release 1.2 and then the ECO and signs off both, has not ended at this commit, so no figure of the ECO'd block is
-claimed here yet.
+**ECO 1 (release 1.3) is open: its route has not converged, so there is no release 1.3.** ECO 1 makes the block
+leave DOWN only after `phy_link_down_req` has fallen at the port (`doc/interface.rst`, section *Handshakes*). It is
+applied to release 1.2's routed database as `make` rebuilds it, with `rtl/` and `tb/` as released: `eco/eco1` holds
+the RTL and bench patches, `make eco1` runs the functional patch, the repair scoped to the ECO's nets and the route
+of the changed nets (`runs/eco1.rst`), and `signoff/turbanshell_ll_eco1.toml` is its sign-off configuration. The
+release run from a fresh clone of commit b42cde8 rebuilt release 1.2 and signed it off again (`SIGNOFF PASS`, 28
+passed, the same figures as below, every project check passing). The ECO's patch, its bench on the patched RTL
+(twelve runs, with the new early-rise cases that fail on the frozen RTL), coverage and mutants passed there, but its
+detailed route kept 56 router markers through three attempts and a whole-block route, all in one session, so it
+wrote no database and every layout and timing check of the ECO failed. A development trial cleared the same
+markers in a new session. Since commit cbecaa3 every attempt runs in a session of its own, which has not yet run to
+the end. The ECO's open checks are listed in `signoff/pending`. Release 1.2 stays the handed-off release.
 
 ## Targets and results
 
@@ -86,7 +91,21 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 
 ## Open items
 
-`signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as weaknesses.
+`signoff/pending` holds the row for the mutant survivors and the rows of ECO 1's checks that need its routed
+database. The other items fail no check and are listed as weaknesses.
+
+- ECO 1 (release 1.3) has no routed database. Its route's first attempt stops on DRT-1231 at a register far from
+  the patch, and in one session the later attempts, the whole-block one included, all kept 56 markers (16 shorts
+  at the new cells, 33 spacing markers between the rails and kept clock trunk wires, 7 end-of-line markers). The
+  attempts now run in separate sessions, untested to the end (`runs/eco1.rst`). If the whole-block attempt is
+  what converges, the parasitics of nets that integration has already timed change, and the goal on
+  `nets_rerouted` (at most 2,000) fails by design.
+- ECO 1's synthesis netlist (`files.synth`) is release 1.2's synthesis with the patch's cones, which the patch
+  script matches to the full resynthesis of the patched RTL only under 4,096 random patterns. Sign-off's
+  equivalence check against the full resynthesis left 84 CRC next states undecided on a development database.
+- ECO 1's interface rule lets the PHY raise `phy_link_up` early but requires it to drop it again if the request is
+  still high 16 `pclk` cycles later (*Turbanshell-LL design review*, ER1). The ECO's bench does not drive a high
+  level that ends before the fall, nor the 4-cycle minimum high after it, nor a parity error inside the wait.
 
 - Two of the three mutant survivors have neither a test nor a full proof. One moves the TX FIFO restart after
   `prst_n` inside the specification's bound. The other writes an extra entry into the RX FIFO, which our two-clock
@@ -94,7 +113,9 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
   times as fast as `pclk` a proof (`make formal-capture-flush-release`, outside CI because its time varied from 8
   minutes to over an hour) shows that it is never read, and that the outputs are then equal is argued, not proved
   (*Turbanshell-LL verification*, section *Mutants*). Sign-off's mutants check passes with both.
-- The hand-off Liberty views are written from the flow's own SPEF at each corner, not from sign-off's extraction.
+- Release 1.2's hand-off Liberty views are written from the flow's own SPEF at each corner, not from sign-off's
+  extraction. The ECO's views (`make eco1-views`) read sign-off's extraction of each corner, and have not been built
+  yet.
 - On the latest lclk path at SS the clock mux stage takes 47.9 ps of its 35 ps line in the plan's insertion budget.
   The tree below it takes 246.2 of 270, so insertion (294.2 ps) stays inside 350.
 - The scan_clk balance subtracts offsets (46 and 49 ps) measured on one build, which can move with a floorplan or
