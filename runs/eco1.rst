@@ -146,4 +146,65 @@ same 56 markers were cleared by one attempt in a new session that read attempt 2
 router evidently keeps state from its first run in a session, and the markers that it carries over do not go.
 Since commit cbecaa3 each attempt runs in a session of its own: an attempt that stops or leaves markers writes its
 database (``6_3_eco1_attemptN.odb``) and the nets for the next, and ``make`` starts the next session from it, up to
-the whole-block attempt 4. This has not yet run to the end, so ECO 1 stays open.
+the whole-block attempt 4.
+
+Route stage again, attempts in sessions of their own
+----------------------------------------------------
+
+The ECO's route stage ran again in the release run's build folder at commit 61a0e58 (``make eco1``: the patch's
+stamp matched, so only the route and final stages ran). Attempt 1 stopped on the same pin, and attempt 2, in a new
+session from attempt 1's database with the same 27 nets freed, converged::
+
+    [INFO FLW-0989] attempt 1 stopped on DRT-1231: 27 nets beside it, attempt 2 follows
+    [INFO FLW-0975] attempt 2: wires taken off 27 more nets
+    [INFO DRT-0199]   Number of violations = 197.    (iterations 0 to 3: 197, 64, 57, 0)
+    [INFO FLW-0988] detailed route attempt 2 ended with no violations, 71 nets rerouted
+    [INFO FLW-0971] routed database after ECO 1 written, with no router violations, 71 nets rerouted
+
+The flow's shift summary after the route reads worst hold +12.4 ps at SS and +7.0 ps at FF, with 3,627 HB cells
+(3,625 in release 1.2 and the ECO's two). This database is not from a release run: the stage ran on its own after
+the release run had ended, so release 1.3 still needs one ``make signoff`` from a clean checkout.
+
+The ECO's whole sign-off run on that database (``signoff run signoff/turbanshell_ll_eco1.toml``, same build
+folder) passed every check but ``record``::
+
+    SIGNOFF FAIL turbanshell_ll_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    fail listed: 12 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, ...
+
+``runs/signoff.csv`` held only the ECO's function figures, which the release run had recorded before its layout
+checks failed. Among the checks that passed are equiv (the final netlist against the ECO's synthesis netlist),
+rtl, frozen (the three registers and five gates under ``except`` the only changes), goals, slack in func and
+shift at SS, TT and FF, electrical, clocks, DRC, LVS, routing, IR drop and gate simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2 (release run 1.2)
+     - ECO 1 (route stage again, commit 61a0e58)
+   * - Worst setup slack, every mode and corner
+     - +22.1 ps
+     - +22.1 ps
+   * - Worst hold slack, every mode and corner
+     - +6.9 ps
+     - +7.5 ps
+   * - Cell area
+     - 9,416.4 um2
+     - 9,418.3 um2
+   * - Workload power
+     - 227.4 mW
+     - 227.44 mW
+   * - Wire length
+     - 536,760 um
+     - 536,990 um
+   * - Cells added and removed (the flow's count)
+     - n/a
+     - 20 added (the patch's 18 and two hold cells in shift), 5 removed, none moved or resized (goals passed)
+   * - Nets rerouted (the route's own count)
+     - n/a
+     - 71
+
+The project's own checks (clock trees, hold buffers, Vt mix, four-state reset, scan shift) were not run on this
+database, and the ECO's hand-off views were not built. A scan shift simulation of a development netlist with the
+same chain insertion flushed all 16 chains.
+

@@ -189,3 +189,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - release 1.2: router 0; ECO 1: 56 left after four attempts in one session
      - ECO 1: 18 cells and 2 hold cells added, 5 removed
      - `ECO 1 on release 1.2 <eco1.rst>`_
+   * - ECO 1 route stage again (commit 61a0e58, release run for 1.3's build folder)
+     - each route attempt in a session of its own; ECO 1's whole sign-off run (29 passed, record failed)
+     - met; +22.1 sign-off at SS
+     - 0
+     - worst +7.5 sign-off over func and shift
+     - 0
+     - router 197, 64, 57, 0 in attempt 2 (71 nets rerouted); sign-off: every judged rule passes
+     - 9,418.3 um2, 3,627 HB cells
+     - `ECO 1 on release 1.2 <eco1.rst>`_

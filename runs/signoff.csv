@@ -27,3 +27,19 @@ turbanshell_ll,setup_slack_ns,0.022054
 turbanshell_ll,synth_cells,53804
 turbanshell_ll,timed_endpoints,53466
 turbanshell_ll,wire_length_um,536760
+turbanshell_ll_eco1,bench_ack_latency_ns,23.749
+turbanshell_ll_eco1,bench_m2s_msgs_per_us,284
+turbanshell_ll_eco1,bench_retry_latency_bound_ns,41.528
+turbanshell_ll_eco1,bench_retry_latency_max_ns,28
+turbanshell_ll_eco1,bench_rx_gbps,528
+turbanshell_ll_eco1,bench_rx_line_gbps,561.105
+turbanshell_ll_eco1,bench_s2m_msgs_per_us,1500
+turbanshell_ll_eco1,bench_s2m_ndr_latency_max_ns,19.235
+turbanshell_ll_eco1,bench_s2m_ndr_latency_ns,18.765
+turbanshell_ll_eco1,bench_tx_fifo_flits_estimate,0.47
+turbanshell_ll_eco1,bench_tx_gbps,528
+turbanshell_ll_eco1,bench_tx_line_bubbles,0
+turbanshell_ll_eco1,bench_tx_line_gbps,561.105
+turbanshell_ll_eco1,bench_workload_end_ns,2955
+turbanshell_ll_eco1,bench_workload_start_ns,954.999
+turbanshell_ll_eco1,synth_cells,53817

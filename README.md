@@ -18,18 +18,21 @@ are mended by the ECO stage, which repairs the router's database on extracted pa
 (`runs/eco_trials.rst`). Commits after 60a640f change documents, records and formal targets for a mutant
 survivor, none of which the flow or the sign-off run reads.
 
-**ECO 1 (release 1.3) is open: its route has not converged, so there is no release 1.3.** ECO 1 makes the block
-leave DOWN only after `phy_link_down_req` has fallen at the port (`doc/interface.rst`, section *Handshakes*). It is
-applied to release 1.2's routed database as `make` rebuilds it, with `rtl/` and `tb/` as released: `eco/eco1` holds
-the RTL and bench patches, `make eco1` runs the functional patch, the repair scoped to the ECO's nets and the route
-of the changed nets (`runs/eco1.rst`), and `signoff/turbanshell_ll_eco1.toml` is its sign-off configuration. The
-release run from a fresh clone of commit b42cde8 rebuilt release 1.2 and signed it off again (`SIGNOFF PASS`, 28
-passed, the same figures as below, every project check passing). The ECO's patch, its bench on the patched RTL
-(twelve runs, with the new early-rise cases that fail on the frozen RTL), coverage and mutants passed there, but its
-detailed route kept 56 router markers through three attempts and a whole-block route, all in one session, so it
-wrote no database and every layout and timing check of the ECO failed. A development trial cleared the same
-markers in a new session. Since commit cbecaa3 every attempt runs in a session of its own, which has not yet run to
-the end. The ECO's open checks are listed in `signoff/pending`. Release 1.2 stays the handed-off release.
+**ECO 1 (release 1.3) is built and passes sign-off except its record figures, but no release run has made it yet.** ECO 1
+makes the block leave DOWN only after `phy_link_down_req` has fallen at the port (`doc/interface.rst`, section
+*Handshakes*). It is applied to release 1.2's routed database as `make` rebuilds it, with `rtl/` and `tb/` as
+released: `eco/eco1` holds the RTL and bench patches, `make eco1` runs the functional patch, the repair scoped to the
+ECO's nets and the route of the changed nets, and `signoff/turbanshell_ll_eco1.toml` is its sign-off configuration
+(`runs/eco1.rst`). The release run from a fresh clone of commit b42cde8 rebuilt release 1.2 and signed it off again
+(`SIGNOFF PASS`, 28 passed, the same figures as below, every project check passing), and the ECO's patch, bench
+(twelve runs, with early-rise cases that fail on the frozen RTL), coverage and mutants passed there. Its route then
+kept 56 router markers through four attempts in one session and wrote no database. With each attempt in a session
+of its own (commit cbecaa3), the route stage run again in that build folder converged in its second attempt (71
+nets rerouted), and the ECO's whole sign-off run on it passed 29 checks and failed only `record`, since
+`runs/signoff.csv` holds only the ECO figures that the release run measured. Figures: setup +22.1 ps and hold +7.5
+ps (worst over func and shift at SS, TT and FF), 9,418.3 um2 of cells, 227.44 mW. Release 1.3 still needs one
+`make signoff` from a clean checkout, and the project's own checks and hand-off views of the ECO'd block have not
+been run. Release 1.2 stays the handed-off release.
 
 ## Targets and results
 
@@ -91,15 +94,16 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 
 ## Open items
 
-`signoff/pending` holds the row for the mutant survivors and the rows of ECO 1's checks that need its routed
-database. The other items fail no check and are listed as weaknesses.
+`signoff/pending` holds the row for the mutant survivors and one for ECO 1's record figures. The other items fail no
+check and are listed as weaknesses.
 
-- ECO 1 (release 1.3) has no routed database. Its route's first attempt stops on DRT-1231 at a register far from
-  the patch, and in one session the later attempts, the whole-block one included, all kept 56 markers (16 shorts
-  at the new cells, 33 spacing markers between the rails and kept clock trunk wires, 7 end-of-line markers). The
-  attempts now run in separate sessions, untested to the end (`runs/eco1.rst`). If the whole-block attempt is
-  what converges, the parasitics of nets that integration has already timed change, and the goal on
-  `nets_rerouted` (at most 2,000) fails by design.
+- ECO 1 (release 1.3) has not had its release run. Its route's first attempt stops on DRT-1231 at a register far
+  from the patch. In one session the later attempts, the whole-block one included, kept 56 markers, and a new
+  session from the last database cleared them, so the attempts now run in separate sessions, which converged on the
+  second attempt once (`runs/eco1.rst`). The whole-block attempt would change the parasitics of nets that
+  integration has already timed, and the goal on `nets_rerouted` (at most 2,000) then fails by design.
+- ECO 1's project checks (clock trees, hold buffers, Vt mix, four-state reset, scan shift) and its hand-off views
+  (`make eco1-views`, with Liberty from sign-off's extraction of each corner) have not run on its routed database.
 - ECO 1's synthesis netlist (`files.synth`) is release 1.2's synthesis with the patch's cones, which the patch
   script matches to the full resynthesis of the patched RTL only under 4,096 random patterns. Sign-off's
   equivalence check against the full resynthesis left 84 CRC next states undecided on a development database.
