@@ -172,7 +172,10 @@ folder) passed every check but ``record``::
     fail listed: 12 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, ...
 
 ``runs/signoff.csv`` held only the ECO's function figures, which the release run had recorded before its layout
-checks failed. Among the checks that passed are equiv (the final netlist against the ECO's synthesis netlist),
+checks failed. A second whole run with ``--record`` on the same database wrote the rest and ended::
+
+    SIGNOFF PASS turbanshell_ll_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+ Among the checks that passed are equiv (the final netlist against the ECO's synthesis netlist),
 rtl, frozen (the three registers and five gates under ``except`` the only changes), goals, slack in func and
 shift at SS, TT and FF, electrical, clocks, DRC, LVS, routing, IR drop and gate simulation.
 
@@ -204,7 +207,9 @@ shift at SS, TT and FF, electrical, clocks, DRC, LVS, routing, IR drop and gate 
      - n/a
      - 71
 
-The project's own checks (clock trees, hold buffers, Vt mix, four-state reset, scan shift) were not run on this
-database, and the ECO's hand-off views were not built. A scan shift simulation of a development netlist with the
-same chain insertion flushed all 16 chains.
+The project's own checks (``make check-own`` with the ECO's results folder) all passed on this database: func SS
+insertion lclk 244.6 to 294.5 ps (skew 49.8), pclk 168.9 to 204.4 (35.5), cfgclk 151.0 to 183.7 (32.7), every
+tree within limits in func and shift at SS, TT and FF, clock-pin slew, hold buffers 3.93% of cell area, SLVT 6.54%,
+four-state reset, and the scan shift flush of all 16 chains, the two changed ones included. The ECO's hand-off
+views were not built.
 

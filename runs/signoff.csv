@@ -42,4 +42,16 @@ turbanshell_ll_eco1,bench_tx_line_bubbles,0
 turbanshell_ll_eco1,bench_tx_line_gbps,561.105
 turbanshell_ll_eco1,bench_workload_end_ns,2955
 turbanshell_ll_eco1,bench_workload_start_ns,954.999
+turbanshell_ll_eco1,cell_area_um2,9418.26
+turbanshell_ll_eco1,core_area_um2,37068.6
+turbanshell_ll_eco1,die_area_um2,38768.7
+turbanshell_ll_eco1,excepted_endpoints,582
+turbanshell_ll_eco1,exceptions,30
+turbanshell_ll_eco1,hold_slack_ns,0.007502
+turbanshell_ll_eco1,max_delays_ns,11.941
+turbanshell_ll_eco1,period_ns,0.941
+turbanshell_ll_eco1,power_mw,227.437
+turbanshell_ll_eco1,setup_slack_ns,0.022106
 turbanshell_ll_eco1,synth_cells,53817
+turbanshell_ll_eco1,timed_endpoints,53478
+turbanshell_ll_eco1,wire_length_um,536990

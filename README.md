@@ -18,7 +18,7 @@ are mended by the ECO stage, which repairs the router's database on extracted pa
 (`runs/eco_trials.rst`). Commits after 60a640f change documents, records and formal targets for a mutant
 survivor, none of which the flow or the sign-off run reads.
 
-**ECO 1 (release 1.3) is built and passes sign-off except its record figures, but no release run has made it yet.** ECO 1
+**ECO 1 (release 1.3) is built and signed off (`SIGNOFF PASS`), but not yet by a release run from a clean checkout.** ECO 1
 makes the block leave DOWN only after `phy_link_down_req` has fallen at the port (`doc/interface.rst`, section
 *Handshakes*). It is applied to release 1.2's routed database as `make` rebuilds it, with `rtl/` and `tb/` as
 released: `eco/eco1` holds the RTL and bench patches, `make eco1` runs the functional patch, the repair scoped to the
@@ -29,10 +29,11 @@ ECO's nets and the route of the changed nets, and `signoff/turbanshell_ll_eco1.t
 kept 56 router markers through four attempts in one session and wrote no database. With each attempt in a session
 of its own (commit cbecaa3), the route stage run again in that build folder converged in its second attempt (71
 nets rerouted), and the ECO's whole sign-off run on it passed 29 checks and failed only `record`, since
-`runs/signoff.csv` holds only the ECO figures that the release run measured. Figures: setup +22.1 ps and hold +7.5
-ps (worst over func and shift at SS, TT and FF), 9,418.3 um2 of cells, 227.44 mW. Release 1.3 still needs one
-`make signoff` from a clean checkout, and the project's own checks and hand-off views of the ECO'd block have not
-been run. Release 1.2 stays the handed-off release.
+`runs/signoff.csv` held only the ECO figures that the release run measured. A second run with `--record` on the
+same database ended `SIGNOFF PASS` (29 passed) and wrote the ECO's figures. Figures: setup +22.1 ps and hold +7.5
+ps (worst over func and shift at SS, TT and FF), 9,418.3 um2 of cells, 227.44 mW. The project's own checks pass on it
+too (lclk skew 49.8 ps at SS, hold buffers 3.93%, SLVT 6.54%, four-state reset, all 16 scan chains). Release 1.3
+still needs one `make signoff` from a clean checkout, and the ECO'd block's hand-off views have not been built. Release 1.2 stays the handed-off release.
 
 ## Targets and results
 
@@ -94,16 +95,16 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 
 ## Open items
 
-`signoff/pending` holds the row for the mutant survivors and one for ECO 1's record figures. The other items fail no
-check and are listed as weaknesses.
+`signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as
+weaknesses.
 
 - ECO 1 (release 1.3) has not had its release run. Its route's first attempt stops on DRT-1231 at a register far
   from the patch. In one session the later attempts, the whole-block one included, kept 56 markers, and a new
   session from the last database cleared them, so the attempts now run in separate sessions, which converged on the
   second attempt once (`runs/eco1.rst`). The whole-block attempt would change the parasitics of nets that
   integration has already timed, and the goal on `nets_rerouted` (at most 2,000) then fails by design.
-- ECO 1's project checks (clock trees, hold buffers, Vt mix, four-state reset, scan shift) and its hand-off views
-  (`make eco1-views`, with Liberty from sign-off's extraction of each corner) have not run on its routed database.
+- ECO 1's hand-off views (`make eco1-views`, with Liberty from sign-off's extraction of each corner) have not been
+  built, and `doc/integration.rst` has no figures of the ECO'd block yet.
 - ECO 1's synthesis netlist (`files.synth`) is release 1.2's synthesis with the patch's cones, which the patch
   script matches to the full resynthesis of the patched RTL only under 4,096 random patterns. Sign-off's
   equivalence check against the full resynthesis left 84 CRC next states undecided on a development database.
