@@ -78,3 +78,39 @@ eco1-views:
 	    { echo "eco1-views: no sign-off extraction build/signoff/turbanshell_ll_eco1/parasitics/$$corner.spef"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory views-write FLOW_VARIANT=eco1 VIEW_SPEF_DIR=build/signoff/turbanshell_ll_eco1/parasitics
+
+# WHAT CHANGED FOR THE INTEGRATOR
+# Before-and-after tables of the two sign-off runs and of the two releases' Liberty views, for the ECO's record and
+# the integration notes, and a byte comparison of the views that must not change (abstract and pin-order files),
+# which fails if one differs or is missing. Runs after make signoff, which writes both runs and both sets of views.
+# make eco1-compare-fail-demo shows the comparison failing on a pin-order file with one pin moved.
+ECO1_COMPARE := build/eco1/compare
+ECO1_BASE_VIEWS ?= build/flow/views/base
+ECO1_VIEWS ?= build/flow/views/eco1
+.PHONY: eco1-compare
+eco1-compare:
+	@mkdir -p $(ECO1_COMPARE)
+	python3 scripts/compare_signoff.py build/signoff/turbanshell_ll/report.json build/signoff/turbanshell_ll_eco1/report.json \
+	  --before-title "Release 1.2" --after-title "ECO 1 (release 1.3)" --out $(ECO1_COMPARE)/signoff.rst
+	python3 scripts/compare_liberty.py $(ECO1_BASE_VIEWS) $(ECO1_VIEWS) --out $(ECO1_COMPARE)/liberty.rst
+	@failed=0; for view in turbanshell_ll.lef turbanshell_ll_west.pins turbanshell_ll_east.pins; do \
+	  if [ ! -f $(ECO1_BASE_VIEWS)/$$view ] || [ ! -f $(ECO1_VIEWS)/$$view ]; then echo "FAIL  $$view missing"; failed=1; \
+	  elif cmp -s $(ECO1_BASE_VIEWS)/$$view $(ECO1_VIEWS)/$$view; then echo "PASS  $$view identical in both releases"; \
+	  else echo "FAIL  $$view differs between the releases"; failed=1; fi; \
+	done > $(ECO1_COMPARE)/unchanged_views.txt; cat $(ECO1_COMPARE)/unchanged_views.txt; exit $$failed
+	@ls -l $(ECO1_COMPARE)
+
+.PHONY: eco1-compare-fail-demo
+eco1-compare-fail-demo:
+	@rm -rf build/eco1/compare_demo && mkdir -p build/eco1/compare_demo
+	cp build/flow/views/eco1/turbanshell_ll.lef build/flow/views/eco1/turbanshell_ll_*.pins \
+	  build/flow/views/eco1/turbanshell_ll_*.lib build/eco1/compare_demo/
+	sed -i 's/^\( *2 phy_tx_flit\[1\] *output *\)M4 /\1M6 /' build/eco1/compare_demo/turbanshell_ll_west.pins
+	grep -q '^ *2 phy_tx_flit\[1\] *output *M6 ' build/eco1/compare_demo/turbanshell_ll_west.pins
+	@if $(MAKE) --no-print-directory eco1-compare ECO1_VIEWS=build/eco1/compare_demo \
+	    ECO1_COMPARE=build/eco1/compare_demo/out > build/eco1/compare_demo/log 2>&1; then \
+	  cat build/eco1/compare_demo/log; echo "eco1-compare-fail-demo: FAIL, the comparison passed a moved pin"; exit 1; \
+	elif grep -q '^FAIL  turbanshell_ll_west.pins differs' build/eco1/compare_demo/log; then \
+	  grep '^FAIL' build/eco1/compare_demo/log; \
+	  echo "eco1-compare-fail-demo: PASS, the comparison failed on the moved pin as it should"; \
+	else cat build/eco1/compare_demo/log; echo "eco1-compare-fail-demo: FAIL, the comparison failed for another cause"; exit 1; fi
