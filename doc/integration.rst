@@ -12,10 +12,168 @@ The block is flat. It has no partition, abstract or timing view inside it, each 
 timing is closed and judged flat on its own routed database. The chip can time it flat from the final netlist and
 its SPEF, or from the views that ``make views`` writes from the routed block.
 
-The block is signed off. Figures marked release run 1.2 come from the release run of commit 60a640f and its
-sign-off (``runs/release_1_2.rst``); the figures that still name run 13 are from the frozen RTL's routed build and
+The block is signed off in two releases. Release 1.3 is release 1.2 with ECO 1, and section
+`Release 1.3 (ECO 1)`_ gives what changed. Figures marked release run 1.2 come from the release run of commit
+60a640f and its sign-off (``runs/release_1_2.rst``); the figures that still name run 13 are from the frozen RTL's routed build and
 are kept only where the release run did not measure the same thing. Figures that rest on the fake macro views are
 estimates, and section `Estimates`_ lists them.
+
+Release 1.3 (ECO 1)
+===================
+
+Release 1.3 is release 1.2 with ECO 1: the block leaves DOWN only after ``phy_link_down_req`` has fallen at the port
+(section `Link-up and link-down with the PHY`_). It is a functional ECO on release 1.2's routed database, so the
+chip that has integrated release 1.2 takes it as a new netlist, SPEF, GDS and views with the same outline, pins and
+clocking. The figures in this section are from release run 1.3 (commit e2eaf41, ``runs/release_1_3.rst``),
+which built and signed off both releases in one run; the rest of these notes keep release 1.2's figures, which
+hold for release 1.3 where this section gives no other.
+
+- **Outline, pins and pin order: unchanged.** Sign-off's frozen check found 0 changes to ports, pins, pin order,
+  outline, clock tree and placement against release 1.2's routed database, apart from the three new registers and
+  the five removed gates that its configuration names. The abstract LEF and both pin-order files of the two
+  releases are byte for byte the same (``make eco1-compare``).
+- **Netlist.** 20 cells added (the patch's 18, three of them scan flops in existing chains, and 2 hold cells in
+  shift) and 5 removed. No cell of release 1.2 moved or changed size. The route took the wires off 71 nets by its
+  own count, and sign-off counts 96 nets rerouted: the router also moved wires of neighbouring nets, among them the
+  trunks of the three clock trees, whose cells and connections are unchanged.
+- **Scan.** The three new registers are scan flops in existing chains: chain 0 (``lclk``) grows from 764 to 766
+  and stays true, and chain 14 (``pclk``) grows from 875 to 876, so its ``scan_out`` now delivers the bit shifted
+  in, no longer its complement. The tester's patterns for those two chains change; the other 14 are as in section
+  `Scan`_. All 16 chains flushed in the project's scan shift simulation on release 1.3's final netlist.
+- **Hold buffers.** 3,627 HB cells, 3.93% of standard-cell area (release 1.2: 3,625, 3.93%). SLVT share 6.54%.
+- **Views.** ``make eco1-views`` writes the ECO'd block's views into ``build/flow/views/eco1``, its Liberty views
+  from sign-off's extraction of each corner. For this block that extraction is the flow's SPEF apart from its date
+  line (one rule set serves every corner), and release 1.2's views written from it are byte for byte those
+  handed off.
+
+Clock arrival at the registers behind each interface and the worst slack through the ports, func, release 1.2
+and release 1.3 (``make port-clock-report`` on each release's final database of release run 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers behind
+     - Arrival min / mean / max, release 1.2 (ps)
+     - Release 1.3
+     - Port setup slack, 1.2 / 1.3 (ps)
+     - Port hold slack, 1.2 / 1.3 (ps)
+   * - SS
+     - ``phy_*`` (pclk)
+     - 168.7 / 181.9 / 204.3
+     - 168.9 / 182.1 / 204.4
+     - +22.1 / +22.1
+     - +67.3 / +67.3
+   * - SS
+     - ``m2s_*``, ``s2m_*`` (lclk)
+     - 246.0 / 261.2 / 294.2
+     - 246.8 / 261.6 / 294.5
+     - +42.4 / +42.6
+     - +33.3 / +33.6
+   * - SS
+     - ``apb_*`` (cfgclk)
+     - 151.2 / 155.8 / 183.9
+     - 151.0 / 155.6 / 183.7
+     - +4,137.8 / +4,137.8
+     - +80.8 / +80.8
+   * - TT
+     - ``phy_*`` (pclk)
+     - 129.6 / 141.5 / 159.8
+     - 129.8 / 141.7 / 159.9
+     - +192.8 / +192.8
+     - +46.5 / +46.6
+   * - TT
+     - ``m2s_*``, ``s2m_*`` (lclk)
+     - 189.0 / 201.5 / 230.9
+     - 189.7 / 201.8 / 231.1
+     - +152.4 / +151.9
+     - +25.6 / +25.1
+   * - TT
+     - ``apb_*`` (cfgclk)
+     - 112.8 / 116.5 / 140.9
+     - 112.7 / 116.4 / 140.8
+     - +4,295.7 / +4,295.7
+     - +57.7 / +57.7
+   * - FF
+     - ``phy_*`` (pclk)
+     - 108.1 / 119.5 / 135.9
+     - 108.3 / 119.6 / 136.0
+     - +283.4 / +283.3
+     - +29.3 / +29.3
+   * - FF
+     - ``m2s_*``, ``s2m_*`` (lclk)
+     - 157.5 / 168.6 / 196.2
+     - 158.3 / 169.0 / 196.5
+     - +207.0 / +207.2
+     - +17.9 / +18.1
+   * - FF
+     - ``apb_*`` (cfgclk)
+     - 91.6 / 94.9 / 117.3
+     - 91.5 / 94.8 / 117.2
+     - +4,378.8 / +4,378.8
+     - +44.9 / +44.9
+
+Every arrival moved by less than 1 ps, since the ECO's registers hang on existing leaves and the router's moves of
+the clock trunks are small, and no port slack fell by more than 0.5 ps. The neighbours' trees need no change.
+
+The Liberty views differ in the arcs below, compared entry by entry between the two releases' views
+(``scripts/compare_liberty.py``, largest value of each table). ``phy_link_up`` now also feeds the new ``pclk``
+register of the patch through an AND gate, so its setup constraint grows and its hold constraint shrinks.
+``phy_link_down_req``'s register drives that gate too and so reaches the port later. ``phy_tx_valid`` is earlier
+because the register that gates it (``link_up_phy``) lost the load of a gate that the patch removed.
+
+.. Generated by scripts/compare_liberty.py; rerun it rather than editing this table.
+
+8 of 12030 entries (9587 arc tables and 2443 pin capacitances, largest value of each table) change at one corner at least by 2.0 ps or more (an arc) or by 0.05 fF or more (a capacitance). The largest change of the other arcs is 1.43 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Entry
+     - SS, before to after
+     - TT, before to after
+     - FF, before to after
+   * - ``phy_link_down_req``
+     - rising_edge cell_fall from ``pclk`` (ps)
+     - 480.2 to 499.4
+     - 352.1 to 364.6
+     - 275.9 to 284.4
+   * - ``phy_link_down_req``
+     - rising_edge cell_rise from ``pclk`` (ps)
+     - 541.2 to 558.9
+     - 377.4 to 389.6
+     - 286.2 to 295.0
+   * - ``phy_link_up``
+     - hold_rising fall_constraint from ``pclk`` (ps)
+     - 62.1 to 28.8
+     - 58.4 to 35.3
+     - 57.7 to 41.0
+   * - ``phy_link_up``
+     - hold_rising rise_constraint from ``pclk`` (ps)
+     - 70.1 to 34.6
+     - 59.9 to 36.9
+     - 54.4 to 38.4
+   * - ``phy_link_up``
+     - setup_rising fall_constraint from ``pclk`` (ps)
+     - -29.8 to 11.0
+     - -37.0 to -5.4
+     - -38.2 to -15.8
+   * - ``phy_link_up``
+     - setup_rising rise_constraint from ``pclk`` (ps)
+     - -45.3 to 19.2
+     - -43.1 to -2.7
+     - -41.3 to -12.8
+   * - ``phy_tx_valid``
+     - rising_edge cell_fall from ``pclk`` (ps)
+     - 537.0 to 522.8
+     - 387.9 to 378.5
+     - 300.2 to 294.2
+   * - ``phy_tx_valid``
+     - rising_edge cell_rise from ``pclk`` (ps)
+     - 581.6 to 567.7
+     - 405.5 to 395.8
+     - 306.2 to 299.5
 
 Clocks
 ======
@@ -234,8 +392,9 @@ and reset pins, and opens with a table of the bus ranges. The track grids are y 
 y = 0.016 + 0.064 k um on M6.
 
 The tables below were written by ``scripts/pin_order.py --rst`` from the floorplan database (``2_floorplan.odb``)
-of commit 3d22757, the frozen RTL. They have not yet been compared with a final database. Coordinates are the y of
-the pin centre in um from the die's south edge, and every pin is a 0.2 x 0.032 um shape at the die edge. Within each
+of commit 3d22757, the frozen RTL. The same script run on the final databases of release run 1.3 (release 1.2 and
+release 1.3) gives the same rows, compared row by row. Coordinates are the y of the pin centre in um from the die's
+south edge, and every pin is a 0.2 x 0.032 um shape at the die edge. Within each
 bus the pins alternate between M4 and M6.
 
 West edge
@@ -511,7 +670,8 @@ Hold passes at every corner in both modes, by +6.9 ps at FF.
 Hand-off views
 ==============
 
-``make views`` builds these from the routed database into ``build/flow/views/base``. None of them is committed.
+``make views`` builds these from the routed database into ``build/flow/views/base``, and ``make eco1-views`` the
+same set for release 1.3 into ``build/flow/views/eco1``. None of them is committed.
 
 .. list-table::
    :header-rows: 1

@@ -175,7 +175,8 @@ folder) passed every check but ``record``::
 checks failed. A second whole run with ``--record`` on the same database wrote the rest and ended::
 
     SIGNOFF PASS turbanshell_ll_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
- Among the checks that passed are equiv (the final netlist against the ECO's synthesis netlist),
+
+Among the checks that passed are equiv (the final netlist against the ECO's synthesis netlist),
 rtl, frozen (the three registers and five gates under ``except`` the only changes), goals, slack in func and
 shift at SS, TT and FF, electrical, clocks, DRC, LVS, routing, IR drop and gate simulation.
 
@@ -211,5 +212,14 @@ The project's own checks (``make check-own`` with the ECO's results folder) all 
 insertion lclk 244.6 to 294.5 ps (skew 49.8), pclk 168.9 to 204.4 (35.5), cfgclk 151.0 to 183.7 (32.7), every
 tree within limits in func and shift at SS, TT and FF, clock-pin slew, hold buffers 3.93% of cell area, SLVT 6.54%,
 four-state reset, and the scan shift flush of all 16 chains, the two changed ones included. The ECO's hand-off
-views were not built.
+views were not built here.
+
+Release run 1.3
+---------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit e2eaf41 with an empty build folder made
+release 1.3 (``runs/release_1_3.rst``). The ECO's route took the same two attempts, its routed and final databases
+are byte for byte those of the route stage's rerun above, both configurations ended ``SIGNOFF PASS`` (28 and 29
+passed), every project check passed on both, and the ECO'd block's hand-off views were written. That record also
+holds the before-and-after table of every sign-off figure at each mode and corner, and the views' comparison.
 

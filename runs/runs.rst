@@ -198,3 +198,14 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - router 197, 64, 57, 0 in attempt 2 (71 nets rerouted); sign-off: every judged rule passes
      - 9,418.3 um2, 3,627 HB cells
      - `ECO 1 on release 1.2 <eco1.rst>`_
+   * - release run 1.3 (commit e2eaf41, fresh clone, empty build)
+     - release 1.2 rebuilt byte for byte and signed off (PASS, 28 passed); ECO 1 on it signed off (PASS, 29
+       passed); own checks pass on both; ECO'd block's views written
+     - met; +22.1 pclk sign-off at SS in both releases
+     - 0
+     - release 1.3: func +28.2 SS, +7.5 FF; shift +19.1 SS, +7.5 FF sign-off
+     - 0
+     - release 1.2: ECO route 21,710 to 0; ECO 1: attempt 1 DRT-1231, attempt 2 197, 64, 57, 0 (71 nets);
+       sign-off: every judged rule passes
+     - 9,418.3 um2, 3,627 HB cells (3.93%), SLVT 6.54%
+     - `Release run 1.3 <release_1_3.rst>`_
