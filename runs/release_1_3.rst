@@ -12,13 +12,15 @@ Release 1.2, rebuilt
 --------------------
 
 The router's database (``5_2_route.odb``: 34 minutes, 26.7 GB peak, violations 21,411, 3,599, 2,503, 102, 3, 0)
-and the final database (``6_final.odb``) are byte for byte those of the build that ECO 1 was developed on. The ECO
+and the final database (``6_final.odb``) are byte for byte those of the release run at commit b42cde8
+(``runs/eco1.rst``), whose router database was in turn release run 1.2's. The ECO
 stage's route of the whole block went 21,710, 3,716, 2,465, 87, 1, 1, 0 as in release run 1.2 (35 minutes, 30.2 GB
 peak). Sign-off::
 
     SIGNOFF PASS turbanshell_ll: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every figure equals release run 1.2's except ``rtl_simulation_s``, the bench's own run time. ``make check-own``
+Every figure in its report equals that of the run at b42cde8 except ``rtl_simulation_s``, the bench's own run
+time, and ``--record`` left ``runs/signoff.csv`` (release run 1.2's figures) unchanged. ``make check-own``
 passed: func SS insertion lclk 244.5 to 294.2 ps (skew 49.7), pclk 168.7 to 204.3 (35.6), cfgclk 151.2 to 183.9
 (32.7), every tree within limits in func and shift at SS, TT and FF, hold buffers 3.93% of standard-cell area,
 SLVT 6.54%, four-state reset, and the scan shift flush of all 16 chains.
