@@ -105,9 +105,10 @@ weaknesses.
 
 - ECO 1's route: its first attempt stops on DRT-1231 at a register far from the patch
   (`u_tx_pack.out_payload[190]`), in every run so far, and the second, in a session of its own with 27 more nets
-  freed, converges. The cause of the blocked pin is not known. The whole-block fourth attempt, not needed so far,
-  would change the parasitics of nets that integration has already timed, and the goal on `nets_rerouted` (at most
-  2,000) would then fail by design (`runs/eco1.rst`).
+  freed, converges. Why that pin loses its access point is not traced; the router is known to do this on a routed
+  database with nets that were not touched, and freeing the nets beside the pin clears it. The whole-block fourth
+  attempt, not needed so far, would change the parasitics of nets that integration has already timed, and the goal
+  on `nets_rerouted` (at most 2,000) would then fail by design (`runs/eco1.rst`).
 - ECO 1's synthesis netlist (`files.synth`) is release 1.2's synthesis with the patch's cones, which the patch
   script matches to the full resynthesis of the patched RTL only under 4,096 random patterns. Sign-off's
   equivalence check against the full resynthesis left 84 CRC next states undecided on a development database.
@@ -125,7 +126,7 @@ weaknesses.
 - Release 1.2's hand-off Liberty views are written from the flow's own SPEF, and release 1.3's from sign-off's
   extraction of each corner. In release run 1.3 the two SPEFs differ only in their date line, and release 1.2's
   views written again from sign-off's extraction are byte for byte the same, so the difference is in the procedure
-  only. Sign-off extracts every corner with one rule set, so the views' SS and FF wires are the typical ones.
+  only. Sign-off extracts every corner with one rule set, so every view carries the same wire parasitics.
 - On the latest lclk path at SS the clock mux stage takes 47.9 ps of its 35 ps line in the plan's insertion budget.
   The tree below it takes 246.5 of 270 in release 1.3 (246.2 in 1.2), so insertion (294.5 ps) stays inside 350.
 - The scan_clk balance subtracts offsets (46 and 49 ps) measured on one build, which can move with a floorplan or
