@@ -270,8 +270,7 @@ the specification and have not had a review of their own yet.
        clears ``RX_DROPS`` and loses the drops that the reset itself caused.
      - low
      - The ``pclk`` side ignores a toggle change while its FIFO side is flushing.
-     - Not covered. ``test=reset_alone`` reads ``RX_DROPS`` after an ``lclk`` reset against an upper bound only,
-       which a wrong clear would pass.
+     - ECO 2 (release 1.4) fixes it another way, in row EC3. The fix given here would race with the flush.
    * - SP8
      - A PHY that raises ``phy_link_up`` quickly after an ``lclk`` reset lets the link grant the default
        ``CREDIT_INIT`` before the configuration refresh arrives.
@@ -656,3 +655,89 @@ verification*, section *Leaving DOWN (ECO 1)*).
      - low
      - Same rule as ER1.
      - Bench case "rise on the first edge".
+
+ECO 2 review
+============
+
+ECO 2 mends five faults of release 1.3 (release 1.4): local APB answers waited behind the configuration refresh,
+an ``lclk`` reset turned the cleared reinit and ``RX_DROPS`` clear toggles into events in ``pclk``, the retry timer
+compared for equality with a value that software can lower, and the APB read snapshot reloaded through ``lrst_n``.
+The cases below were worked through the patched RTL by hand. Those that the bench does not drive are marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC1
+     - An ``lclk`` reset held the refresh request, and a local answer waited for every open request, so ``ID``,
+       unmapped and configuration reads stalled for the whole of ``lrst_n``, and for good after ``cfgrst_n`` while
+       ``lclk`` was stopped.
+     - high
+     - A local answer no longer waits for an open request, and wins the cycle in which a refresh completes.
+     - ``test=reset_alone`` (six local reads during a 400-cycle ``lrst_n``) and ``test=apb`` (local reads after
+       ``cfgrst_n`` with ``lclk`` stopped), both failing on release 1.3, and the 4-cycle bound on every local read
+       of every run.
+   * - EC2
+     - An ``lclk`` reset cleared the reinit toggle, and ``pclk`` took a return to 0 for a request.
+     - medium
+     - ``lrst_n`` reaches ``pclk`` through a reset synchronizer of its own, and the pulse is masked from the
+       second ``pclk`` edge after the assertion (the third if the assertion meets the first too closely) until the
+       fourth after the release. The toggle can change no earlier than the third ``lclk`` edge after the
+       assertion, and its synchronizer adds two ``pclk`` edges, so the mask is in place first at any clock ratio.
+     - ``test=reset_alone`` (an ``lrst_n`` after a window error's pulse), failing on release 1.3, the timing of
+       every pulse during ``lrst_n`` in every run, and ``test=reset_all`` with no spare pulse allowed. No case makes
+       a request in the last cycles before the reset.
+   * - EC3
+     - The same for the ``RX_DROPS`` clear toggle, which cleared the count after an odd number of writes.
+     - medium
+     - The same mask on the clear.
+     - ``test=reset_alone`` (``RX_DROPS`` across an ``lrst_n`` after one write and after two), failing on release
+       1.3.
+   * - EC4
+     - A write to ``RX_DROPS`` that ``lclk`` takes within about 3 ``pclk`` cycles before an ``lrst_n`` assertion
+       flips the toggle into the mask, so its clear is lost while the access completes.
+     - low
+     - None. Stated in the interface.
+     - Reasoning only. No bench case places a write there.
+   * - EC5
+     - A write that waits across ``lrst_n`` flips the toggle on the fourth ``lclk`` edge after the release, and the
+       mask ends on the fourth ``pclk`` edge. With a ``pclk`` period above 1.5 ``lclk`` periods the clear can fall
+       inside the mask.
+     - low
+     - None. At the rated clocks the margin is at least one ``pclk`` cycle. Stated in the interface.
+     - Reasoning only.
+   * - EC6
+     - The acknowledge was cleared by an ``lclk`` reset that its receiver in ``cfgclk`` does not share. A request
+       taken just before the reset could be taken again after it, and the snapshot reloaded in every cycle of the
+       reset while ``cfgclk`` might be reading it.
+     - medium
+     - ``lclk`` takes a request only out of reset, and the acknowledge has no reset. It rises on a take and falls
+       with the synchronized request, which the ``cfgclk`` reset clears, so it is known after reset.
+     - ``test=reset_alone`` (``RX_DROPS`` reads 0.5 to 11 ns ahead of ``lrst_n``), failing on release 1.3, and the
+       four-state reset script on the ECO's netlists. The acknowledge's reset alone is not seen at the ports: a
+       copy that clears it with ``lrst_n`` again passes the bench.
+   * - EC7
+     - The retry timer compared for equality, so a timer already past a lowered ``RETRY_TIMEOUT`` ran on to its
+       wrap. The ack timer already compared with ``>=``.
+     - medium
+     - ``>=``, as the ack timer. No other timer compares with a register that software writes.
+     - ``test=retry_timeout`` (``RETRY_TIMEOUT`` lowered from 65535 to 100 with the peer silent, resend within 40
+       ``lclk`` cycles), failing on release 1.3. No case lowers ``ACK_TIMEOUT``.
+   * - EC8
+     - A ``cfgclk`` reset drops the request and resets the shadows on one edge. An ``lclk`` that leaves its reset
+       within two ``lclk`` cycles of that edge can take a mix of old and reset values.
+     - low
+     - None. The refresh that follows every ``cfgclk`` reset carries the reset values again, and the crossing
+       waiver of the shadows says so.
+     - Reasoning only.
+   * - EC9
+     - The new reset synchronizer and mask register need scan, hold repair and a known state.
+     - low
+     - The mask register joins its peer's chain. The two synchronizer flops have an asynchronous reset and no scan
+       twin, so they stay off the chains like the release's other reset synchronizers.
+     - The ECO's scan shift, four-state reset and sign-off timing (``runs/eco2.rst``).

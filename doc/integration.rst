@@ -366,8 +366,8 @@ Link-up and link-down with the PHY
        release 1.3 it may raise it earlier, and must lower it again if the request is still high 16 ``pclk``
        cycles after the rise
    * - Reinit
-     - Pulses ``phy_reinit_req`` for one ``pclk`` cycle, at least 8 ``lclk`` cycles apart, and keeps all
-       link-layer state
+     - Pulses ``phy_reinit_req`` for one ``pclk`` cycle, at least 8 ``lclk`` cycles less one ``pclk`` cycle apart
+       (7 ``pclk`` cycles at the rated clocks), and keeps all link-layer state
      - Retrains. It should keep ``phy_link_up`` high so that the state survives. Because the sequence numbers are
        implicit, it must not drop or repeat a flit silently. A flit lost during the retrain must reach the block
        with a bad CRC, or ``phy_link_up`` must go low. Flits lost in that way are recovered by retry.

@@ -273,14 +273,18 @@ Handshakes
 - **PHY TX.** The block holds ``phy_tx_flit`` and ``phy_tx_valid`` until the PHY takes the flit, unless
   ``phy_link_up`` falls first. The PHY may hold ``phy_tx_ready`` low at any time and no flit is lost. When nothing
   is due, ``phy_tx_valid`` stays low and the PHY fills the line.
-- **phy_reinit_req.** High for one ``pclk`` cycle per pulse. Pulses are at least 8 ``lclk`` cycles apart, and
-  reinit requests that come within that spacing merge into one pulse.
-- **phy_link_down_req.** Rises within 16 ``pclk`` cycles of an ``lrst_n`` assertion or a retry buffer parity error.
-  It is held at least until ``lrst_n`` has been released and ``phy_link_up`` has been seen low after that, and
-  falls within 16 ``pclk`` cycles of that. Until the PHY takes ``phy_link_up`` low, the request stays high and the
-  link stays in DOWN, since the block has no time-out. After a fall, a new ``lrst_n`` can raise it again within a
-  few ``pclk`` cycles, and each rise is a new request. It is low while the ``pclk`` domain is in reset, from the
-  third ``pclk`` edge after ``prst_n`` is asserted. While ``prst_n`` overlaps ``lrst_n`` the request is therefore
+- **phy_reinit_req.** High for one ``pclk`` cycle per pulse. Pulses are at least 8 ``lclk`` cycles less one ``pclk``
+  cycle apart (7 ``pclk`` cycles at the rated clocks). Requests that come within that spacing after a pulse give one
+  further pulse at its end.
+- **phy_link_down_req.** Rises within 16 ``pclk`` cycles at the rated clocks (3 ``lclk`` plus 3 ``pclk`` cycles at
+  other ratios) of an ``lrst_n`` assertion or a retry buffer parity error. It is held at least until ``lrst_n`` has
+  been released and ``phy_link_up`` has been seen low after that, and falls within 16 ``pclk`` cycles of that at the
+  rated clocks (3 ``lclk`` plus 3 ``pclk`` cycles at other ratios). A low of ``phy_link_up`` counts once ``pclk``
+  samples it 3 ``lclk`` cycles or more after the release of ``lrst_n``. An earlier one may be missed, and the PHY's
+  16-cycle rule of *Leaving DOWN* below then applies. Until the PHY takes ``phy_link_up`` low, the request stays high
+  and the link stays in DOWN, since the block has no time-out. After a fall, a new ``lrst_n`` can raise it again
+  within a few ``pclk`` cycles, and each rise is a new request. It is low while the ``pclk`` domain is in reset, from
+  the third ``pclk`` edge after ``prst_n`` is asserted. While ``prst_n`` overlaps ``lrst_n`` the request is therefore
   low, and after ``prst_n`` ends it rises only if ``phy_link_up`` has not been seen low since ``lrst_n`` ended,
   possibly for a single cycle. A ``phy_link_up`` fall within a few cycles of a parity error can likewise leave the
   request out or one cycle long.
@@ -518,15 +522,20 @@ Access rules
 - Byte strobes select the bytes of RW fields. ``CTRL[0]`` and ``STATUS[3]`` need ``apb_pstrb[0]``. A write with any
   strobe set clears a counter whatever the data, and a write with ``apb_pstrb`` = 0 changes nothing.
 - The configuration registers read back what was written. ``lclk`` uses ``CREDIT_INIT`` fields of 0 or above
-  ``RX_QUEUE_DEPTH`` as ``RX_QUEUE_DEPTH``, ``ACK_THRESHOLD`` 0 and 1 as 2 and 255 as 254, and ``RETRY_TIMEOUT`` 0
-  as 1.
-- ``ID``, unmapped addresses and reads of the configuration registers are answered in ``cfgclk`` and complete
-  within 4 ``cfgclk`` cycles of the access phase.
-- Writes, and reads of ``CTRL``, ``STATUS`` and the counters, cross to ``lclk``. They complete within 16 ``cfgclk``
-  cycles while ``lclk`` runs and is out of reset, and wait otherwise. A write takes effect in ``lclk`` before
-  ``apb_pready`` rises. A read returns a snapshot taken in one ``lclk`` cycle.
+  ``RX_QUEUE_DEPTH`` as ``RX_QUEUE_DEPTH``, ``ACK_THRESHOLD`` 0 and 1 as 2 and 255 as 254, and ``RETRY_TIMEOUT`` and
+  ``ACK_TIMEOUT`` 0 as 1.
+- Accesses to ``ID`` and to unmapped addresses, and reads of the configuration registers, are answered in
+  ``cfgclk`` and complete within 4 ``cfgclk`` cycles of the access phase, also while ``lclk`` is stopped or in
+  reset.
+- Other writes, and reads of ``CTRL``, ``STATUS`` and the counters, cross to ``lclk``. They complete within 16
+  ``cfgclk`` cycles while ``lclk`` runs and is out of reset. Otherwise they wait, except that an access which
+  ``lclk`` took before its reset still completes. A write takes effect in ``lclk`` before ``apb_pready`` rises. A
+  read returns a snapshot taken in one ``lclk`` cycle.
 - ``RX_DROPS`` is counted in ``pclk`` and reaches ``lclk`` through a Gray-coded copy, so a read can lag the drops by
-  a few cycles. A write clears it in ``pclk`` a few cycles after the access completes.
+  a few cycles. A write clears it in ``pclk`` a few cycles after the access completes. An ``lrst_n`` asserted
+  within 3 ``pclk`` cycles after ``lclk`` has taken such a write can cancel the clear although the access
+  completes. A write that waits across ``lrst_n`` clears the count after the release at the rated clocks, but may
+  not when a ``pclk`` period exceeds 1.5 ``lclk`` periods.
 - The counters are cleared by an ``lclk`` reset, except ``RX_DROPS``, which is cleared by a ``pclk`` reset. A
   ``cfgclk`` reset clears none of them.
 - ``STATUS.parity_error`` and a pending ``CTRL.inject_parity`` are cleared by an ``lclk`` reset, not by a ``cfgclk``
@@ -548,7 +557,7 @@ asserted with its own clock running. The crossing FIFO flush needs both ``lclk``
 - **Release.** ``reset_sync`` releases on the second edge after the port rises and the ports open on the third (the
   fourth if the release meets the first edge too closely). The first open cycle sees the logic out of reset.
 - **FIFOs.** After an ``lrst_n`` or ``prst_n`` release, the crossing FIFOs run again within 32 cycles of the released
-  domain's clock.
+  domain's clock at the rated clocks, and of the slower clock at other ratios.
 
 .. list-table::
    :header-rows: 1
@@ -579,11 +588,13 @@ asserted with its own clock running. The crossing FIFO flush needs both ``lclk``
      - Low
      - Normal
    * - ``phy_reinit_req``
-     - Low
+     - Low, apart from the pulse of a request made before the reset, within 2 ``lclk`` plus 3 ``pclk`` cycles of
+       the assertion
      - Low
      - Normal
    * - ``apb_pready``
-     - Accesses that cross to ``lclk`` wait. ``ID``, unmapped and configuration reads complete.
+     - Accesses that cross to ``lclk`` wait, apart from one that ``lclk`` took before the reset, which completes.
+       ``ID``, unmapped and configuration reads complete.
      - Normal
      - Low
 
@@ -592,15 +603,16 @@ An access in the first cycle after a reset ends sees the following.
 - **After ``lrst_n``.** An S2M message waits for ``s2m_*_ready``, which rises when the ports open, and is then held in
   ``tx_ingress`` until the link is ACTIVE with credits. ``m2s_*_valid`` stays low because the queues are empty. A
   pending APB write completes after the ports open, and ``lclk`` then holds the written value whatever the order of
-  the write and the configuration refresh. Counters read 0 and ``STATUS`` reads DOWN. ``phy_link_down_req`` stays
-  high until ``phy_link_up`` has been seen low after the reset.
+  the write and the configuration refresh. Counters other than ``RX_DROPS`` read 0 and ``STATUS`` reads DOWN.
+  ``phy_link_down_req`` stays high until ``phy_link_up`` has been seen low after the reset.
 - **After ``prst_n``.** A flit on ``phy_rx_*`` is dropped without counting until the ``pclk`` ports open, then dropped
   and counted until the RX FIFO runs, then written. ``phy_tx_valid`` stays low until ``lclk`` writes the TX FIFO
   again, and that first flit carries an inverted CRC whatever its type (*Turbanshell-LL specification*, section
   *One domain alone*). ``RX_DROPS`` reads 0 once its copy has reached ``lclk``.
-- **After ``cfgrst_n``.** An APB access is held with ``apb_pready`` low until the ports open and any crossing left
-  from before the reset has returned to idle, and then completes normally. Configuration registers read their reset
-  values, and ``lclk`` receives them with the configuration refresh and applies them between two flits.
+- **After ``cfgrst_n``.** An APB access is held with ``apb_pready`` low until the ports open. One that crosses to
+  ``lclk`` also waits until any crossing left from before the reset has returned to idle, and then completes
+  normally. Configuration registers read their reset values, and ``lclk`` receives them with the configuration
+  refresh and applies them between two flits.
 
 Where requests meet
 ===================
@@ -619,7 +631,8 @@ Where requests meet
   delivered east, less the entries occupied at ACTIVE entry.
 - **APB writes during traffic.** A configuration write is applied in ``lclk`` between two flits. A flit handled in
   that cycle sees the old or the new value, and the order is free. A running retry timer or ack timer compares with
-  the new value from then on, and ``CREDIT_INIT`` is used only at the next ACTIVE entry.
+  the new value from then on, so it expires at once if it has already reached a lowered value. ``CREDIT_INIT`` is
+  used only at the next ACTIVE entry.
 - **An ack and a RETRY.Req in one flit window.** Flits are handled in order. The ack of a flit ahead of a RETRY.Req
   is applied before its window check, and an ack in a later flit after it. A RETRY.Req moves no ack. When the block
   itself starts a RETRY.Req sequence while it owes acks, the acks stay owed and leave in the next sequenced flit.
@@ -686,7 +699,9 @@ block's defined behaviour. Rows marked *free* may go either way, and a test must
        outside it give no RETRY.Ack, and the block goes on sending without a further request from the peer.
      - specification
    * - A confirmed RETRY.Req while the window check of the request before it runs
-     - As above. A RETRY.Ack owed to an earlier request inside the window is still sent, with its replay.
+     - As above. A RETRY.Ack owed to an earlier request inside the window is still sent, with its replay when the
+       later request is outside the window. A later request inside the window restarts the sequence after that
+       RETRY.Ack, which is then followed by the new frames, not by a replayed flit.
      - specification
    * - The window error of a request that cut into a RETRY.Ack sequence, and a replayed or new flit
      - The repeated RETRY.Ack sequence owns the cycle. From its first RETRY.Frame to its RETRY.Ack no other flit is

@@ -268,10 +268,11 @@ are carried exactly as they appear at the ports (*Turbanshell-LL ports and regis
 
 A RwD or DRS header is followed by exactly four data chunks in the next generic slots in order (chunk k holds data
 bits [128k+127:128k]), continuing into the generic slots of the following protocol flits. No other RwD or DRS header
-is sent until all four chunks are out, but slot 0 may carry a Req or NDR while chunks continue in slots 1 to 3. A
-data message is queued only when its fourth chunk arrives. A received flit is a protocol error when it has a chunk
-in slot 0 or a chunk with no pending header, a header while chunks are pending, an S2M format (3 or 4) or a reserved
-code. Its messages are dropped and it is counted, but it is still sequenced and acknowledged.
+is sent until all four chunks are out, but slot 0 may carry a Req or NDR while chunks continue in slots 1 to 3. A data
+message is queued only when its fourth chunk arrives. A received flit is a protocol error when it has a chunk in slot
+0 or a chunk with no pending header, a header while chunks are pending, an S2M format (3 or 4) or a reserved code. Its
+messages are dropped and it is counted, but it is still sequenced and acknowledged. A protocol error also drops a
+partly received RwD. The credits of dropped messages are not returned, and the next ACTIVE entry grants them again.
 
 TX packing
 ----------
@@ -370,7 +371,8 @@ A RETRY.Ack announces the number of the next sequenced flit, because a replay al
 That is why an Ack whose seq differs from eseq must not be trusted. It can arise when our retry timer expires while
 the first answer is still on its way, so the peer answers twice and replays the same flits twice.
 
-A flit dropped before decode (an RX FIFO flush or a ``pclk`` reset) also sets discard and starts a RETRY.Req sequence.
+A flit dropped before decode (an RX FIFO flush or a ``pclk`` reset) also sets discard and starts a RETRY.Req sequence,
+and the retry count goes on.
 The register holds no record of whether our RETRY.Req has been sent. A matching RETRY.Ack is therefore taken even
 when it answers a request made before the loss that started the current sequence. On the receive side this is
 harmless, because the replay behind that Ack starts at eseq. The flits lost in our own TX FIFO by a ``pclk`` reset
@@ -435,7 +437,8 @@ Retry buffer word and parity
 A word holds the flit in bits [527:0], the even parity of byte i in bit 528+i for i = 0 to 65, and zeros in
 [639:594]. Retry macro m holds word bits [128m+127:128m]. A replay read checks all 66 parity bits. A parity error
 cannot be corrected, because the word is never rewritten and every replay of it would fail at the peer. The block
-therefore stops at once. The failing flit is not sent, ``tx_mux`` writes no further flit, ``STATUS.parity_error`` is
+therefore stops, and the failing flit is not sent. From the cycle in which the failing flit would be written,
+``tx_mux`` writes no further flit. The frames and RETRY.Ack ahead of it are still written. ``STATUS.parity_error`` is
 set, ``phy_link_down_req`` is raised and the link goes DOWN. Flits already in the TX FIFO still leave. The next
 link-up restarts everything through INIT. The crossing FIFOs carry no parity because the flit CRC covers them end to
 end.
@@ -509,7 +512,7 @@ limit.
 These cycles hold whenever the TX FIFO is below its sequence level, which the levels below guarantee while the PHY
 takes flits.
 
-The limit has two qualifiers, both from the replay pipeline model.
+The limit has three qualifiers. The first two come from the replay pipeline model.
 
 - Each corrupted flit that looks like a RETRY.Req and reaches decode while the sequence runs costs one TX FIFO
   write cycle. The limit therefore holds with at most two such flits during the sequence (the first replayed flit
@@ -517,6 +520,8 @@ The limit has two qualifiers, both from the replay pipeline model.
 - A RETRY.Req outside the window that arrives while a RETRY.Ack sequence runs restarts that sequence from frame 1,
   so the limit does not hold for the request that was interrupted. A peer that follows the link rules never sends
   such a request.
+- A RETRY.Req inside the window that arrives while a RETRY.Ack sequence runs restarts it, and the limit then holds
+  from the new request.
 
 Latency at the PHY ports
 ------------------------
@@ -580,13 +585,13 @@ Link state
   ``pclk`` reset, which holds the port low. That sample crosses to ``lclk`` through a synchronizer of its own, so a
   PHY that raises ``phy_link_up`` before the request has fallen keeps the link in DOWN until the fall.
 - **INIT.** INIT.Param is sent on entry and every 64 cycles. Until a good INIT.Param with version 1 arrives from the
-  peer, every other flit is dropped (a bad CRC is counted) and RETRY flits are not acted on. The peer's INIT.Param
-  opens acceptance in ``rx_flit_decode`` in the same cycle, so the flit behind it is already judged by the rules of
-  section `Accept state`_. ``link_control`` enters ACTIVE, and grants credits, only once its own INIT.Param has been
-  sent, so each side sends at least one INIT.Param before it goes ACTIVE. If any flit was dropped before the peer's
-  INIT.Param, discard is set when that INIT.Param is taken, and the RETRY.Req sequence with eseq 0 starts at ACTIVE
-  entry, because the peer may already be ACTIVE and its first flits would otherwise shift the implicit numbering.
-  If nothing was dropped, ACTIVE starts with discard clear.
+  peer, every other flit is dropped (a bad CRC, a reserved ctl code and an INIT.Param of another version are counted)
+  and RETRY flits are not acted on. The peer's INIT.Param opens acceptance in ``rx_flit_decode`` in the same cycle, so
+  the flit behind it is already judged by the rules of section `Accept state`_. ``link_control`` enters ACTIVE, and
+  grants credits, only once its own INIT.Param has been sent, so each side sends at least one INIT.Param before it
+  goes ACTIVE. If any flit was dropped in INIT before the peer's INIT.Param, discard is set when that INIT.Param is
+  taken, and the RETRY.Req sequence with eseq 0 starts at ACTIVE entry, because the peer may already be ACTIVE and its
+  first flits would otherwise shift the implicit numbering. If nothing was dropped, ACTIVE starts with discard clear.
 - **ACTIVE.** At entry the block grants the peer ``CREDIT_INIT`` credits per M2S channel, less the entries of that
   queue still occupied, and then returns one credit for each message that leaves ``rx_queue`` to the east. If more
   entries are occupied than ``CREDIT_INIT``, the difference is withheld from the returns. A message that leaves while
@@ -622,10 +627,10 @@ The link goes DOWN when ``phy_link_up`` falls, on an ``lclk`` reset and on a ret
 - ``phy_link_down_req`` is raised on an ``lclk`` reset and on a parity error, and is held until the ``lclk`` reset
   has ended and ``phy_link_up`` has been seen low after it. A link-down by the PHY alone raises no request.
 - ``phy_reinit_req`` asks the PHY to retrain and keeps all link-layer state. It pulses when the retry count exceeds
-  ``RETRY_THRESHOLD`` and on a window error. Pulses are at least 8 ``lclk`` cycles apart, and requests that come
-  within that spacing merge into one pulse. Because the sequence numbers survive a retrain, the PHY must not drop or
-  repeat a flit silently across it. A lost flit must reach the block as a flit with a bad CRC, or ``phy_link_up``
-  must go low.
+  ``RETRY_THRESHOLD`` and on a window error. Pulses are at least 8 ``lclk`` cycles less one ``pclk`` cycle apart (7
+  ``pclk`` cycles at the rated clocks). Requests that come within that spacing after a pulse give one further pulse
+  at its end. Because the sequence numbers survive a retrain, the PHY must not drop or repeat a flit silently across
+  it. A lost flit must reach the block as a flit with a bad CRC, or ``phy_link_up`` must go low.
 
 Link-down drain
 ---------------
@@ -811,18 +816,21 @@ One domain alone
    * - ``prst_n``
      - RX capture, TX launch and the pclk FIFO sides are cleared. ``RX_DROPS`` clears. PHY outputs are low.
      - Both FIFOs are flushed on both sides. ``lclk`` treats it as lost flits both ways. In ACTIVE, discard is set and
-       a RETRY.Req sequence starts. The first flit written into the TX FIFO after the flush carries an inverted CRC,
+       a RETRY.Req sequence starts. In DOWN the flush has no retry effect, and in INIT it counts as a dropped flit
+       (section `Link state`_). The first flit written into the TX FIFO after the flush carries an inverted CRC,
        whatever its type, so the peer asks for a replay from its own eseq. It can be a new protocol flit, a frame,
        a RETRY.Ack, a replayed flit or, when nothing else is due, a RETRY.Frame written only to carry it. A
-       sequenced flit is stored with its good CRC and comes back good in the replay. Sequence numbers, acks,
-       credits and the retry buffer are kept. East ports keep working.
+       sequenced flit is stored with its good CRC and comes back good in the replay. If the flush ends while the
+       link is DOWN, no inverted CRC is sent. If it ends in INIT, the first INIT.Param carries it. A retry sequence
+       cut by the flush is not started again. Sequence numbers, acks, credits and the retry buffer are kept. East
+       ports keep working.
    * - ``lrst_n``
-     - Everything in ``lclk`` is cleared, including ``rx_queue``, ``tx_ingress``, the counters and
-       ``STATUS.parity_error``. The configuration is sent again from ``cfgclk`` after the reset.
+     - Everything in ``lclk`` is cleared, including ``rx_queue``, ``tx_ingress``, the counters other than
+       ``RX_DROPS`` and ``STATUS.parity_error``. The configuration is sent again from ``cfgclk`` after the reset.
      - A link-down for both link layers. Both FIFOs are flushed. The pclk side raises ``phy_link_down_req`` and
        drops and counts arriving RX flits. After the PHY has taken the link down and up again, INIT.Param is
        exchanged and sequence numbers, acks, credits and the retry buffer restart from zero. APB writes and reads of
-       ``lclk`` registers wait until ``lclk`` is running again.
+       ``lclk`` registers that ``lclk`` has not yet taken wait until it is out of reset.
 
 Floorplan
 =========
@@ -1331,8 +1339,8 @@ Verification
 ============
 
 The specification and a Python reference model come before the RTL, and the self-checking testbench is written from
-the specification by a different author than the RTL. Its runs, each selected with ``test=NAME``, stay under 40 s
-together, and all eleven pass under the bench check of ``signoff`` on the RTL before the clock gates were removed.
+the specification by a different author than the RTL. Its twelve runs, each selected with ``test=NAME``, stay under
+40 s together.
 
 .. list-table::
    :header-rows: 1
@@ -1365,46 +1373,48 @@ together, and all eleven pass under the bench check of ``signoff`` on the RTL be
      - Back-pressure on every interface, retry latency in the stall pattern
    * - ``link_down``
      - Link-down by the PHY and by the block, link-up with the two ends at different times
+   * - ``link_rules``
+     - The link-down drain and the inverted CRC after a ``pclk`` reset with nothing else due (sections
+       `Link-down drain`_ and `TX priority`_), and from release 1.3 a PHY that raises ``phy_link_up`` before
+       ``phy_link_down_req`` has fallen
 
 The retry and ordering rules are model-checked in Murphi with ``make model``, outside CI: ``link_messages`` (two
 link layers over a channel that drops and corrupts flits, both retry buffers full, the LLCRD reserve, one-domain
-resets and the window) in three runs, and ``replay_pipeline`` (the replay cycles of one block, with the accept-state
-update and the back-to-back RETRY.Ack and replayed flit). The rules that their writer had to decide are in the
-sections above wherever the RTL follows them. Where the specification keeps another rule, and for every
-counterexample with the test that covers it, see *Turbanshell-LL design review*, section *Found by the protocol
-models*. Their results have not been recorded yet.
+resets, the window and the exit from DOWN) in four runs, and ``replay_pipeline`` (the replay cycles of one block,
+with the accept-state update and the back-to-back RETRY.Ack and replayed flit). The rules that their writer had to
+decide are in the sections above wherever the RTL follows them. Where the specification keeps another rule, and for
+every counterexample with the test that covers it, see *Turbanshell-LL design review*, section *Found by the
+protocol models*. The results of the models are in *Protocol model*, section *Results*.
 
-Beside ``signoff`` the project has its own scripts. The floorplan and scan check runs in CI and passes on the placed
-database, and the early sign-off on the placed database of run 3 passes every check it makes. The insertion and
-skew, clock-pin slew, hold-buffer area, Vt mix, scan shift and four-state reset scripts ran on run 13's routed
-database and final netlist. All pass but the insertion and skew script at SS, and the clock-pin slew script has
-nothing to measure, since neither SDC limits clock-path slew.
+Beside ``signoff`` the project has its own scripts. The floorplan and scan check runs in CI on the placed database.
+The insertion and skew, clock-pin slew, hold-buffer area, Vt mix, scan shift and four-state reset scripts run in
+``make signoff`` on the routed database and the final netlist. The clock-pin slew script has nothing to measure,
+since neither SDC limits clock-path slew. The README gives the current release with its sign-off and these
+scripts' figures, and *Turbanshell-LL verification* gives the bench runs, coverage, mutants and proofs.
 
 Status
 ======
 
-The RTL is frozen at commit ef3df09, and the outline in section Area is that of its netlist. A later RTL change
+The RTL was frozen at commit ef3df09, and the outline in section Area is that of its netlist. A later RTL change
 needs a reason from a report, a review row or a failing test, and is listed in the run records with that reason.
 
-The frozen RTL has changed once since, in ``retry_remote``, ``tx_mux`` and ``tx_phy_launch``, for two reasons.
+One change to the frozen RTL, in ``retry_remote``, ``tx_mux`` and ``tx_phy_launch``, is in every release.
 
-- ``test=window`` failed with seeds 2 and 27. Of two out-of-window RETRY.Req close together, the second was
-  confirmed in the cycle of the first one's window error, which hid that error and restarted a stale RETRY.Ack. The
-  same logic could also lose an owed RETRY.Ack behind a request not yet checked, and let a flit go ahead of a
-  restarted RETRY.Ack. The ownership rule of section `retry_remote`_ removes all three.
-- On the routed database of run 13, ``phy_tx_ready`` enabled all 528 ``phy_tx_flit`` flops, the 528 skid flops and
-  the skid select through a buffer tree of 39 loads at the end of a long wire from its pin. That path missed
-  ``pclk`` setup at SS by 11.3 ps on 15 endpoints, and the same net missed the slew limit.
+- The newest confirmed RETRY.Req owns the RETRY.Ack sequence, and a window result acts only for the request that it
+  checked (section `retry_remote`_). So two requests close together never restart a stale RETRY.Ack, lose an owed
+  one or let a flit go ahead of a restarted one.
+- ``tx_phy_launch`` holds flits in two entries of 528 bits, so that ``phy_tx_ready`` does not enable the 528
+  ``phy_tx_flit`` flops.
 
-``tx_phy_launch`` now holds flits in two entries of 528 bits. They are written only from the TX FIFO read data, with
-write enables from a registered tail pointer and the landed read. ``phy_tx_flit`` is a 2:1 mux of the two entries,
-selected by a registered head pointer, and the mux is the only logic between the entries and the port, which has the
-west output budget of 400 ps. ``phy_tx_ready`` reaches only the head pointer, the two valid flags and the FIFO
-read-ahead. The head pointer is a single register that drives the 528 mux selects through the flow's buffers. We
-did not duplicate it, because its path starts at a clock edge and has the whole ``pclk`` cycle less the output budget
-(570 ps with the setup uncertainty). The first routed run of this RTL should confirm that. Flits leave in the same
-cycles as before, so the ready rule and the latencies of section `Latency at the PHY ports`_ are unchanged.
+The two entries are written only from the TX FIFO read data, with write enables from a registered tail pointer and
+the landed read. ``phy_tx_flit`` is a 2:1 mux of the two entries, selected by a registered head pointer, and the mux
+is the only logic between the entries and the port, which has the west output budget of 400 ps. ``phy_tx_ready``
+reaches only the head pointer, the two valid flags and the FIFO read-ahead. The head pointer is a single register
+that drives the 528 mux selects through the flow's buffers. Its path starts at a clock edge and has the whole
+``pclk`` cycle less the output budget (570 ps with the setup uncertainty). Flits leave in the same cycles as with
+the frozen RTL's output and skid registers, so the ready rule and the latencies of section `Latency at the PHY
+ports`_ hold.
 
-No netlist or layout of the changed RTL exists yet, so the run records and the routed figures are still those of
-the frozen RTL.
-Routed figures are in the run records and the README.
+Release 1.3 is release 1.2 with ECO 1 (section `Link state`_, DOWN), made on release 1.2's routed database with the
+RTL in ``rtl`` kept as released, so that ``make`` still rebuilds release 1.2 exactly. The README gives the current
+release, its commit and its figures, and the run records give each run.

@@ -1010,8 +1010,8 @@ Added checks
 - ``reset_alone``, ``prst_n``: the PHY offers flits on the first three ``pclk`` edges after the release, before the
   ports open, and then none for 40 cycles, until the RX FIFO runs. ``RX_DROPS`` must then read 0.
 - ``window``: two out-of-window RETRY.Req in back-to-back flits, the second within the pulse spacing. Both count in
-  ``WINDOW_ERRORS`` and ``REINITS``, and they give two ``phy_reinit_req`` pulses at least 8 ``lclk`` cycles apart,
-  less one ``pclk`` cycle for the step of the crossing.
+  ``WINDOW_ERRORS`` and ``REINITS``, and they give two ``phy_reinit_req`` pulses at least 8 ``lclk`` cycles less
+  one ``pclk`` cycle apart (*Turbanshell-LL ports and registers*, section *Handshakes*).
 - ``parity``: NDR traffic runs on after the flit with the bad parity, so the replay has good words behind the
   failing one. From the block's first answer to the peer's RETRY.Req (or ``phy_link_down_req``, whichever comes
   first) until the link is up again no sequenced flit may leave. The PHY stays down for 300 cycles, and
@@ -1095,5 +1095,5 @@ Limits
   only for the request it checked. The directed cases and seeds 1 to 30 of the random window run pass on that RTL.
 - The branch of ``tx_mux`` that restarts an owed sequence when its owner fails the window check is still reached by
   no run, so two lines stay uncovered (``build/signoff_rtl3``).
-- The netlist runs are judged by ``signoff`` (gate simulation of the synthesized and routed netlists of run 13
-  passes, 24 of 24). That netlist is of the frozen RTL, and no netlist of the changed RTL has been simulated yet.
+- The netlist runs are judged by ``signoff``, whose gate simulation of the synthesized and routed netlists passes
+  on run 13 (24 of 24, frozen RTL) and in release runs 1.2 and 1.3, whose netlists carry the RTL change.

@@ -44,7 +44,7 @@ the project's own check.
 | Hold, shift, SS / TT / FF | >= 0 | +19.1 / +15.2 / +7.5 ps | +18.6 / +15.2 / +6.9 ps | signoff slack |
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | 528 / 528 Gb/s | signoff bench |
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | 561.1 / 561.1 Gb/s | signoff bench |
-| Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 28 ns port to port, bound 41.5 ns | the same | signoff bench |
+| Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 28 ns with 21 flits ahead, against 41.5 ns from the specification's formula | the same | signoff bench |
 | Coverage (sign-off bar 90%) | lines and branches | 100% lines, 99.5% branches (4 + 4 points left out with reasons) | the same | signoff coverage |
 | Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20 | the same | signoff mutants |
 | Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,976 at depth 4 | 49,963 | signoff size |
