@@ -18,6 +18,24 @@ The block is signed off in two releases. Release 1.3 is release 1.2 with ECO 1, 
 are kept only where the release run did not measure the same thing. Figures that rest on the fake macro views are
 estimates, and section `Estimates`_ lists them.
 
+Release 1.4 (ECO 2), not yet released
+=====================================
+
+ECO 2 is being made on release 1.3's routed database and is not signed off, so the chip keeps release 1.3 for
+now. Its changes at the ports, as *Turbanshell-LL ports and registers* now states them:
+
+- ``ID``, unmapped and configuration reads complete within 4 ``cfgclk`` cycles also during ``lrst_n``, while
+  ``lclk`` is stopped, and after ``cfgrst_n`` once the ports open. Firmware that probes ``ID`` while the ``lclk``
+  domain is held in reset no longer stalls the APB.
+- ``phy_reinit_req`` no longer pulses after an ``lrst_n`` without a request.
+- ``RX_DROPS`` keeps its count across ``lrst_n``.
+- A lowered ``RETRY_TIMEOUT`` takes effect at once for a running retry timer.
+- An APB access that ``lclk`` took just before an ``lrst_n`` completes during the reset instead of being taken
+  again after it.
+
+Outline, pins, clocking and the timing views are meant to stay as they are. That, and the scan chain that takes
+the one new scan flop, will be stated here from the ECO's sign-off run and views.
+
 Release 1.3 (ECO 1)
 ===================
 

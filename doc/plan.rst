@@ -1417,4 +1417,5 @@ ports`_ hold.
 
 Release 1.3 is release 1.2 with ECO 1 (section `Link state`_, DOWN), made on release 1.2's routed database with the
 RTL in ``rtl`` kept as released, so that ``make`` still rebuilds release 1.2 exactly. The README gives the current
-release, its commit and its figures, and the run records give each run.
+release, its commit and its figures, and the run records give each run. ECO 2, which makes release 1.4, is applied the same way
+on release 1.3's routed database, and this document already states the block as it leaves it.

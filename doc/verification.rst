@@ -260,6 +260,55 @@ Open points:
 - The reference delay is measured in the run, at one clock phase for each seed, and is not a specified figure. A
   high level that ends before the fall, and the 4-cycle minimum high level after it, are not tested.
 
+Resets and the APB (ECO 2)
+==========================
+
+From release 1.4 the bench times every APB access by *Access rules*. ``ID``, unmapped and configuration reads
+must complete within 4 wait cycles in every state of ``lclk``, and a crossing access within 16 only when ``lclk``
+has run out of reset for the whole access. One caller drives the bus at a time. ``phy_reinit_req`` is checked
+from the ``lrst_n`` assertion in every run: a pulse later than 2 ``lclk`` plus 3 ``pclk`` cycles into the reset
+fails, an earlier one passes only if the test allows a pulse for a request made before the reset, and every pulse
+must come at least 8 ``lclk`` cycles less one ``pclk`` cycle after the one before. ``test=reset_all`` allows no
+spare pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Added case
+   * - ``reset_alone``
+     - An ``lrst_n`` of 400 cycles, with six local reads from 40 ns into it, each within 4 cycles and all before
+       the release, then an ``RX_DROPS`` read that must wait for the release and return the count from before the
+       reset. An ``lrst_n`` 100 to 300 ns after a window error's pulse, with ``WINDOW_ERRORS`` and ``REINITS`` read
+       as 1 first. ``RX_DROPS`` across an ``lrst_n`` with no flit offered, after one write and after two, each time
+       after a ``prst_n`` with a flit every cycle leaves 4 or 5 drops. ``RX_DROPS`` reads placed 11.0, 10.0 and
+       0.5 ns ahead of an ``lrst_n`` while the PHY offers flits: a read that completes during the reset must
+       return a count from before the reset's third ``lclk`` edge.
+   * - ``apb``
+     - ``lclk`` stopped with the link idle, ``cfgrst_n`` for 16 cycles, then reads of ``ID``, ``RETRY_TIMEOUT``
+       (256), ``ACK_TIMEOUT`` (32) and 0x040, each within 4 cycles while ``lclk`` is still stopped. ``lclk`` runs
+       again after 1 us.
+   * - ``retry_timeout``
+     - ``RETRY_TIMEOUT`` 65535, one bad flit and a peer that ignores the RETRY.Req. No resend for 3,000 cycles,
+       then ``RETRY_TIMEOUT`` written 100 and the resend due within 40 ``lclk`` cycles of the write's completion.
+
+On release 1.3's RTL the bench fails ``test=apb``, ``test=reset_alone`` and ``test=retry_timeout`` with these
+cases, and passes the other nine runs. Each of the five mends reverted alone on the ECO's RTL fails at least one
+run. The failing lines are kept in ``runs/eco2.rst``.
+
+Open points:
+
+- A copy of the ECO's RTL whose APB acknowledge is cleared by ``lrst_n`` again passes the bench. With the take
+  gated by the reset the snapshot stays held, and no case found a port-level difference.
+- A simulation without delays cannot show a snapshot sampled while it changes. The read cases bound the value that
+  comes back, and their offsets were chosen where release 1.3 returns a reloaded count, so a design with other
+  internal timing could pass them with the fault.
+- No case makes a reinit request in the last cycles before ``lrst_n``, so the allowed early pulse is not exercised.
+- The 40-cycle bound for the resend is the bench's own, since the documents say only that it is due at once. No
+  case lowers ``ACK_TIMEOUT``, and none checks that crossing accesses wait while ``lclk`` is stopped.
+- A write to ``RX_DROPS`` just ahead of ``lrst_n``, whose clear the mask can cancel, is not driven.
+
 Requests that meet
 ==================
 

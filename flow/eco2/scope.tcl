@@ -12,8 +12,17 @@ proc eco2_scope {state} {
       lappend held $inst
     }
   }
+  # A touched net that also feeds a cell of the release is held as well, since buffering it would move that
+  # cell's input to the new buffer.
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net isDoNotTouch]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[dict exists $touched [$net getName]]} {
+      set release_load 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $cells [[$iterm getInst] getName]]} { set release_load 1 }
+      }
+      if {!$release_load} continue
+    }
     $net setDoNotTouch 1
     lappend held $net
   }

@@ -1,0 +1,159 @@
+ECO 2 on release 1.3
+====================
+
+ECO 2 mends five faults of release 1.3 and makes release 1.4. It is applied to release 1.3's routed database as
+``make`` rebuilds it (release 1.2 with ECO 1), with ``rtl/``, ``tb/`` and ECO 1's patches and scripts unchanged.
+``make eco2`` runs it in the flow variant ``eco2``:
+
+- ``eco2-sources``: ``rtl/`` and ``tb/`` copied to ``build/eco2``, patched with ECO 1's patches and then with
+  ``eco/eco2/rtl.patch`` and ``eco/eco2/tb.patch``;
+- ``synth``: the patched RTL synthesized by the release's settings;
+- ``eco2_patch`` (``flow/eco2/functional_patch.py``, ``flow/eco2/patch.tcl``): the functional patch against
+  release 1.3's synthesis netlist, then repair in func;
+- ``eco2_route`` (``flow/eco2/route.tcl``): hold in shift and the detailed route of the changed nets;
+- ``eco2_final``: the stock final stage and GDS.
+
+The sign-off configuration is ``signoff/turbanshell_ll_eco2.toml``, with the locked limits of
+``signoff/turbanshell_ll_eco2.limits.toml`` and a ``[frozen]`` table that starts from release 1.3's
+``6_final.odb``.
+
+RTL changes
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Fault in release 1.3
+     - Cause
+     - Change
+   * - ID, unmapped and configuration reads wait through ``lrst_n``, and for good after ``cfgrst_n`` with
+       ``lclk`` stopped
+     - ``lclk`` holds the refresh request through its reset, ``cfgclk`` opens the refresh transaction, and a local
+       answer waited for every open transaction
+     - ``apb_regs``: a local answer no longer waits for an open transaction, and keeps ``responding`` in the cycle
+       in which a refresh completes
+   * - An ``lrst_n`` after an odd number of reinit requests makes a ``phy_reinit_req`` pulse
+     - The ``lclk`` reset clears the toggle, and ``pclk`` takes the return to 0 for a request
+     - ``turbanshell_ll``: ``lrst_n`` drives a ``domain_reset`` in ``pclk`` (``u_link_reset_phy``), whose
+       ``port_enable`` masks the pulse in ``link_control`` from the assertion until after the release
+   * - An ``lrst_n`` after an odd number of ``RX_DROPS`` writes clears ``RX_DROPS``
+     - The same, for the clear toggle
+     - ``rx_phy_capture``: the same mask on the clear
+   * - A lowered ``RETRY_TIMEOUT`` resends only after the count wraps
+     - ``retry_local`` expired on ``timer == limit``
+     - ``timer >= limit``, as the ack timer
+   * - The read snapshot reloads in every ``lclk`` cycle of ``lrst_n``
+     - ``take`` was high through the reset, since the reset held the acknowledge low
+     - ``apb_regs``: ``lclk`` takes a request only out of reset, and the acknowledge has no reset, so a request
+       taken before an ``lclk`` reset is completed once and the snapshot stays as loaded
+
+Bench on release 1.3
+--------------------
+
+The ECO's bench (*Turbanshell-LL verification*, section *Resets and the APB (ECO 2)*) was built by Verilator with
+release 1.3's RTL in place of the patched one and run with the twelve sign-off plusargs. Nine runs passed and three
+failed, each on its new cases (item numbers as in the table above, 1 to 5 from the top)::
+
+    test=apb
+    [1] BENCH FAIL 15888.582 ns: read of 0x000 took 81 wait cycles, at most 4 for a register held in cfgclk
+    [1] BENCH FAIL 15983.582 ns: ID, configuration and unmapped reads after cfgrst_n completed only once lclk ran again
+    test=reset_alone,seed=1
+    [2] BENCH FAIL 2070.019 ns: phy_reinit_req pulses 4.937 ns into lrst_n, later than 2 lclk plus 3 pclk cycles
+    [2] BENCH FAIL 2070.019 ns: phy_reinit_req pulse number 2, the test allows 1
+    [5] BENCH FAIL 2243.582 ns: lclk reset alone, phase 0: RX_DROPS read answered during lrst_n returned 7, 0 before
+        the reset and 4 flits offered by its third lclk edge
+    [2] BENCH FAIL 7209.019 ns: phy_reinit_req pulses 4.930 ns into lrst_n, later than 2 lclk plus 3 pclk cycles
+    [5] BENCH FAIL 7383.582 ns: lclk reset alone, phase 2: RX_DROPS read answered during lrst_n returned 7, 0 before
+        the reset and 4 flits offered by its third lclk edge
+    [1] BENCH FAIL 11538.582 ns: read of 0x000 took 37 wait cycles, at most 4 for a register held in cfgclk
+    [1] BENCH FAIL 11543.582 ns: RX_DROPS after one write since lrst_n: 0 of 6 ID, configuration and unmapped reads
+        completed during lrst_n
+    [3] BENCH FAIL 11613.582 ns: RX_DROPS after one write since lrst_n, lrst_n with no flit at phy_rx: RX_DROPS reads
+        0, 5 before lrst_n and 0 flits were offered during the flush
+    test=retry_timeout
+    [4] BENCH FAIL 6001.999 ns: timed out after 48 ns waiting for the RETRY.Req resent once RETRY_TIMEOUT is lowered
+        to 100
+
+The other failures in those runs follow from these (a third pulse counted after the extra one, and the retry run's
+replay and drain waiting out the old count). Seeds 2 to 8 of ``test=reset_alone`` catch items 1, 2, 3 and 5 every
+time, and on seeds 5 and 7 the extra pulse falls inside the allowed window, so only the pulse count catches it.
+With the patched RTL all twelve runs pass, and so do the extra seeds tried (``reset_alone`` 2 to 8, ``reset_all`` 1
+and 3 to 9, ``apb`` 2 and 3, ``retry_timeout`` 2 and 3, ``link_down`` 2 and 3).
+
+Each mend was also reverted alone on the patched RTL, with all twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mend reverted
+     - Result
+   * - Local answer waits for an open transaction
+     - ``apb`` (81 wait cycles) and ``reset_alone`` (0 of 6 reads during ``lrst_n``) fail
+   * - Reinit pulse not masked
+     - ``reset_alone`` fails (pulse 4.9 ns into ``lrst_n``)
+   * - ``RX_DROPS`` clear not masked
+     - ``reset_alone`` fails (``RX_DROPS`` reads 0, was 5)
+   * - Timer compares with ``==``
+     - ``retry_timeout`` fails (no resend within the bound)
+   * - Take not gated by the reset, acknowledge cleared by it
+     - ``reset_alone`` fails (7 where 0 was due, phases 0 and 2)
+   * - Take not gated by the reset alone
+     - ``reset_alone`` fails (a crossing read completed during ``lrst_n``)
+   * - Acknowledge cleared by ``lrst_n`` alone
+     - every run passes: the bench cannot see it, since the gated take keeps the snapshot
+
+The twelve runs took 2.0 s together in a build with ``-O1`` (2.2 s before the new cases) and 17.5 s with ``-O0``,
+against the 40 s that sign-off allows.
+
+The sign-off function checks on the patched RTL with release 1.3's bench (``signoff run
+signoff/turbanshell_ll_eco2.toml --only design,bench,coverage,mutants`` in a scratch build) passed: design 14 of 14,
+bench 18 of 18, coverage, and mutants with the same three survivors as releases 1.2 and 1.3.
+
+Functional patch
+----------------
+
+``functional_patch.py`` is ECO 1's script with two additions. Synthesis names a register after its internal cell
+type, and the APB acknowledge, which lost its reset, came out under another suffix, so a register that is missing
+from one netlist and present in the other under the same base name and cell type keeps its release name. The new
+reset synchronizer's two flops have an asynchronous reset, which no scan flop of the kit has, so they go in as
+they are beside a peer of their own type and stay off the chains, like the release's other reset synchronizers;
+the mask register goes in as a scan flop after ``u_phy_reset.port_enable`` in its chain. The script's lines on
+the development build::
+
+    register inputs whose cone synthesis restructured: 7253, of which 82 differ under 4096 random patterns
+    registers renamed to their release names: 1
+      u_apb_regs.acknowledge$_SDFFE_PP1N_ as u_apb_regs.acknowledge$_SDFFE_PN0P_
+    registers added: 3
+      u_link_reset_phy.port_enable$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)
+      u_link_reset_phy.u_reset_sync.stage_first$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_L)
+      u_link_reset_phy.u_reset_sync.stage_second$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_L)
+    register inputs changed: 82
+    cone cells copied: 570
+    release netlist with the patch: 573 cells added, 405 removed
+    release netlist with the patch against the patched RTL's synthesis: 0 register inputs and outputs differ under 4096 random patterns []
+
+The 82 inputs are those of ``apb_prdata`` (17 bits), ``snapshot`` (16), ``responding``, ``apb_pslverr`` and the
+acknowledge in ``apb_regs``, ``drop_count`` (15) and ``drops_gray`` (16) in ``rx_phy_capture``, ``state`` (2),
+``timer`` (3), ``retry_count`` (8) and ``reinit_request`` in ``retry_local``, and ``phy_reinit_req``. Each cone is
+copied back to register outputs and ports, so the patch is far larger than the logic that changed: the read-data
+and snapshot multiplexers and the drop counter's incrementer come along whole. The patched release netlist passed
+the four-state reset script, and the patched RTL passed it too.
+
+Development run
+---------------
+
+Release 1.2 and ECO 1 were rebuilt in a fresh build folder from this checkout (8 threads, with other work on the
+machine). ECO 1 took its usual two route attempts (DRT-1231 at ``u_tx_pack.out_payload[190]/SE``, then 197, 64,
+57, 0, 71 nets rerouted). ECO 2's patch stage then edited the database as the trial predicted::
+
+    [INFO FLW-0980] functional patch: 573 cells added, 394 dead cells removed: ...
+    [INFO FLW-0985] repair scope: 976 nets touched by the ECO, 133881 cells and nets held
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_76425_/B' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _02283_
+
+``repair_design`` chose to buffer a touched net that also feeds a cell of the release, which the scope holds, and
+stopped. Buffering such a net would move the release cell's input to the new buffer, so the scope now also holds
+every touched net with a release cell among its loads. New cells can still be resized and the nets that only new
+cells read can still be buffered.

@@ -22,6 +22,18 @@ release bars (`--release`) then passed on the ECO'd block of that build (30 pass
 `runs/signoff.csv`). Commits after e2eaf41 change documents and records, and add the comparison scripts and their
 targets in `eco/eco1/eco1.mk` (`make eco1-compare`), which no stage of the flow or the sign-off run calls.
 
+**ECO 2 (release 1.4) is in progress and not signed off.** It mends five faults of release 1.3 in one ECO on
+release 1.3's routed database: local APB reads waited through `lrst_n` and, with `lclk` stopped, after `cfgrst_n`;
+an `lrst_n` made a `phy_reinit_req` pulse with no request and cleared `RX_DROPS` after an odd number of its
+writes; a lowered `RETRY_TIMEOUT` took effect only after the timer wrapped; and the APB read snapshot reloaded
+through `lrst_n` (`runs/eco2.rst`, *Turbanshell-LL design review*, section *ECO 2 review*). Its RTL and bench
+patches (`eco/eco2`), flow stages (`flow/eco2`, `make eco2`) and sign-off configuration
+(`signoff/turbanshell_ll_eco2.toml`) are in the tree, and `make signoff` builds and signs it off after ECO 1. The
+bench fails release 1.3 on each fault and passes the patched RTL, and sign-off's design, bench, coverage and
+mutant checks pass on it. The ECO's layout has not yet been through a sign-off run, and release 1.4 needs one
+`make signoff` from a clean checkout. The documents already describe the block as ECO 2 leaves it, so release 1.3
+differs from them in those five points.
+
 ECO 1 is applied the way a handed-off block takes a fix: `rtl/` and `tb/` stay as released, `eco/eco1` holds the
 RTL and bench patches, `make eco1` copies the changed cones into release 1.2's routed database, sweeps dead gates,
 repairs only the ECO's nets and routes only the changed nets and those beside a blocked pin (71), and `signoff/turbanshell_ll_eco1.toml` is its
@@ -76,13 +88,16 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
   `.ci/run` installs what it needs and calls it.
 - `make model` runs the Murphi protocol models (outside CI).
 - `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`), then ECO 1
-  on release 1.2's routed database (`make eco1`, beside release 1.2's sign-off), and runs the whole sign-off and
-  the project's own checks on both configurations, `signoff/turbanshell_ll.toml` and
-  `signoff/turbanshell_ll_eco1.toml`. The ECO's hand-off views (`make eco1-views`) come last, since their Liberty
+  on release 1.2's routed database (`make eco1`) and ECO 2 on release 1.3's (`make eco2`), one after the other
+  beside the sign-off runs, and runs the whole sign-off and the project's own checks on the three configurations,
+  `signoff/turbanshell_ll.toml`, `signoff/turbanshell_ll_eco1.toml` and `signoff/turbanshell_ll_eco2.toml`. Each
+  ECO's hand-off views (`make eco1-views`, `make eco2-views`) come after its sign-off run, since their Liberty
   views read sign-off's extraction of each corner. The flow's last repair runs on the routed database (`make eco`),
   and the final stage reads its result. The layout picture above is drawn by `make final`.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` from those runs.
-- `make ci` also runs the ECO's lock, design and bench checks on its patched copy.
+- `make ci` also runs ECO 2's lock, design and bench checks on its patched copy, which carries ECO 1's patches
+  too (`make bench-signoff-eco1` runs ECO 1's alone).
+- `make eco2-compare` does the same for releases 1.3 and 1.4.
 - `make eco1-compare`, after `make signoff`, prints the before-and-after tables of the two sign-off runs and of
   the two releases' Liberty views, and fails if the abstract or a pin-order file differs between the releases
   (`make eco1-compare-fail-demo` shows it failing on a moved pin).
@@ -102,6 +117,17 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 
 `signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as
 weaknesses.
+
+- ECO 2 (release 1.4) has no sign-off run on its layout yet. Its `[frozen]` exceptions (the three new registers
+  and the 394 gates that its patch stage sweeps) and its size goals come from the development run's patch stage,
+  whose route had not ended when this was written (`runs/eco2.rst`). The ECO's sign-off run, its own checks and
+  views, and then one `make signoff` from a clean checkout for release 1.4 are still to come.
+- ECO 2's bench cannot see its APB acknowledge's missing reset: a copy that clears it with `lrst_n` again passes
+  every run. A write to `RX_DROPS` that `lclk` takes just before an `lrst_n` can lose its clear while the access
+  completes, and a write that waits across `lrst_n` can too when `pclk` is more than 1.5 times slower than
+  `lclk`; both are stated in the interface and not driven by the bench (*Turbanshell-LL design review*, EC4 and
+  EC5). A `cfgrst_n` that meets the end of an `lrst_n` can let `lclk` take a mixed configuration until the
+  refresh that follows (EC8).
 
 - ECO 1's route: its first attempt stops on DRT-1231 at a register far from the patch
   (`u_tx_pack.out_payload[190]`), in every run so far, and the second, in a session of its own with 27 more nets
