@@ -157,3 +157,27 @@ machine). ECO 1 took its usual two route attempts (DRT-1231 at ``u_tx_pack.out_p
 stopped. Buffering such a net would move the release cell's input to the new buffer, so the scope now also holds
 every touched net with a release cell among its loads. New cells can still be resized and the nets that only new
 cells read can still be buffered.
+
+With that scope the patch stage ran to its end::
+
+    [INFO FLW-0980] functional patch: 573 cells added, 394 dead cells removed: ...
+    [INFO FLW-0985] repair scope: 976 nets touched by the ECO, 134367 cells and nets held
+    [INFO FLW-0986] hold on 401 register inputs of the ECO: 8 delay cells inserted, 0 still under the 10 ps margin:
+    [INFO FLW-0970] func: 581 cells new, resized or moved, 984 nets changed (0 unwired after global routing), 984 nets without wires
+
+Its timing summary on the patched database, with the patched nets at their placement estimate and every other
+net as extracted, reads lclk WNS +47.2 ps and pclk +28.4 ps at the slow corner, with no failing setup endpoint.
+Hold in func reads +11.9 ps at the slow corner and -3.9 ps at the fast one on two scan inputs of the release
+(``u_tx_pack.out_payload[268]/SI``), which the flow's SDC leaves unconstrained in ``scan_en`` and sign-off's func
+mode holds by case analysis. In shift, one more delay cell went in::
+
+    [INFO FLW-0986] hold on 401 register inputs of the ECO: 1 delay cells inserted, 0 still under the 10 ps margin:
+    [INFO FLW-0970] func and shift: 582 cells new, resized or moved, 985 nets changed (0 unwired here), 985 nets without wires, 0 of them without guides
+
+and the shift summary before the route reads worst hold +12.5 ps at the slow corner and +7.1 ps at the fast one,
+with 3,635 HB cells (the release's 3,627 and the ECO's 8) and 11,778 flops, 11,770 of them scan flops.
+
+The first route attempt of the 985 nets did not stop on DRT-1231, unlike ECO 1's. Its first iteration ended with
+1,474 violations, and the second stood at 1,141 half way through when the session's work had to stop, so the
+route's outcome, the final stage and the sign-off run on the ECO's layout are not known yet. The next run starts
+from ``make eco2`` on a build folder with release 1.3 built, or from ``make signoff``.

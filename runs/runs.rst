@@ -210,11 +210,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - 9,418.3 um2, 3,627 HB cells (3.93%), SLVT 6.54%
      - `Release run 1.3 <release_1_3.rst>`_
    * - ECO 2 development run (this checkout's build folder, commits after 5f69026)
-     - release 1.2 and ECO 1 rebuilt; ECO 2 patched and repaired in func, then its route; no sign-off run
+     - release 1.2 and ECO 1 rebuilt; ECO 2 patched and repaired in func and shift; route attempt 1 unfinished;
+       no sign-off run
      - +47.2 lclk, +28.4 pclk after the patch (placement estimate on the patched nets)
      - 0
      - +11.9 SS, -3.9 FF on a release scan path that the flow's SDC leaves unconstrained in scan_en
      - 0
-     - ECO 1 as in release run 1.3; ECO 2 see the record
-     - 573 cells and 8 hold cells added, 394 removed (ECO 2)
+     - ECO 1 as in release run 1.3; ECO 2 router 1,474 after iteration 0, 1,141 midway through iteration 1
+     - 573 cells and 9 hold cells added, 394 removed (ECO 2)
      - `ECO 2 on release 1.3 <eco2.rst>`_
