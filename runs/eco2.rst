@@ -177,7 +177,8 @@ mode holds by case analysis. In shift, one more delay cell went in::
 and the shift summary before the route reads worst hold +12.5 ps at the slow corner and +7.1 ps at the fast one,
 with 3,635 HB cells (the release's 3,627 and the ECO's 8) and 11,778 flops, 11,770 of them scan flops.
 
-The first route attempt of the 985 nets did not stop on DRT-1231, unlike ECO 1's. Its first iteration ended with
-1,474 violations, and the second stood at 1,141 half way through when the session's work had to stop, so the
-route's outcome, the final stage and the sign-off run on the ECO's layout are not known yet. The next run starts
+The first route attempt of the 985 nets did not stop on DRT-1231, unlike ECO 1's. Its iterations left 1,474,
+138, 139, 2 and then 1 violation in each further iteration, which is where it stood when the session's work had to
+stop. As with ECO 1's markers, ``route.tcl`` would then free the nets at that marker and route again in a new
+session, so the route's outcome, the final stage and the sign-off run on the ECO's layout are not known yet. The next run starts
 from ``make eco2`` on a build folder with release 1.3 built, or from ``make signoff``.

@@ -216,6 +216,6 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - 0
      - +11.9 SS, -3.9 FF on a release scan path that the flow's SDC leaves unconstrained in scan_en
      - 0
-     - ECO 1 as in release run 1.3; ECO 2 router 1,474 after iteration 0, 1,141 midway through iteration 1
+     - ECO 1 as in release run 1.3; ECO 2 router 1,474, 138, 139, 2, then 1 in each further iteration of attempt 1
      - 573 cells and 9 hold cells added, 394 removed (ECO 2)
      - `ECO 2 on release 1.3 <eco2.rst>`_
