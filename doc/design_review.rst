@@ -719,8 +719,8 @@ The cases below were worked through the patched RTL by hand. Those that the benc
      - ``lclk`` takes a request only out of reset, and the acknowledge has no reset. It rises on a take and falls
        with the synchronized request, which the ``cfgclk`` reset clears, so it is known after reset.
      - ``test=reset_alone`` (``RX_DROPS`` reads 0.5 to 11 ns ahead of ``lrst_n``), failing on release 1.3, and the
-       four-state reset script on the ECO's netlists. The acknowledge's reset alone is not seen at the ports: a
-       copy that clears it with ``lrst_n`` again passes the bench.
+       four-state reset script on the ECO's netlists. ``test=retry_timeout`` (a lowered ``RETRY_TIMEOUT`` written
+       3.0 to 9.0 ns ahead of ``lrst_n``) fails a copy that clears the acknowledge with ``lrst_n`` again.
    * - EC7
      - The retry timer compared for equality, so a timer already past a lowered ``RETRY_TIMEOUT`` ran on to its
        wrap. The ack timer already compared with ``>=``.

@@ -292,15 +292,30 @@ spare pulse.
    * - ``retry_timeout``
      - ``RETRY_TIMEOUT`` 65535, one bad flit and a peer that ignores the RETRY.Req. No resend for 3,000 cycles,
        then ``RETRY_TIMEOUT`` written 100 and the resend due within 40 ``lclk`` cycles of the write's completion.
+       Then thirteen rounds of the same with a write of 50 after 150 cycles, each followed by an ``lrst_n`` of
+       200 cycles asserted 3.0 to 9.0 ns after the write's access edge, in steps of 0.5 ns. A RETRY.Frame or
+       RETRY.Req that leaves before the release shows that ``lclk`` took the write before its reset, and the write
+       must then complete during the reset.
 
 On release 1.3's RTL the bench fails ``test=apb``, ``test=reset_alone`` and ``test=retry_timeout`` with these
 cases, and passes the other nine runs. Each of the five mends reverted alone on the ECO's RTL fails at least one
-run. The failing lines are kept in ``runs/eco2.rst``.
+run, and so does a copy whose APB acknowledge alone is cleared by ``lrst_n`` again. That copy loses the answer to
+an access taken in the last cycles before the logic reset, takes the access a second time after the release, and
+fails the rounds of ``test=retry_timeout`` in which resent flits left before the reset (10 of 13 rounds at the
+run's seed 1 and 8 to 10 at seeds 2 to 8, in our own Verilator builds of the bench). The failing lines are kept in
+``runs/eco2.rst``.
 
 Open points:
 
-- A copy of the ECO's RTL whose APB acknowledge is cleared by ``lrst_n`` again passes the bench. With the take
-  gated by the reset the snapshot stays held, and no case found a port-level difference.
+- Only a write whose effect leaves the block before the reset can show a second take of one access. A read, a
+  counter clear, a ``STATUS`` write and ``CTRL.inject_parity`` taken just before ``lrst_n`` leave nothing that
+  the reset does not clear (the flit that the injection marks is never replayed, since the link restarts), and a
+  second take after the release gives what an access that waited across the reset gives. An ``RX_DROPS`` clear
+  acts in ``pclk`` and survives the reset, but a second clear after the release ends the same way as one that
+  waited. The rounds of ``test=retry_timeout`` therefore rest on the lowered timeout alone.
+- Where ``lrst_n`` follows the take before a resent flit can leave (the 3.0 ns round at seed 1), the take is not
+  seen and that round checks nothing. The interface gives no time within which a taken access completes during
+  the reset, so the bench allows until the release, about 19 ``cfgclk`` cycles into the reset.
 - A simulation without delays cannot show a snapshot sampled while it changes. The read cases bound the value that
   comes back, and their offsets were chosen where release 1.3 returns a reloaded count, so a design with other
   internal timing could pass them with the fault.

@@ -102,10 +102,64 @@ Each mend was also reverted alone on the patched RTL, with all twelve runs:
    * - Take not gated by the reset alone
      - ``reset_alone`` fails (a crossing read completed during ``lrst_n``)
    * - Acknowledge cleared by ``lrst_n`` alone
-     - every run passes: the bench cannot see it, since the gated take keeps the snapshot
+     - ``retry_timeout`` fails (resent flits left before ``lrst_n`` and the write completed after the release,
+       10 of 13 rounds)
 
-The twelve runs took 2.0 s together in a build with ``-O1`` (2.2 s before the new cases) and 17.5 s with ``-O0``,
-against the 40 s that sign-off allows.
+The acknowledge mend at first survived the bench. With the take gated and the acknowledge cleared by the logic
+reset, an access that ``lclk`` takes in the last cycles before that reset loses its answer if ``cfgclk`` has not
+sampled it yet, waits through the reset and is taken again after the release. At the ports this equals an access
+that waited across the reset, unless the first take left something that the reset does not clear. Reads, counter
+clears, ``STATUS`` writes and ``CTRL.inject_parity`` leave nothing (the flit that the injection marks is never
+replayed, since the link restarts), and a second ``RX_DROPS`` clear ends as one that waited. A lowered
+``RETRY_TIMEOUT`` with the retry timer already past it does leave a trace, because the block resends its RETRY.Req
+at once and the first frames reach ``phy_tx`` before the reset stops them.
+
+``test=retry_timeout`` now ends with thirteen such writes, each followed by an ``lrst_n`` of 200 cycles asserted
+3.0 to 9.0 ns after the write's access edge. A resent flit before the release shows that ``lclk`` took the write,
+and *Turbanshell-LL ports and registers*, section *Access rules*, then requires the access to complete during the
+reset. The bench was built by Verilator with ``-O1`` in a scratch folder, once with ECO 2's RTL and once with a
+copy whose acknowledge is cleared by ``lrst_n`` again (the copy is not kept). The copy fails ten rounds with the
+run's seed 1::
+
+    BENCH FAIL 7573.582 ns: RETRY_TIMEOUT lowered 3.5 ns ahead of lrst_n: 1 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 8193.582 ns: RETRY_TIMEOUT lowered 4.0 ns ahead of lrst_n: 1 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 8813.582 ns: RETRY_TIMEOUT lowered 4.5 ns ahead of lrst_n: 2 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 9423.582 ns: RETRY_TIMEOUT lowered 5.0 ns ahead of lrst_n: 3 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 10043.582 ns: RETRY_TIMEOUT lowered 5.5 ns ahead of lrst_n: 2 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 10663.582 ns: RETRY_TIMEOUT lowered 6.0 ns ahead of lrst_n: 4 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 11283.582 ns: RETRY_TIMEOUT lowered 6.5 ns ahead of lrst_n: 4 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 11903.582 ns: RETRY_TIMEOUT lowered 7.0 ns ahead of lrst_n: 4 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 12523.582 ns: RETRY_TIMEOUT lowered 7.5 ns ahead of lrst_n: 4 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 13143.582 ns: RETRY_TIMEOUT lowered 8.0 ns ahead of lrst_n: 4 RETRY.Frame or RETRY.Req flits left
+        before the release, so lclk had taken the write, which completed only after lrst_n rose
+    BENCH FAIL 10 errors
+
+The other eleven runs pass on the copy. ECO 2's RTL passes all twelve runs, and in the new rounds it sent 0 to 6
+flits before the release and completed every write during ``lrst_n``. Seeds 2 to 8 of ``test=retry_timeout`` fail
+the copy in 8 to 10 rounds and pass on ECO 2's RTL. At 3.0 ns with seed 1 no flit left before the release, so
+that round checks nothing. Release 1.3's RTL with the new bench, in our own build with ``-O0``, still fails
+``test=apb``, ``test=reset_alone`` and ``test=retry_timeout`` and passes the other nine runs. Its retry timer does
+not act on the lowered value, so no flit is resent and the new rounds check nothing there.
+
+With the new rounds, ``make bench-signoff-eco2`` passes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        18 of 18 items passed, 1350 s
+
+Most of the 1,350 s is the Verilator build, slowed by other work on the machine. The twelve runs took 2.0 s
+together there (sign-off's build uses ``-O1``), 1.9 s in the same check before the rounds, and 19.3 s in our own
+build with ``-O0`` (17.5 s before the rounds, in an earlier build), against the 40 s that sign-off allows. The
+rounds take ``test=retry_timeout`` from 6 to 14 us of simulated time and from 0.13 to 0.28 s.
 
 The sign-off function checks on the patched RTL with release 1.3's bench (``signoff run
 signoff/turbanshell_ll_eco2.toml --only design,bench,coverage,mutants`` in a scratch build) passed: design 14 of 14,

@@ -108,7 +108,16 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
    bit rx_hold = 1'b0;
    bit counting_drops = 1'b0;
    realtime ready_low_at[$];
-@@ -359,19 +367,25 @@
+@@ -245,6 +253,8 @@
+   logic [527:0] tx_held;
+   int rx_gap_rate = 0;
+   int corrupted_seq = -1;
++  bit resend_watch = 1'b0;                      // count the RETRY.Frame and RETRY.Req flits that leave
++  int resend_flits = 0;
+ 
+   // LINK RULE CHECKS
+   bit check_new_epoch = 1'b0;                   // after a link rise, only INIT.Param until the peer sends its own
+@@ -359,19 +369,25 @@
          rx_window_flits++;
      end
      // A reset that meets an edge too closely is seen one edge later, and from a random start it is seen at the
@@ -138,7 +147,17 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
          reinit_pulses++;
          reinit_times.push_back(pclk_next_edge);
          if (reinit_pulses > reinit_allowed)
-@@ -599,7 +613,7 @@
+@@ -432,6 +448,9 @@
+         flits_while_quiet++;
+       if (frame_watch)
+         watch_frames(flit);
++      if (resend_watch && crc_good(flit) && is_control(flit) &&
++          (ctl_of(flit) == CTL_RETRY_FRAME || ctl_of(flit) == CTL_RETRY_REQ))
++        resend_flits++;
+       if (!lrst_n && pclk_edges_in_lclk_reset >= 6) begin
+         flits_in_lclk_reset++;
+         if (flits_in_lclk_reset > 2)
+@@ -599,7 +618,7 @@
    // Resets are asserted at least 5 ps away from every rising edge, so that the first edge after them is
    // certain to see them in a zero-delay simulation.
    function automatic bit near_rise(realtime now);
@@ -147,11 +166,12 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
             now - pclk_rise < 0.005 || pclk_rise + pclk_period - now < 0.005 ||
             now - cfgclk_rise < 0.005 || cfgclk_rise + cfgclk_period - now < 0.005;
    endfunction
-@@ -1473,6 +1487,58 @@
+@@ -1473,6 +1492,123 @@
      apb.read(REG_STATUS, status);
      if (status[2])
        bench_fail($sformatf("STATUS 0x%08h still shows discard after the replay", status));
 +    lowered_timeout_case();
++    timeout_reset_cases();
 +    drain(3000.0);
 +  endtask
 +
@@ -203,10 +223,74 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
 +    `WAIT_FOR(peer.replays_started > replays && peer.idle() && peer.remote_state == REMOTE_IDLE, 3000.0,
 +              "the replay once the peer answers the RETRY.Req")
 +    apb.write(REG_RETRY_TIMEOUT, 256);
++  endtask
++
++  // LOWERED TIMEOUT AHEAD OF LRST_N
++  // The write of a lowered timeout again, with lrst_n asserted lead ns after its access edge. A RETRY.Frame or
++  // RETRY.Req that leaves before the release shows that lclk applied the write, so lclk took it before its reset,
++  // and the access must then complete while lrst_n is still low. The leads step by about half an lclk period
++  // through the first cfgclk cycle of the access, where lclk can take the write and enter its reset before cfgclk
++  // has seen the answer.
++  localparam realtime TIMEOUT_RESET_LEAD_FIRST = 3.0;
++  localparam realtime TIMEOUT_RESET_LEAD_STEP = 0.5;
++  localparam int TIMEOUT_RESET_LEADS = 13;
++  localparam realtime TIMEOUT_RESET_CYCLES = 200;  // lclk cycles of lrst_n, above the 16 cfgclk cycles of a crossing
++
++  task automatic timeout_reset_case(realtime lead);
++    int first;
++    int resent;
++    bit in_reset;
++    string what;
++    what = $sformatf("RETRY_TIMEOUT lowered %0.1f ns ahead of lrst_n", lead);
++    stop_traffic();
++    peer.fill_idle = 1'b1;
++    apb.write(REG_RETRY_TIMEOUT, 65535);
++    read_counter(REG_RX_DROPS, rx_drops_before);
++    peer.ignore_retry_req = 1'b1;
++    first = peer.retry_req_seen;
++    phy.to_block.request(KIND_PROTOCOL, 0, 1);
++    `WAIT_FOR(peer.retry_req_seen > first, 2000.0, {what, ": the RETRY.Req before the write"})
++    wait_ns(150.0 * lclk_period);
++
++    resend_flits = 0;
++    resend_watch = 1'b1;
++    fork
++      begin
++        apb.write(REG_RETRY_TIMEOUT, 50);
++        in_reset = lrst_n === 1'b0;
++      end
++      begin
++        @(posedge apb_penable);
++        @(posedge cfgclk);
++        #(lead);
++        lclk_reset(0, what, TIMEOUT_RESET_CYCLES);
++      end
++      begin
++        wait (lrst_n === 1'b0);
++        wait (lrst_n === 1'b1);
++        resend_watch = 1'b0;
++        resent = resend_flits;
++      end
++    join
++    rx_drops_before = 0;
++    peer.ignore_retry_req = 1'b0;
++
++    if (resent > 0 && !in_reset)
++      bench_fail($sformatf("%s: %0d RETRY.Frame or RETRY.Req flits left before the release, so lclk had taken the write, which completed only after lrst_n rose",
++                           what, resent));
++    else
++      bench_note($sformatf("%s: %0d RETRY.Frame or RETRY.Req flits before the release, write completed %s lrst_n", what,
++                           resent, pick(in_reset, "during", "after")));
++  endtask
++
++  task automatic timeout_reset_cases();
++    for (int k = 0; k < TIMEOUT_RESET_LEADS; k++)
++      timeout_reset_case(TIMEOUT_RESET_LEAD_FIRST + k * TIMEOUT_RESET_LEAD_STEP);
++    apb.write(REG_RETRY_TIMEOUT, 256);
    endtask
  
    // PARITY ERROR ON REPLAY
-@@ -1623,6 +1689,8 @@
+@@ -1623,6 +1759,8 @@
    // RESETS OF ONE DOMAIN
  
    localparam int PHASES = 4;
@@ -215,7 +299,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
  
    task automatic cfg_reset_alone(int phase);
      logic [31:0] data;
-@@ -1702,8 +1770,9 @@
+@@ -1702,8 +1840,9 @@
    endtask
  
    // The lclk reset starts a link-down: phy_link_down_req rises within 16 pclk cycles, the PHY takes the link
@@ -227,7 +311,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
      int link_downs;
      int downs;
      realtime asserted;
-@@ -1719,7 +1788,7 @@
+@@ -1719,7 +1858,7 @@
      lrst_n = 1'b0;
      asserted = $realtime;
      scoreboard.mark_optional(0, CHANNELS - 1);
@@ -236,7 +320,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
      @(posedge pclk);
      #(phase * pclk_period / PHASES + 0.013);
      lrst_n = 1'b1;
-@@ -1741,12 +1810,12 @@
+@@ -1741,12 +1880,12 @@
      expect_link_down = 1'b0;
      apb.check_timing = 1'b1;
      read_counter(REG_RX_DROPS, drops);
@@ -255,7 +339,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
      rx_drops_after_lclk_reset = drops;
    endtask
  
-@@ -1764,12 +1833,72 @@
+@@ -1764,12 +1903,72 @@
      apb.expect_read(REG_RETRY_TIMEOUT, value, 32'hFFFF_FFFF, "RETRY_TIMEOUT written across lrst_n");
    endtask
  
@@ -328,7 +412,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
      // An NDR is offered through the reset, so it is valid in the first cycle after lrst_n rises.
      east.ndr_rate = 1000;
      wait_ns(0.001 * $urandom_range(30000));
-@@ -1781,10 +1910,10 @@
+@@ -1781,10 +1980,10 @@
        peer.next_credit_init_req = 1;
        peer.next_credit_init_rwd = 2;
        phy.up_delay = 2;
@@ -341,7 +425,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
      end
      moderate_traffic();
      peer.fill_idle = 1'b1;
-@@ -1805,6 +1934,93 @@
+@@ -1805,6 +2004,93 @@
      wait_ns(200.0);
    endtask
  
@@ -435,7 +519,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
    task automatic test_reset_alone();
      power_up();
      moderate_traffic();
-@@ -1815,6 +2031,10 @@
+@@ -1815,6 +2101,10 @@
        pclk_reset_alone(phase);
        lclk_reset_alone(phase);
      end
@@ -446,7 +530,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
      cfg_reset_alone(0);
      check_default_timeout();
      drain(4000.0);
-@@ -1894,7 +2114,6 @@
+@@ -1894,7 +2184,6 @@
        random_state(800.0);
        expect_link_down = 1'b1;
        apb.check_timing = 1'b0;
@@ -454,7 +538,7 @@ diff -ruN a/tb/turbanshell_ll_tb.sv b/tb/turbanshell_ll_tb.sv
        away_from_edges();
        lrst_n = 1'b0;
        prst_n = 1'b0;
-@@ -2144,6 +2363,51 @@
+@@ -2144,6 +2433,51 @@
      credit_init_case(8'h70);
      credit_init_case(8'h44);
      drain(3000.0);

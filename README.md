@@ -122,12 +122,13 @@ weaknesses.
   and the 394 gates that its patch stage sweeps) and its size goals come from the development run's patch stage,
   whose route had not ended when this was written (`runs/eco2.rst`). The ECO's sign-off run, its own checks and
   views, and then one `make signoff` from a clean checkout for release 1.4 are still to come.
-- ECO 2's bench cannot see its APB acknowledge's missing reset: a copy that clears it with `lrst_n` again passes
-  every run. A write to `RX_DROPS` that `lclk` takes just before an `lrst_n` can lose its clear while the access
+- A write to `RX_DROPS` that `lclk` takes just before an `lrst_n` can lose its clear while the access
   completes, and a write that waits across `lrst_n` can too when `pclk` is more than 1.5 times slower than
   `lclk`; both are stated in the interface and not driven by the bench (*Turbanshell-LL design review*, EC4 and
   EC5). A `cfgrst_n` that meets the end of an `lrst_n` can let `lclk` take a mixed configuration until the
-  refresh that follows (EC8).
+  refresh that follows (EC8). The bench sees a copy whose APB acknowledge is cleared by `lrst_n` again only
+  through a lowered `RETRY_TIMEOUT`, the one write whose effect leaves the block before the reset, and it allows
+  an access taken before the reset until the release to complete, a bound that the interface does not give.
 
 - ECO 1's route: its first attempt stops on DRT-1231 at a register far from the patch
   (`u_tx_pack.out_payload[190]`), in every run so far, and the second, in a session of its own with 27 more nets
