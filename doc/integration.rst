@@ -33,8 +33,22 @@ now. Its changes at the ports, as *Turbanshell-LL ports and registers* now state
 - An APB access that ``lclk`` took just before an ``lrst_n`` completes during the reset instead of being taken
   again after it.
 
-Outline, pins, clocking and the timing views are meant to stay as they are. That, and the scan chain that takes
-the one new scan flop, will be stated here from the ECO's sign-off run and views.
+The figures below are from the ECO's development layout and its sign-off checks, run in parts
+(``runs/eco2.rst``), and will be restated from release run 1.4:
+
+- **Outline, pins and pin order: unchanged.** Sign-off's frozen check found no change to ports, pins, pin order,
+  outline, clock tree and placement against release 1.3's routed database beyond the three new registers and the
+  394 swept gates that the ECO's configuration names.
+- **Netlist.** 582 cells added (573 of the patch and 9 hold cells) and 394 removed. No cell of release 1.3 moved
+  or changed size. Sign-off counts 1,672 nets rerouted, among them neighbours whose wires the router moved.
+- **Clocking.** Mean clock arrival at SS moves by at most 0.2 ps (lclk 241.9, pclk 170.8, cfgclk 145.5 ps), and
+  the worst port skew is 33.6 ps.
+- **Scan.** ``u_link_reset_phy.port_enable`` is a new scan flop in chain 14 (``pclk``), right after
+  ``u_phy_reset.port_enable``. Chain 14 grows from 876 to 877 flops, so its ``scan_out`` again delivers the
+  complement of the bit shifted in. The two flops of the new reset synchronizer have an asynchronous reset and
+  stay off the chains, like the block's other reset synchronizers. The tester's patterns for chain 14 change.
+- **Hold buffers.** 3,636 HB cells, 3.93% of standard-cell area (release 1.3: 3,627). SLVT share 6.54%.
+- **Timing views.** To be written from release run 1.4's sign-off extraction (``make eco2-views``).
 
 Release 1.3 (ECO 1)
 ===================

@@ -231,8 +231,115 @@ mode holds by case analysis. In shift, one more delay cell went in::
 and the shift summary before the route reads worst hold +12.5 ps at the slow corner and +7.1 ps at the fast one,
 with 3,635 HB cells (the release's 3,627 and the ECO's 8) and 11,778 flops, 11,770 of them scan flops.
 
-The first route attempt of the 985 nets did not stop on DRT-1231, unlike ECO 1's. Its iterations left 1,474,
-138, 139, 2 and then 1 violation in each further iteration, which is where it stood when the session's work had to
-stop. As with ECO 1's markers, ``route.tcl`` would then free the nets at that marker and route again in a new
-session, so the route's outcome, the final stage and the sign-off run on the ECO's layout are not known yet. The next run starts
-from ``make eco2`` on a build folder with release 1.3 built, or from ``make signoff``.
+The first route attempt of the 985 nets did not stop on DRT-1231, unlike ECO 1's. The route stage ran again from
+its start in a later session on the same build folder, and attempt 1 repeated its iterations exactly (1,474, 138,
+139, 2, then 1 in each further iteration to the last). It ended with one marker, an M2 spacing between the new
+net ``eco2_net_260`` and the obstruction of ``u_retry_buffer.g_macro[0].u_sram``, and freed the 267 nets of the
+cells within 1 um of it::
+
+    [INFO FLW-0989] attempt 1 ended with 1 violations: 267 nets beside it, attempt 2 follows
+
+Attempt 2 ran in a session of its own from attempt 1's database, with the route stage's own command given by hand,
+since ``make eco2`` would have started the stage again from attempt 1. It converged in 33 minutes::
+
+    [INFO FLW-0975] attempt 2: wires taken off 267 more nets
+    [INFO DRT-0199]   Number of violations = 0.    (iterations 0 to 3: 435, 44, 39, 0)
+    [INFO FLW-0988] detailed route attempt 2 ended with no violations, 1252 nets rerouted
+    [INFO FLW-0971] routed database after ECO 2 written, with no router violations, 1252 nets rerouted
+
+The final stage's ORFS targets (``do-finish``, ``do-gds``) were then run by hand the same way. The flow's shift
+summary on the routed database reads worst hold +11.8 ps at the slow corner and +6.6 ps at the fast one, with
+3,636 HB cells and 11,778 flops, 11,770 of them scan flops.
+
+Sign-off of the development layout
+----------------------------------
+
+Sign-off ran on that layout in four parts with ``--only``, each in a folder of its own, beside the release run
+below, so no part is a whole run and none gives a verdict of its own. Together they started every check of the
+configuration apart from those that only a release run applies (rebuilt, levels, faults, record), and seven had
+not ended when work stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, structure, grid, design, equiv, macros, crossings, frozen, parasitics, electrical,
+       slack, corners, clocks, constrained, exceptions, sdc
+     - pass
+   * - goals
+     - 6 of 10 pass; the four bench-rate goals had no figure, since that part ran no bench
+   * - bench, coverage
+     - pass (bench 18 of 18)
+   * - lvs
+     - pass
+   * - antenna
+     - not applicable (the kit has no antenna rules)
+   * - mutants, power, rtl, ir, drc, routing, gatesim
+     - started, still running when the session's work had to stop, so not judged
+
+The frozen check found no change beyond the three registers and 394 swept gates under ``except`` (its notes: the
+clock tree allows 3 changes, placement 394). Its figures and those of release 1.3 (release run 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.3
+     - ECO 2, development layout
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +22.1 / +151.9 / +207.2
+     - +22.4 / +151.9 / +207.0
+   * - Hold slack, func, SS / TT / FF (ps)
+     - +28.2 / +15.2 / +7.5
+     - +28.2 / +15.2 / +7.0
+   * - Hold slack, shift, SS / TT / FF (ps)
+     - +19.1 / +15.2 / +7.5
+     - +18.2 / +15.2 / +7.0
+   * - Mean clock arrival, lclk / pclk / cfgclk, func, SS (ps)
+     - 242.0 / 170.8 / 145.3
+     - 241.9 / 170.8 / 145.5
+   * - Clock skew, worst (ps)
+     - 47.4
+     - 47.9
+   * - Port skew, worst (ps)
+     - 33.7
+     - 33.6
+   * - Registers
+     - 11,775
+     - 11,778
+   * - Logic cells
+     - 49,976
+     - 50,159
+   * - Placed cells
+     - 63,226
+     - 63,414
+   * - Cell area (um2)
+     - 9,418.3
+     - 9,432.7
+   * - Crossings
+     - 820
+     - 822
+   * - Cells added, removed, moved, resized (frozen check)
+     - 20, 5, 0, 0
+     - 582, 394, 0, 0
+   * - Nets rerouted (frozen check)
+     - 96
+     - 1,672
+
+Against the goals of the ECO's configuration, 582 cells added of at most 1,200, 394 removed of 800, none moved
+or resized, and 1,672 nets rerouted of 2,500. The router freed 1,252 nets by its own count, and sign-off also
+counts the neighbours whose wires the router moved.
+
+``make check-own`` with the ECO's results passed: func SS insertion lclk 245.1 to 294.3 ps (skew 49.2), pclk 169.0
+to 204.5 (35.5), cfgclk 151.3 to 184.3 (33.0), every tree within limits in func and shift at SS, TT and FF (shift at
+SS: lclk 383.1 to 432.3, pclk 389.0 to 424.6, cfgclk 387.0 to 420.0), hold buffers 3.93% of standard-cell area
+(3,636 HB cells: release 1.3's 3,627 and the ECO's 9), SLVT 6.54%, the four-state reset script, and the scan shift
+flush of all 16 chains (chain 14 now 877 flops and inverting). The clock-pin slew check again has nothing to
+measure, since neither SDC limits clock-path slew.
+
+Release run 1.4 is still to come. One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+folder was started on this machine. Before its work had to stop it had signed off release 1.2 again
+(``SIGNOFF PASS turbanshell_ll: 28 passed``, own checks passing), routed ECO 1 as before (attempt 1 on DRT-1231,
+attempt 2 clean, 71 nets), run ECO 2's patch stage with the same lines as above, and begun ECO 2's first route
+attempt, while ECO 1's sign-off was running. It has no record.
