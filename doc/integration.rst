@@ -34,7 +34,8 @@ now. Its changes at the ports, as *Turbanshell-LL ports and registers* now state
   again after it.
 
 The figures below are from the ECO's development layout and its sign-off checks, run in parts
-(``runs/eco2.rst``), and will be restated from release run 1.4:
+(``runs/eco2.rst``). That layout fails sign-off's rtl check and will be made again, so they may change, and they
+will be restated from release run 1.4:
 
 - **Outline, pins and pin order: unchanged.** Sign-off's frozen check found no change to ports, pins, pin order,
   outline, clock tree and placement against release 1.3's routed database beyond the three new registers and the

@@ -256,8 +256,8 @@ Sign-off of the development layout
 
 Sign-off ran on that layout in four parts with ``--only``, each in a folder of its own, beside the release run
 below, so no part is a whole run and none gives a verdict of its own. Together they started every check of the
-configuration apart from those that only a release run applies (rebuilt, levels, faults, record), and seven had
-not ended when work stopped:
+configuration apart from those that only a release run applies (rebuilt, levels, faults, record). The rtl check
+failed, and five had not ended when work stopped:
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,13 @@ not ended when work stopped:
      - pass
    * - antenna
      - not applicable (the kit has no antenna rules)
-   * - mutants, power, rtl, ir, drc, routing, gatesim
+   * - drc
+     - pass
+   * - rtl
+     - **fail**: 13 of 12,172 registers' next states differ from the patched RTL (``u_retry_local.timer[10]`` to
+       ``[14]`` and 8 more), and one SRAM data input (``u_retry_buffer.g_macro[4].u_sram.u_macro/wd_in[81]``) is
+       undecided
+   * - mutants, power, ir, routing, gatesim
      - started, still running when the session's work had to stop, so not judged
 
 The frozen check found no change beyond the three registers and 394 swept gates under ``except`` (its notes: the
@@ -326,6 +332,12 @@ clock tree allows 3 changes, placement 394). Its figures and those of release 1.
    * - Nets rerouted (frozen check)
      - 96
      - 1,672
+
+The rtl check's failure means that the ECO's layout does not yet carry the patched RTL. The functional patch
+found only 3 inputs of ``u_retry_local.timer`` that differ under its 4,096 random patterns and copied their cones,
+while the proof finds the next states of at least five more timer bits different too. The equivalence check passed
+because it compares the final netlist with the patch's own synthesis netlist, which has the same gap. The cause in
+the patch script is not traced yet, and the patch and everything after it must be made again once it is.
 
 Against the goals of the ECO's configuration, 582 cells added of at most 1,200, 394 removed of 800, none moved
 or resized, and 1,672 nets rerouted of 2,500. The router freed 1,252 nets by its own count, and sign-off also

@@ -221,12 +221,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - `ECO 2 on release 1.3 <eco2.rst>`_
    * - ECO 2 development run, continued (commit 3621d77, same build folder)
      - ECO 2's route stage again from its start, attempt 2 and the final stage by hand; sign-off in four parts with
-       ``--only``, seven checks unfinished; own checks pass
+       ``--only``: rtl fails (13 registers differ from the patched RTL), five checks unfinished; own checks pass
      - met; +22.4 sign-off at SS
      - 0
      - func +28.2 SS, +7.0 FF; shift +18.2 SS, +7.0 FF sign-off
      - 0
-     - attempt 1 as before, ending on 1 marker; attempt 2 435, 44, 39, 0 (1,252 nets); sign-off: routing and DRC
-       not finished, LVS passes
+     - attempt 1 as before, ending on 1 marker; attempt 2 435, 44, 39, 0 (1,252 nets); sign-off: DRC and LVS
+       pass, routing not finished
      - 9,432.7 um2, 3,636 HB cells (3.93%), SLVT 6.54%
      - `ECO 2 on release 1.3 <eco2.rst>`_

@@ -31,10 +31,12 @@ patches (`eco/eco2`), flow stages (`flow/eco2`, `make eco2`) and sign-off config
 (`signoff/turbanshell_ll_eco2.toml`) are in the tree, and `make signoff` builds and signs it off after ECO 1. The
 bench fails release 1.3 on each fault and passes the patched RTL. In a development build, the ECO's route
 converged in its second attempt (1,252 nets). Sign-off's checks, run on that layout in parts with `--only`,
-passed every check that ended, with 582 cells added, 394 removed, none moved or resized and 1,672 nets rerouted
+passed every check that ended except rtl, with 582 cells added, 394 removed, none moved or resized and 1,672 nets rerouted
 within the ECO's goals, and setup +22.4 ps and hold +7.0 ps at their worst corners, and the project's own checks
-passed (`runs/eco2.rst`). Seven checks (mutants, power, rtl, ir, drc, routing and gate simulation) were still
-running when work stopped and are not judged. That is not a whole sign-off run. Release 1.4 still needs its one
+passed (`runs/eco2.rst`). The rtl check failed: the next states of 13 registers, among them bits 10 to 14 of
+the retry timer, differ from the patched RTL, since the functional patch, which compares cones under random
+patterns, copied only 3 of the timer's changed inputs. The patch must be mended and the ECO laid out again. Five
+checks (mutants, power, ir, routing and gate simulation) were still running when work stopped and are not judged. That is not a whole sign-off run. Release 1.4 still needs its one
 `make signoff` from a clean checkout: one was started, signed off release 1.2 again and made ECO 1, and was in
 ECO 2's first route attempt when work stopped. The documents already describe the block as ECO 2 leaves it, so
 release 1.3 differs from them in those five points.
@@ -123,7 +125,9 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 `signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as
 weaknesses.
 
-- ECO 2 (release 1.4) has no whole sign-off run yet. Its development layout passed every check in partial runs
+- ECO 2 (release 1.4) has no whole sign-off run yet. Its development layout fails sign-off's rtl check (13
+  registers, among them the retry timer's bits 10 to 14, differ from the patched RTL, as the functional patch
+  missed cones that its random patterns did not tell apart) and must be patched and laid out again
   (`runs/eco2.rst`), and release run 1.4 (one `make signoff SIGNOFF_ARGS=--record` from a clean checkout), its
   record, views and before-and-after comparison (`make eco2-compare`) are still to come. Release 1.3 stays the
   signed-off release until then.
