@@ -20,7 +20,7 @@ help:
 # TOOLS
 
 check-tools:
-	@for tool in $(SIGNOFF) yosys sby z3 openroad verilator iverilog klayout python3; do \
+	@for tool in $(SIGNOFF) yosys yosys-abc sby z3 openroad verilator iverilog klayout python3; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 -include model/model.mk

@@ -182,7 +182,7 @@ reason = "held in lclk from the request's edge until the next request, since lcl
 [frozen]
 start = "build/flow/results/asap7/turbanshell_ll/eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The patch's three registers are new sinks on existing leaf nets of the pclk tree (clock_tree), and the 394 gates
+# The patch's three registers are new sinks on existing leaf nets of the pclk tree (clock_tree), and the 467 gates
 # and buffers that fed only the reconnected register inputs are swept as dead (placement). The list is the patch
 # stage's own (FLW-0980 in 6_2_eco2_func.log).
 except = ["u_link_reset_phy.port_enable$_DFF_P_", "u_link_reset_phy.u_reset_sync.stage_first$_DFF_PN0_",
@@ -208,33 +208,41 @@ except = ["u_link_reset_phy.port_enable$_DFF_P_", "u_link_reset_phy.u_reset_sync
           "_76531_", "_76532_", "_76533_", "_76534_", "_76535_", "_76536_", "_76537_", "_76538_", "_76539_",
           "_76540_", "_76541_", "_76542_", "_76543_", "_76544_", "_76545_", "_76546_", "_76547_", "_76548_",
           "_76549_", "_76553_", "_76554_", "_76555_", "_76556_", "_76557_", "_76558_", "_76559_", "_76560_",
-          "_76561_", "_76562_", "_76563_", "_76564_", "_81604_", "_81605_", "_81606_", "_81607_", "_81608_",
-          "_81609_", "_81610_", "_81611_", "_81612_", "_81613_", "_81614_", "_81615_", "_81616_", "_81617_",
-          "_81618_", "_81619_", "_81620_", "_81621_", "_81622_", "_81623_", "_81624_", "_81625_", "_81626_",
-          "_81627_", "_81628_", "_81629_", "_81630_", "_81631_", "_81632_", "_81633_", "_81634_", "_81636_",
-          "_81637_", "_81638_", "_81639_", "_81640_", "_81641_", "_81642_", "_81643_", "_81644_", "_81645_",
-          "_81646_", "_81647_", "_81648_", "_81649_", "_81650_", "_81651_", "_81652_", "_81653_", "_81654_",
-          "_81655_", "_81656_", "_81657_", "_81658_", "_81659_", "_81660_", "_81661_", "_81662_", "_81663_",
-          "_81664_", "_81665_", "_81666_", "_81667_", "_81668_", "_81670_", "_81671_", "_81672_", "_81673_",
-          "_81674_", "_81675_", "_81676_", "_81677_", "_81678_", "_86048_", "_86049_", "_86050_", "_86052_",
-          "_86053_", "_86054_", "_86055_", "_86058_", "_86059_", "_86060_", "_86061_", "_86063_", "_86064_",
-          "_86066_", "_86067_", "_86068_", "_86069_", "_86070_", "_86071_", "_86072_", "_86073_", "_86074_",
-          "_86075_", "_86076_", "_86077_", "_86078_", "_86079_", "_86080_", "_86081_", "_86082_", "_86083_",
-          "_86084_", "_86085_", "_86086_", "_86087_", "_86088_", "_86089_", "_86090_", "_86091_", "_86092_",
-          "_86093_", "_86094_", "_86095_", "_86096_", "_86097_", "_86098_", "_86099_", "_86100_", "_86101_",
-          "_86102_", "_86103_", "_86104_", "_86105_", "_86106_", "_86107_", "_86108_", "_86109_", "_86110_",
-          "_86111_", "_86112_", "_86113_", "_86114_", "_86115_", "_86116_", "_86117_", "_86118_", "_86119_",
-          "_86120_", "_86121_", "_86122_", "_86123_", "_86124_", "_86125_", "_86126_", "_86127_", "_86128_",
-          "_86129_", "_86130_", "_86131_", "_86132_", "_86133_", "_86134_", "_86135_", "_86136_", "_86137_",
-          "_86138_", "_86139_", "_86140_", "_86141_", "_86142_", "_86143_", "_88622_", "_88623_", "_89057_",
-          "_89058_", "_89059_", "_89060_", "_89061_", "_89062_", "_89063_", "_89107_", "_89135_", "_89136_",
-          "_89139_", "_89140_", "_89141_", "_89142_", "_89880_", "_89881_", "_89882_", "_89883_", "_89903_",
-          "_89904_", "_90035_", "_90036_", "_90037_", "_90038_", "_90039_", "_90040_", "place10035", "place11818",
-          "place9697", "place9698", "place9699"]
-reason = "ECO 2 adds the lrst_n reset synchronizer and mask register in pclk on existing clock leaves, and removes the gates and buffers that drive nothing once 82 register inputs take the new cones"
+          "_76561_", "_76562_", "_76563_", "_76564_", "_81533_", "_81534_", "_81535_", "_81536_", "_81537_",
+          "_81538_", "_81539_", "_81540_", "_81541_", "_81542_", "_81543_", "_81544_", "_81545_", "_81546_",
+          "_81547_", "_81548_", "_81549_", "_81550_", "_81551_", "_81552_", "_81553_", "_81554_", "_81555_",
+          "_81556_", "_81557_", "_81558_", "_81559_", "_81560_", "_81561_", "_81562_", "_81563_", "_81564_",
+          "_81566_", "_81567_", "_81568_", "_81569_", "_81570_", "_81571_", "_81572_", "_81573_", "_81574_",
+          "_81575_", "_81576_", "_81577_", "_81578_", "_81579_", "_81580_", "_81581_", "_81582_", "_81583_",
+          "_81584_", "_81585_", "_81586_", "_81587_", "_81588_", "_81589_", "_81590_", "_81591_", "_81592_",
+          "_81593_", "_81594_", "_81595_", "_81596_", "_81597_", "_81598_", "_81599_", "_81600_", "_81601_",
+          "_81602_", "_81603_", "_81604_", "_81605_", "_81606_", "_81607_", "_81608_", "_81609_", "_81610_",
+          "_81611_", "_81612_", "_81613_", "_81614_", "_81615_", "_81616_", "_81617_", "_81618_", "_81619_",
+          "_81620_", "_81621_", "_81622_", "_81623_", "_81624_", "_81625_", "_81626_", "_81627_", "_81628_",
+          "_81629_", "_81630_", "_81631_", "_81632_", "_81633_", "_81634_", "_81636_", "_81637_", "_81638_",
+          "_81639_", "_81640_", "_81641_", "_81642_", "_81643_", "_81644_", "_81645_", "_81646_", "_81647_",
+          "_81648_", "_81649_", "_81650_", "_81651_", "_81652_", "_81653_", "_81654_", "_81655_", "_81656_",
+          "_81657_", "_81658_", "_81659_", "_81660_", "_81661_", "_81662_", "_81663_", "_81664_", "_81665_",
+          "_81666_", "_81667_", "_81668_", "_81670_", "_81671_", "_81672_", "_81673_", "_81674_", "_81675_",
+          "_81676_", "_81677_", "_81678_", "_86048_", "_86049_", "_86050_", "_86052_", "_86053_", "_86054_",
+          "_86055_", "_86058_", "_86059_", "_86060_", "_86061_", "_86063_", "_86064_", "_86066_", "_86067_",
+          "_86068_", "_86069_", "_86070_", "_86071_", "_86072_", "_86073_", "_86074_", "_86075_", "_86076_",
+          "_86077_", "_86078_", "_86079_", "_86080_", "_86081_", "_86082_", "_86083_", "_86084_", "_86085_",
+          "_86086_", "_86087_", "_86088_", "_86089_", "_86090_", "_86091_", "_86092_", "_86093_", "_86094_",
+          "_86095_", "_86096_", "_86097_", "_86098_", "_86099_", "_86100_", "_86101_", "_86102_", "_86103_",
+          "_86104_", "_86105_", "_86106_", "_86107_", "_86108_", "_86109_", "_86110_", "_86111_", "_86112_",
+          "_86113_", "_86114_", "_86115_", "_86116_", "_86117_", "_86118_", "_86119_", "_86120_", "_86121_",
+          "_86122_", "_86123_", "_86124_", "_86125_", "_86126_", "_86127_", "_86128_", "_86129_", "_86130_",
+          "_86131_", "_86132_", "_86133_", "_86134_", "_86135_", "_86136_", "_86137_", "_86138_", "_86139_",
+          "_86140_", "_86141_", "_86142_", "_86143_", "_88622_", "_88623_", "_89057_", "_89058_", "_89059_",
+          "_89060_", "_89061_", "_89062_", "_89063_", "_89107_", "_89135_", "_89136_", "_89139_", "_89140_",
+          "_89141_", "_89142_", "_89877_", "_89878_", "_89879_", "_89880_", "_89881_", "_89882_", "_89883_",
+          "_89903_", "_89904_", "_90035_", "_90036_", "_90037_", "_90038_", "_90039_", "_90040_", "place10035",
+          "place11818", "place9697", "place9698", "place9699"]
+reason = "ECO 2 adds the lrst_n reset synchronizer and mask register in pclk on existing clock leaves, and removes the gates and buffers that drive nothing once 95 register inputs take the new cones"
 
 # ECO SIZE
-# The patch copies 570 gates and 3 registers, sweeps 394 and touches 976 nets. Repair cells on the patch's own nets
+# The patch copies 617 gates and 3 registers, sweeps 467 and touches 1,028 nets. Repair cells on the patch's own nets
 # and hold cells on its register inputs come on top, and the route frees the nets beside any pin or marker that
 # stops it. The bars are about twice the patch and far below a whole-block reroute (some 65,000 nets), and no cell
 # of the release may move or change.

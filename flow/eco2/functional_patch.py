@@ -1,6 +1,11 @@
 #!/usr/bin/env python3
 """Functional patch of ECO 2: compares release 1.3's and the patched synthesis netlists register by register and
-writes the Tcl that copies the changed registers' fan-in cones into the routed database."""
+writes the Tcl that copies the changed registers' fan-in cones into the routed database.
+
+A register input or output port whose cone synthesis restructured is compared under random patterns first, and
+where those agree, by a SAT proof with ABC on the two cones, their leaves (ports and register outputs) shared by
+name. A register input that the proof finds different or leaves undecided is patched like one that the patterns
+told apart."""
 
 import argparse
 import gzip
@@ -15,6 +20,7 @@ import threading
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)")
 PATTERNS = 4096
+CONFLICTS = 100000
 TIE = {"0": "TIELOx1_ASAP7_75t_L", "1": "TIEHIx1_ASAP7_75t_L"}
 
 
@@ -182,6 +188,229 @@ class Netlist:
         order.append(cell)
 
 
+# PROOF
+# Both netlists' cones as one and-inverter graph, each compared pair as one output (their XOR), which ABC's SAT solver
+# takes one by one: UNSAT proves the pair equal, SAT shows a difference, and anything else is undecided.
+class Literal:
+    def __init__(self, graph, value):
+        self.graph = graph
+        self.value = value
+
+    def lift(self, other):
+        return other if isinstance(other, Literal) else self.graph.constant(other & 1)
+
+    def __invert__(self):
+        return Literal(self.graph, self.value ^ 1)
+
+    def __and__(self, other):
+        return self.graph.conjoin(self, self.lift(other))
+
+    def __or__(self, other):
+        return ~(~self & ~self.lift(other))
+
+    def __xor__(self, other):
+        other = self.lift(other)
+        return (self & ~other) | (~self & other)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+class Graph:
+    def __init__(self):
+        self.inputs = {}
+        self.nodes = []
+        self.table = {}
+        self.memo = {}
+
+    def constant(self, value):
+        return Literal(self, value)
+
+    def leaf(self, key):
+        if key not in self.inputs:
+            self.nodes.append(("input", key))
+            self.inputs[key] = 2 * len(self.nodes)
+        return Literal(self, self.inputs[key])
+
+    def conjoin(self, left, right):
+        a, b = sorted((left.value, right.value))
+        if a == 0 or (a ^ b) == 1:
+            return Literal(self, 0)
+        if a == 1 or a == b:
+            return Literal(self, b)
+        if (a, b) not in self.table:
+            self.nodes.append(("and", a, b))
+            self.table[(a, b)] = 2 * len(self.nodes)
+        return Literal(self, self.table[(a, b)])
+
+    # A net of a netlist, built from its leaves as simulation keys them.
+    def net(self, netlist, tag, bit, functions):
+        if not isinstance(bit, int):
+            return Literal(self, 1 if bit == "1" else 0)
+        if (tag, bit) in self.memo:
+            return self.memo[(tag, bit)]
+        if bit in netlist.inputs:
+            result = self.leaf(f"P{netlist.inputs[bit]}")
+        elif bit not in netlist.drivers:
+            result = self.leaf("U")
+        elif netlist.sequential(netlist.drivers[bit][0]):
+            result = self.leaf("R{}/{}".format(*netlist.drivers[bit]))
+        else:
+            cell, pin = netlist.drivers[bit]
+            data = netlist.cells[cell]
+            expression = functions.get(data["type"], {}).get(pin)
+            if expression is None:
+                raise SystemExit(f"FAIL  no Liberty function for {data['type']}/{pin}")
+            scope = {input_pin: self.net(netlist, tag, bits[0], functions)
+                     for input_pin, bits in data["connections"].items() if data["dirs"][input_pin] != "output"}
+            result = eval(expression, {"__builtins__": {}}, scope)
+            if not isinstance(result, Literal):
+                result = self.constant(result & 1)
+        self.memo[(tag, bit)] = result
+        return result
+
+    # Binary AIGER: inputs first, then the gates in the order made, which is already drivers first.
+    def write(self, path, outputs):
+        index = {}
+        for position, node in enumerate(self.nodes):
+            if node[0] == "input":
+                index[2 * (position + 1)] = 2 * (len(index) + 1)
+        count = len(index)
+        for position, node in enumerate(self.nodes):
+            if node[0] == "and":
+                index[2 * (position + 1)] = 2 * (len(index) + 1)
+
+        def literal(value):
+            return value if value < 2 else index[value & ~1] | (value & 1)
+        gates = sum(1 for node in self.nodes if node[0] == "and")
+        with open(path, "wb") as handle:
+            handle.write(f"aig {count + gates} {count} 0 {len(outputs)} {gates}\n".encode())
+            for output in outputs:
+                handle.write(f"{literal(output.value)}\n".encode())
+
+            def number(value):
+                data = bytearray()
+                while value & ~0x7F:
+                    data.append((value & 0x7F) | 0x80)
+                    value >>= 7
+                data.append(value)
+                return bytes(data)
+            for position, node in enumerate(self.nodes):
+                if node[0] != "and":
+                    continue
+                lhs = index[2 * (position + 1)]
+                right, left = sorted((literal(node[1]), literal(node[2])))
+                handle.write(number(lhs - left) + number(left - right))
+
+
+# LINEAR CONES
+# A cell output that is an affine function of its inputs (XOR, XNOR, inverter, buffer), found by evaluating its
+# Liberty function on every input value, maps to the inputs that it sums and its constant.
+def affine(expression, pins):
+    def evaluate(values):
+        return eval(expression, {"__builtins__": {}}, dict(zip(pins, values))) & 1
+    constant = evaluate([0] * len(pins))
+    terms = [evaluate([int(index == position) for index in range(len(pins))]) ^ constant
+             for position in range(len(pins))]
+    for number in range(1 << len(pins)):
+        values = [(number >> position) & 1 for position in range(len(pins))]
+        expected = constant
+        for term, value in zip(terms, values):
+            expected ^= term & value
+        if evaluate(values) != expected:
+            return None
+    return constant, [pin for pin, term in zip(pins, terms) if term]
+
+
+# A net as a sum over GF(2) of leaves (a bit mask over leaf numbers) and a constant, or None where its cone has a
+# cell that is not affine. Two such sums over the same leaves are the same function only if they are equal.
+class Linear:
+    def __init__(self, functions):
+        self.functions = functions
+        self.leaves = {}
+        self.cells = {}
+        self.memo = {}
+
+    def leaf(self, key):
+        return (1 << self.leaves.setdefault(key, len(self.leaves)), 0)
+
+    def net(self, netlist, tag, bit):
+        if not isinstance(bit, int):
+            return (0, 1 if bit == "1" else 0)
+        if (tag, bit) in self.memo:
+            return self.memo[(tag, bit)]
+        if bit in netlist.inputs:
+            result = self.leaf(f"P{netlist.inputs[bit]}")
+        elif bit not in netlist.drivers:
+            result = self.leaf("U")
+        elif netlist.sequential(netlist.drivers[bit][0]):
+            result = self.leaf("R{}/{}".format(*netlist.drivers[bit]))
+        else:
+            cell, pin = netlist.drivers[bit]
+            data = netlist.cells[cell]
+            if (data["type"], pin) not in self.cells:
+                expression = self.functions.get(data["type"], {}).get(pin)
+                pins = sorted(input_pin for input_pin in data["connections"] if data["dirs"][input_pin] != "output")
+                self.cells[(data["type"], pin)] = None if expression is None else affine(expression, pins)
+            form = self.cells[(data["type"], pin)]
+            result = None
+            if form is not None:
+                mask, constant = 0, form[0]
+                for input_pin in form[1]:
+                    term = self.net(netlist, tag, data["connections"][input_pin][0])
+                    if term is None:
+                        break
+                    mask ^= term[0]
+                    constant ^= term[1]
+                else:
+                    result = (mask, constant)
+        self.memo[(tag, bit)] = result
+        return result
+
+
+# Which of the pairs ((netlist, bit), (netlist, bit)) differ or stay undecided, by index. Pairs of affine cones are
+# decided by their sums, the rest by SAT.
+def prove(pairs, functions, work, tag, labels):
+    graph = Graph()
+    linear = Linear(functions)
+    outputs = []
+    numbers = []
+    differ = set()
+    summed = 0
+    for number, ((first, first_bit), (second, second_bit)) in enumerate(pairs):
+        first_sum = linear.net(first, id(first), first_bit)
+        second_sum = linear.net(second, id(second), second_bit)
+        if first_sum is not None and second_sum is not None:
+            summed += 1
+            if first_sum != second_sum:
+                differ.add(number)
+            continue
+        numbers.append(number)
+        outputs.append(graph.net(first, id(first), first_bit, functions)
+                       ^ graph.net(second, id(second), second_bit, functions))
+    with open(os.path.join(work, f"{tag}_miter.txt"), "w") as handle:
+        handle.write(f"{summed} pairs of affine cones decided by their sums, {len(differ)} of them different\n")
+        handle.write("".join(f"{position} {labels[number]}\n" for position, number in enumerate(numbers)))
+    if not outputs:
+        return differ, set()
+    path = os.path.join(work, f"{tag}_miter.aig")
+    graph.write(path, outputs)
+    log = subprocess.run(["yosys-abc", "-c", f"read_aiger {path}; fraig; &get; &sat3 -s -C {CONFLICTS} -v"],
+                         check=True, capture_output=True, text=True).stdout
+    with open(os.path.join(work, f"{tag}_miter.log"), "w") as handle:
+        handle.write(log)
+    verdicts = {}
+    for line in log.splitlines():
+        match = re.match(r"^Output\s+(\d+) : (\w+)", line)
+        if match:
+            verdicts[int(match.group(1))] = match.group(2)
+    differ |= {numbers[position] for position in range(len(outputs)) if verdicts.get(position) == "SATISFIABLE"}
+    undecided = {numbers[position] for position in range(len(outputs))
+                 if verdicts.get(position) not in ("SATISFIABLE", "UNSATISFIABLE")}
+    return differ, undecided
+
+
 # RELEASE NETLIST WITH THE PATCH
 # The same edits on release 1.3's synthesis netlist give the ECO's synthesis netlist: unchanged cones keep their
 # release structure, as they do in the database, so sign-off's equivalence check compares like with like.
@@ -322,6 +551,7 @@ def main():
     restructured = 0
     report = []
     changed = []
+    agreeing = []
     added = []
     for name, cell in sorted(patched.cells.items()):
         if not patched.sequential(name):
@@ -340,12 +570,28 @@ def main():
             if patched.value(bits[0], functions, leaves, mask) != released.value(released.bit(name, pin), functions,
                                                                               leaves, mask):
                 changed.append((name, pin))
+            else:
+                agreeing.append((name, pin))
     report.append(f"register inputs whose cone synthesis restructured: {restructured}, of which "
                   f"{len(changed)} differ under {PATTERNS} random patterns")
     removed = [name for name in released.cells if released.sequential(name) and name not in patched.cells]
     outputs = [port for port, bit in patched.outputs.items()
                if patched.value(bit, functions, leaves, mask) != released.value(released.outputs[port], functions,
                                                                             leaves, mask)]
+    ports = [port for port, bit in patched.outputs.items() if port not in outputs
+             and patched.signature(bit) != released.signature(released.outputs[port])]
+    pairs = [((patched, patched.bit(name, pin)), (released, released.bit(name, pin))) for name, pin in agreeing]
+    pairs += [((patched, patched.outputs[port]), (released, released.outputs[port])) for port in ports]
+    differ, undecided = prove(pairs, functions, args.work, "released",
+                              [f"{name}/{pin}" for name, pin in agreeing] + ports)
+    proved = [agreeing[number] for number in sorted(differ | undecided) if number < len(agreeing)]
+    outputs += [ports[number - len(agreeing)] for number in sorted(differ | undecided) if number >= len(agreeing)]
+    report.append(f"of the {len(agreeing)} that agree and {len(ports)} restructured output ports, by SAT proof: "
+                  f"{len(pairs) - len(differ) - len(undecided)} equal, {len(differ)} differ, "
+                  f"{len(undecided)} undecided within {CONFLICTS} conflicts")
+    report += [f"  {name}/{pin} {'differs' if agreeing.index((name, pin)) in differ else 'undecided'}"
+               for name, pin in proved]
+    changed = sorted(changed + proved)
     if removed or outputs:
         raise SystemExit(f"FAIL  registers removed {removed}, outputs changed {outputs}: not handled by this patch")
     report.append(f"registers renamed to their release names: {len(renames)}")
@@ -434,16 +680,30 @@ def main():
     # The patched release netlist must match the patched RTL's synthesis at every register input and output port,
     # under the same random patterns that found the changes above.
     written = read_netlist(args.netlist, args.lib, args.work, "written")
-    differ = [f"{name}/{pin}" for name, cell in patched.cells.items() if patched.sequential(name)
-              for pin, value in cell["connections"].items() if cell["dirs"][pin] != "output"
-              and (name not in written.cells
-                   or patched.value(value[0], functions, leaves, mask)
-                   != written.value(written.bit(name, pin), functions, leaves, mask))]
+    points = [(name, pin) for name, cell in patched.cells.items() if patched.sequential(name)
+              for pin in cell["connections"] if cell["dirs"][pin] != "output"]
+    differ = [f"{name}/{pin}" for name, pin in points if name not in written.cells]
+    points = [(name, pin) for name, pin in points if name in written.cells]
+    differ += [f"{name}/{pin}" for name, pin in points
+               if patched.value(patched.bit(name, pin), functions, leaves, mask)
+               != written.value(written.bit(name, pin), functions, leaves, mask)]
     differ += [port for port, bit in patched.outputs.items()
                if patched.value(bit, functions, leaves, mask) != written.value(written.outputs[port], functions, leaves,
                                                                            mask)]
     report.append(f"release netlist with the patch against the patched RTL's synthesis: {len(differ)} register "
                   f"inputs and outputs differ under {PATTERNS} random patterns {differ[:10]}")
+    points = [(name, pin) for name, pin in points if f"{name}/{pin}" not in differ
+              and patched.signature(patched.bit(name, pin)) != written.signature(written.bit(name, pin))]
+    ports = [port for port in patched.outputs if port not in differ
+             and patched.signature(patched.outputs[port]) != written.signature(written.outputs[port])]
+    pairs = [((patched, patched.bit(name, pin)), (written, written.bit(name, pin))) for name, pin in points]
+    pairs += [((patched, patched.outputs[port]), (written, written.outputs[port])) for port in ports]
+    labels = [f"{name}/{pin}" for name, pin in points] + ports
+    proof_differ, proof_undecided = prove(pairs, functions, args.work, "written", labels)
+    report.append(f"of the {len(pairs)} restructured ones that agree there, by SAT proof: "
+                  f"{len(proof_differ)} differ, {len(proof_undecided)} undecided within {CONFLICTS} conflicts "
+                  f"{[labels[number] for number in sorted(proof_differ | proof_undecided)][:10]}")
+    differ += [labels[number] for number in sorted(proof_differ | proof_undecided)]
     if differ:
         with open(args.report, "w") as handle:
             handle.write("\n".join(report) + "\n")
