@@ -168,32 +168,71 @@ bench 18 of 18, coverage, and mutants with the same three survivors as releases 
 Functional patch
 ----------------
 
-``functional_patch.py`` is ECO 1's script with two additions. Synthesis names a register after its internal cell
-type, and the APB acknowledge, which lost its reset, came out under another suffix, so a register that is missing
-from one netlist and present in the other under the same base name and cell type keeps its release name. The new
-reset synchronizer's two flops have an asynchronous reset, which no scan flop of the kit has, so they go in as
-they are beside a peer of their own type and stay off the chains, like the release's other reset synchronizers;
-the mask register goes in as a scan flop after ``u_phy_reset.port_enable`` in its chain. The script's lines on
-the development build::
+``functional_patch.py`` is ECO 1's script with three additions. Synthesis names a register after its internal
+cell type, and the APB acknowledge, which lost its reset, came out under another suffix, so a register that is
+missing from one netlist and present in the other under the same base name and cell type keeps its release name.
+The new reset synchronizer's two flops have an asynchronous reset, which no scan flop of the kit has, so they go in
+as they are beside a peer of their own type and stay off the chains, like the release's other reset synchronizers;
+the mask register goes in as a scan flop after ``u_phy_reset.port_enable`` in its chain. And a register input or
+output port whose cone synthesis restructured, and whose two cones agree under the 4,096 random patterns, is
+decided by proof: a pair of cones built only of affine cells (XOR, XNOR, inverters, buffers; each cell type's
+Liberty function is tested on every input value) by their sums over GF(2) of the shared leaves, and any other pair
+by ABC (``fraig``, then ``&sat3 -s`` with at most 100,000 conflicts for each output) on one and-inverter graph of
+both cones, their leaves (ports and register outputs) shared by name. An input that the proof finds different or
+leaves undecided is patched like one that the patterns told apart. The script's closing check, the patched
+release netlist against the patched RTL's synthesis, uses the same proof on every restructured register input and
+output port, and fails on a difference or an undecided point.
+
+Without the proof, the script copied the cones of 82 register inputs, and the layout made with that patch failed
+sign-off's rtl check on 13 bits of ``u_retry_local.timer`` (section *Sign-off of the development layout*). The
+next state of timer bit *k* changes with the new ``>=`` compare only when the state machine is in WAIT, out of
+reset, with no start or acknowledge, the timer past the limit, and the *k* bits below all ones. Under random
+leaves that is 28 of 4,096 patterns for bit 0, 13 for bit 1, 4 for bit 2 and none for bits 3 to 15, so the
+patterns told only bits 0 to 2 apart. The proof, run on the netlist that the earlier patch wrote (the closing
+check's comparison), found exactly those 13 differences and no other::
+
+    7253 pairs; 13 differ 0 undecided
+      u_retry_local.timer[10]$_SDFFE_PP0P_/D differs
+      ...
+      u_retry_local.timer[9]$_SDFFE_PP0P_/D differs
+
+The script's lines on the same two synthesis netlists, with the proof (release run 1.4 gives the same)::
 
     register inputs whose cone synthesis restructured: 7253, of which 82 differ under 4096 random patterns
+    of the 7171 that agree and 5 restructured output ports, by SAT proof: 7163 equal, 13 differ, 0 undecided within 100000 conflicts
+      u_retry_local.timer[10]$_SDFFE_PP0P_/D differs
+      ...
     registers renamed to their release names: 1
       u_apb_regs.acknowledge$_SDFFE_PP1N_ as u_apb_regs.acknowledge$_SDFFE_PN0P_
     registers added: 3
       u_link_reset_phy.port_enable$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)
       u_link_reset_phy.u_reset_sync.stage_first$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_L)
       u_link_reset_phy.u_reset_sync.stage_second$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_L)
-    register inputs changed: 82
-    cone cells copied: 570
-    release netlist with the patch: 573 cells added, 405 removed
+    register inputs changed: 95
+    cone cells copied: 617
+    release netlist with the patch: 620 cells added, 479 removed
     release netlist with the patch against the patched RTL's synthesis: 0 register inputs and outputs differ under 4096 random patterns []
+    of the 7258 restructured ones that agree there, by SAT proof: 0 differ, 0 undecided within 100000 conflicts []
 
-The 82 inputs are those of ``apb_prdata`` (17 bits), ``snapshot`` (16), ``responding``, ``apb_pslverr`` and the
+191 of the pairs are affine and decided by their sums (the receive CRC's lane partials among them); ABC takes the
+other 6,985 in 270 s, the transmit CRC's enabled lane partials taking up to 15 s each. The script ran 11 minutes.
+The 95 inputs are those of ``apb_prdata`` (17 bits), ``snapshot`` (16), ``responding``, ``apb_pslverr`` and the
 acknowledge in ``apb_regs``, ``drop_count`` (15) and ``drops_gray`` (16) in ``rx_phy_capture``, ``state`` (2),
-``timer`` (3), ``retry_count`` (8) and ``reinit_request`` in ``retry_local``, and ``phy_reinit_req``. Each cone is
-copied back to register outputs and ports, so the patch is far larger than the logic that changed: the read-data
-and snapshot multiplexers and the drop counter's incrementer come along whole. The patched release netlist passed
-the four-state reset script, and the patched RTL passed it too.
+``timer`` (all 16), ``retry_count`` (8) and ``reinit_request`` in ``retry_local``, and ``phy_reinit_req``. Each
+cone is copied back to register outputs and ports, so the patch is far larger than the logic that changed: the
+read-data and snapshot multiplexers, the drop counter's incrementer and now the timer's come along whole.
+
+On the routed database of release 1.3 the patch stage then reads::
+
+    [INFO FLW-0980] functional patch: 620 cells added, 467 dead cells removed: ...
+    [INFO FLW-0985] repair scope: 1019 nets touched by the ECO, 134234 cells and nets held
+    [INFO FLW-0986] hold on 414 register inputs of the ECO: 9 delay cells inserted, 0 still under the 10 ps margin:
+    [INFO FLW-0970] func: 629 cells new, resized or moved, 1028 nets changed (0 unwired after global routing), 1028 nets without wires
+
+and the frozen table's exceptions are the three registers and those 467 swept cells.
+
+The two sections that follow record the development run with the earlier patch (82 inputs, 573 cells added, 394
+removed), which is where the rtl check's failure was found.
 
 Development run
 ---------------
@@ -336,8 +375,9 @@ clock tree allows 3 changes, placement 394). Its figures and those of release 1.
 The rtl check's failure means that the ECO's layout does not yet carry the patched RTL. The functional patch
 found only 3 inputs of ``u_retry_local.timer`` that differ under its 4,096 random patterns and copied their cones,
 while the proof finds the next states of at least five more timer bits different too. The equivalence check passed
-because it compares the final netlist with the patch's own synthesis netlist, which has the same gap. The cause in
-the patch script is not traced yet, and the patch and everything after it must be made again once it is.
+because it compares the final netlist with the patch's own synthesis netlist, which has the same gap. The cause,
+random patterns that cannot reach the states where those bits differ, and the proof that now closes it are in
+section *Functional patch*; the patch and everything after it were made again in release run 1.4.
 
 Against the goals of the ECO's configuration, 582 cells added of at most 1,200, 394 removed of 800, none moved
 or resized, and 1,672 nets rerouted of 2,500. The router freed 1,252 nets by its own count, and sign-off also

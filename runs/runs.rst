@@ -230,3 +230,12 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
        pass, routing not finished
      - 9,432.7 um2, 3,636 HB cells (3.93%), SLVT 6.54%
      - `ECO 2 on release 1.3 <eco2.rst>`_
+   * - ECO 2 patch with proof (commit cdab8bb, the development build folder)
+     - ECO 2's patch stage again with the mended functional patch (95 register inputs); no route, no sign-off run
+     - not read
+     - n/a
+     - ECO's 414 register inputs at least 10 ps in func (flow's hold repair)
+     - n/a
+     - not routed
+     - 620 cells and 9 hold cells added, 467 removed (ECO 2)
+     - `ECO 2 on release 1.3 <eco2.rst>`_

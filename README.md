@@ -22,24 +22,19 @@ release bars (`--release`) then passed on the ECO'd block of that build (30 pass
 `runs/signoff.csv`). Commits after e2eaf41 change documents and records, and add the comparison scripts and their
 targets in `eco/eco1/eco1.mk` (`make eco1-compare`), which no stage of the flow or the sign-off run calls.
 
-**ECO 2 (release 1.4) is laid out but not signed off.** It mends five faults of release 1.3 in one ECO on
-release 1.3's routed database: local APB reads waited through `lrst_n` and, with `lclk` stopped, after `cfgrst_n`;
-an `lrst_n` made a `phy_reinit_req` pulse with no request and cleared `RX_DROPS` after an odd number of its
-writes; a lowered `RETRY_TIMEOUT` took effect only after the timer wrapped; and the APB read snapshot reloaded
-through `lrst_n` (`runs/eco2.rst`, *Turbanshell-LL design review*, section *ECO 2 review*). Its RTL and bench
-patches (`eco/eco2`), flow stages (`flow/eco2`, `make eco2`) and sign-off configuration
-(`signoff/turbanshell_ll_eco2.toml`) are in the tree, and `make signoff` builds and signs it off after ECO 1. The
-bench fails release 1.3 on each fault and passes the patched RTL. In a development build, the ECO's route
-converged in its second attempt (1,252 nets). Sign-off's checks, run on that layout in parts with `--only`,
-passed every check that ended except rtl, with 582 cells added, 394 removed, none moved or resized and 1,672 nets rerouted
-within the ECO's goals, and setup +22.4 ps and hold +7.0 ps at their worst corners, and the project's own checks
-passed (`runs/eco2.rst`). The rtl check failed: the next states of 13 registers, among them bits 10 to 14 of
-the retry timer, differ from the patched RTL, since the functional patch, which compares cones under random
-patterns, copied only 3 of the timer's changed inputs. The patch must be mended and the ECO laid out again. Five
-checks (mutants, power, ir, routing and gate simulation) were still running when work stopped and are not judged. That is not a whole sign-off run. Release 1.4 still needs its one
-`make signoff` from a clean checkout: one was started, signed off release 1.2 again and made ECO 1, and was in
-ECO 2's first route attempt when work stopped. The documents already describe the block as ECO 2 leaves it, so
-release 1.3 differs from them in those five points.
+**ECO 2 (release 1.4) is not signed off yet.** It mends five faults of release 1.3 in one ECO on release 1.3's
+routed database: local APB reads waited through `lrst_n` and, with `lclk` stopped, after `cfgrst_n`; an `lrst_n`
+made a `phy_reinit_req` pulse with no request and cleared `RX_DROPS` after an odd number of its writes; a lowered
+`RETRY_TIMEOUT` took effect only after the timer wrapped; and the APB read snapshot reloaded through `lrst_n`
+(`runs/eco2.rst`, *Turbanshell-LL design review*, section *ECO 2 review*). Its RTL and bench patches (`eco/eco2`),
+flow stages (`flow/eco2`, `make eco2`) and sign-off configuration (`signoff/turbanshell_ll_eco2.toml`) are in the
+tree, and `make signoff` builds and signs it off after ECO 1. The bench fails release 1.3 on each fault and passes
+the patched RTL. A development layout made with an earlier functional patch failed sign-off's rtl check on 13 bits
+of the retry timer, whose changed next states the patch's random patterns could not reach. The patch now decides
+every restructured cone by proof where the patterns agree, and copies 95 register inputs' cones (620 cells added,
+467 swept). Release run 1.4, one `make signoff SIGNOFF_ARGS=--record` with the mended patch, is under way and has
+no result yet. The documents already describe the block as ECO 2 leaves it, so release 1.3 differs from them in
+those five points.
 
 ECO 1 is applied the way a handed-off block takes a fix: `rtl/` and `tb/` stay as released, `eco/eco1` holds the
 RTL and bench patches, `make eco1` copies the changed cones into release 1.2's routed database, sweeps dead gates,
@@ -125,12 +120,9 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 `signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as
 weaknesses.
 
-- ECO 2 (release 1.4) has no whole sign-off run yet. Its development layout fails sign-off's rtl check (13
-  registers, among them the retry timer's bits 10 to 14, differ from the patched RTL, as the functional patch
-  missed cones that its random patterns did not tell apart) and must be patched and laid out again
-  (`runs/eco2.rst`), and release run 1.4 (one `make signoff SIGNOFF_ARGS=--record` from a clean checkout), its
-  record, views and before-and-after comparison (`make eco2-compare`) are still to come. Release 1.3 stays the
-  signed-off release until then.
+- ECO 2 (release 1.4) has no whole sign-off run yet: release run 1.4 (one `make signoff SIGNOFF_ARGS=--record`
+  from a clean checkout with the mended functional patch), its record, views and before-and-after comparison
+  (`make eco2-compare`) are still to come (`runs/eco2.rst`). Release 1.3 stays the signed-off release until then.
 - A write to `RX_DROPS` that `lclk` takes just before an `lrst_n` can lose its clear while the access
   completes, and a write that waits across `lrst_n` can too when `pclk` is more than 1.5 times slower than
   `lclk`; both are stated in the interface and not driven by the bench (*Turbanshell-LL design review*, EC4 and
