@@ -12,17 +12,18 @@ The block is flat. It has no partition, abstract or timing view inside it, each 
 timing is closed and judged flat on its own routed database. The chip can time it flat from the final netlist and
 its SPEF, or from the views that ``make views`` writes from the routed block.
 
-The block is signed off in two releases. Release 1.3 is release 1.2 with ECO 1, and section
-`Release 1.3 (ECO 1)`_ gives what changed. Figures marked release run 1.2 come from the release run of commit
+The block is signed off in three releases. Release 1.4 is release 1.3 with ECO 2, and release 1.3 is release 1.2
+with ECO 1; sections `Release 1.4 (ECO 2)`_ and `Release 1.3 (ECO 1)`_ give what changed. Figures marked release run 1.2 come from the release run of commit
 60a640f and its sign-off (``runs/release_1_2.rst``); the figures that still name run 13 are from the frozen RTL's routed build and
 are kept only where the release run did not measure the same thing. Figures that rest on the fake macro views are
 estimates, and section `Estimates`_ lists them.
 
-Release 1.4 (ECO 2), not yet released
-=====================================
+Release 1.4 (ECO 2)
+===================
 
-ECO 2 is being made on release 1.3's routed database and is not signed off, so the chip keeps release 1.3 for
-now. Its changes at the ports, as *Turbanshell-LL ports and registers* now states them:
+Release 1.4 is release 1.3 with ECO 2, a functional ECO on release 1.3's routed database, so the chip that has
+integrated release 1.3 takes it as a new netlist, SPEF, GDS and views with the same outline, pins and clocking. Its
+changes at the ports, as *Turbanshell-LL ports and registers* now states them:
 
 - ``ID``, unmapped and configuration reads complete within 4 ``cfgclk`` cycles also during ``lrst_n``, while
   ``lclk`` is stopped, and after ``cfgrst_n`` once the ports open. Firmware that probes ``ID`` while the ``lclk``
@@ -33,23 +34,35 @@ now. Its changes at the ports, as *Turbanshell-LL ports and registers* now state
 - An APB access that ``lclk`` took just before an ``lrst_n`` completes during the reset instead of being taken
   again after it.
 
-The figures below are from the ECO's development layout and its sign-off checks, run in parts
-(``runs/eco2.rst``). That layout fails sign-off's rtl check and will be made again, so they may change, and they
-will be restated from release run 1.4:
+The figures below are from release run 1.4 (commit cdab8bb, ``runs/release_1_4.rst``), which signed off releases
+1.2, 1.3 and 1.4 in one run; the rest of these notes keep release 1.2's figures, which hold for release 1.4 where
+this section and the next give no other.
 
 - **Outline, pins and pin order: unchanged.** Sign-off's frozen check found no change to ports, pins, pin order,
   outline, clock tree and placement against release 1.3's routed database beyond the three new registers and the
-  394 swept gates that the ECO's configuration names.
-- **Netlist.** 582 cells added (573 of the patch and 9 hold cells) and 394 removed. No cell of release 1.3 moved
-  or changed size. Sign-off counts 1,672 nets rerouted, among them neighbours whose wires the router moved.
-- **Clocking.** Mean clock arrival at SS moves by at most 0.2 ps (lclk 241.9, pclk 170.8, cfgclk 145.5 ps), and
-  the worst port skew is 33.6 ps.
+  467 swept gates that the ECO's configuration names. The abstract LEF and both pin-order files of the two
+  releases are byte for byte the same (``make eco2-compare``).
+- **Netlist.** 630 cells added (620 of the patch and 10 hold cells) and 467 removed. No cell of release 1.3 moved
+  or changed size. The route took the wires off 1,029 nets by its own count, and sign-off counts 1,562 nets
+  rerouted, among them neighbours whose wires the router moved.
+- **Timing.** Worst setup slack +22.3 ps at SS (release 1.3: +22.1), worst hold +7.0 ps at FF in func and shift
+  (release 1.3: +7.5). The worst signal slew is 307.4 ps at SS (limit 320; release 1.3: 253.7), on the output net of
+  ``u_apb_regs.transaction_index[2]``, which the ECO's cells now load too.
+- **Clocking.** Mean clock arrival at SS moves by under 0.5 ps (lclk 242.0, pclk 170.8, cfgclk 145.8 ps), and the
+  worst port skew is 33.7 ps.
 - **Scan.** ``u_link_reset_phy.port_enable`` is a new scan flop in chain 14 (``pclk``), right after
   ``u_phy_reset.port_enable``. Chain 14 grows from 876 to 877 flops, so its ``scan_out`` again delivers the
   complement of the bit shifted in. The two flops of the new reset synchronizer have an asynchronous reset and
   stay off the chains, like the block's other reset synchronizers. The tester's patterns for chain 14 change.
-- **Hold buffers.** 3,636 HB cells, 3.93% of standard-cell area (release 1.3: 3,627). SLVT share 6.54%.
-- **Timing views.** To be written from release run 1.4's sign-off extraction (``make eco2-views``).
+- **Hold buffers.** 3,637 HB cells, 3.93% of standard-cell area (release 1.3: 3,627). SLVT share 6.52%.
+- **Views.** ``make eco2-views`` writes the ECO'd block's views into ``build/flow/views/eco2``, each corner's
+  Liberty view from sign-off's extraction of that corner. Against release 1.3's, 120 of
+  the 12,031 entries change by 2 ps or 0.05 fF or more at one corner at least, all on APB, reset and scan ports
+  and one ``s2m_ndr_hdr`` capacitance. At SS the setup constraints of ``apb_paddr`` to ``cfgclk`` grow by up to
+  85 ps (to at most 426 ps of the 10 ns period), ``apb_pwrite``'s by up to 73 ps and those of ``apb_psel`` and
+  ``apb_penable`` by 21 ps; ``apb_prdata``'s clock to output grows by up to 37 ps; and ``lrst_n`` gains a recovery
+  arc to ``pclk`` (16.9 ps), since it now also resets a ``pclk`` synchronizer. The full table is
+  ``build/eco2/compare/liberty.rst`` after ``make signoff`` and ``make eco2-compare`` (``runs/release_1_4.rst``).
 
 Release 1.3 (ECO 1)
 ===================

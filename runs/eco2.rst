@@ -390,8 +390,16 @@ SS: lclk 383.1 to 432.3, pclk 389.0 to 424.6, cfgclk 387.0 to 420.0), hold buffe
 flush of all 16 chains (chain 14 now 877 flops and inverting). The clock-pin slew check again has nothing to
 measure, since neither SDC limits clock-path slew.
 
-Release run 1.4 is still to come. One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
-folder was started on this machine. Before its work had to stop it had signed off release 1.2 again
-(``SIGNOFF PASS turbanshell_ll: 28 passed``, own checks passing), routed ECO 1 as before (attempt 1 on DRT-1231,
-attempt 2 clean, 71 nets), run ECO 2's patch stage with the same lines as above, and begun ECO 2's first route
-attempt, while ECO 1's sign-off was running. It has no record.
+A release run at commit 3621d77 was stopped in ECO 2's first route attempt and has no record; its build folder
+served release run 1.4.
+
+Release run 1.4
+---------------
+
+Release run 1.4 (commit cdab8bb, ``runs/release_1_4.rst``) made ECO 2 again with the mended patch. The route
+converged in its first attempt (1,526, 167, 147, 0; 1,029 nets), and sign-off passed on every check::
+
+    SIGNOFF PASS turbanshell_ll_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with 630 cells added, 467 removed, none moved or resized and 1,562 nets rerouted, setup +22.3 ps and hold +7.0 ps
+at their worst corners, and rtl passing (7 of 7).

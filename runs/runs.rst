@@ -239,3 +239,14 @@ estimate. Macro timing rests on the typical-only fake SRAM views and is an estim
      - not routed
      - 620 cells and 9 hold cells added, 467 removed (ECO 2)
      - `ECO 2 on release 1.3 <eco2.rst>`_
+   * - release run 1.4 (commit cdab8bb, clean clone; build folder of a stopped release run with release 1.2's and
+       ECO 1's stages)
+     - releases 1.2 and 1.3 signed off again (PASS, 28 and 29 passed); ECO 2 made with the mended patch and signed off
+       (PASS, 29 passed); own checks pass on all three; views written
+     - met; +22.3 pclk sign-off at SS (release 1.4)
+     - 0
+     - release 1.4: func +28.2 SS, +7.0 FF; shift +18.3 SS, +7.0 FF sign-off
+     - 0
+     - ECO 2 attempt 1 1,526, 167, 147, 0 (1,029 nets); sign-off: every judged rule passes
+     - 9,429.1 um2, 3,637 HB cells (3.93%), SLVT 6.52%
+     - `Release run 1.4 <release_1_4.rst>`_

@@ -7,77 +7,68 @@ last 256 transmitted flits in a retry buffer of five SRAM macros, and replays th
 64-flit crossing FIFOs of nine two-clock macros each sit between `pclk` and `lclk`, and an APB4 slave on `cfgclk`
 holds timeouts, thresholds, credits and error counters. The block is hardened flat in ASAP7 at 1.0625 GHz.
 
-![Routed layout of release 1.3 (ECO 1), release run 1.3](runs/routed_eco1.png)
+![Routed layout of release 1.4 (ECO 2), release run 1.4](runs/routed_eco2.png)
 
-**Status: signed off. Release 1.3 is commit e2eaf41**: release 1.2 with ECO 1, which makes the block leave DOWN
-only after `phy_link_down_req` has fallen at the port (`doc/interface.rst`, section *Handshakes*). One
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of that commit with an empty build folder (release run 1.3,
-`runs/release_1_3.rst`) rebuilt release 1.2 byte for byte and signed it off again (`SIGNOFF PASS`, 28 passed), ran
-ECO 1 on its routed database, and signed off the ECO'd block: `SIGNOFF PASS turbanshell_ll_eco1: 29 passed`, among
-them lock (the frozen RTL unchanged), equiv, frozen (ports, pins, pin order, outline, clock tree and placement
-unchanged apart from the three new registers and five removed gates), goals on the ECO's size, slack in func and
-shift at SS, TT and FF, electrical, clocks, DRC, LVS, routing, IR drop, bench, coverage, mutants and gate
-simulation. Every project check passes on both, and the run wrote both releases' hand-off views. Sign-off's
-release bars (`--release`) then passed on the ECO'd block of that build (30 passed, its figures equal to
-`runs/signoff.csv`). Commits after e2eaf41 change documents and records, and add the comparison scripts and their
-targets in `eco/eco1/eco1.mk` (`make eco1-compare`), which no stage of the flow or the sign-off run calls.
-
-**ECO 2 (release 1.4) is not signed off yet.** It mends five faults of release 1.3 in one ECO on release 1.3's
-routed database: local APB reads waited through `lrst_n` and, with `lclk` stopped, after `cfgrst_n`; an `lrst_n`
-made a `phy_reinit_req` pulse with no request and cleared `RX_DROPS` after an odd number of its writes; a lowered
+**Status: signed off. Release 1.4 is commit cdab8bb**: release 1.3 with ECO 2, which mends five faults of release
+1.3: local APB reads waited through `lrst_n` and, with `lclk` stopped, after `cfgrst_n`; an `lrst_n` made a
+`phy_reinit_req` pulse with no request and cleared `RX_DROPS` after an odd number of its writes; a lowered
 `RETRY_TIMEOUT` took effect only after the timer wrapped; and the APB read snapshot reloaded through `lrst_n`
-(`runs/eco2.rst`, *Turbanshell-LL design review*, section *ECO 2 review*). Its RTL and bench patches (`eco/eco2`),
-flow stages (`flow/eco2`, `make eco2`) and sign-off configuration (`signoff/turbanshell_ll_eco2.toml`) are in the
-tree, and `make signoff` builds and signs it off after ECO 1. The bench fails release 1.3 on each fault and passes
-the patched RTL. A development layout made with an earlier functional patch failed sign-off's rtl check on 13 bits
-of the retry timer, whose changed next states the patch's random patterns could not reach. The patch now decides
-every restructured cone by proof where the patterns agree, and copies 95 register inputs' cones (620 cells added,
-467 swept). Release run 1.4, one `make signoff SIGNOFF_ARGS=--record` with the mended patch, is under way and has
-no result yet. The documents already describe the block as ECO 2 leaves it, so release 1.3 differs from them in
-those five points.
+(`runs/eco2.rst`, *Turbanshell-LL design review*, section *ECO 2 review*). One
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of that commit (release run 1.4, `runs/release_1_4.rst`)
+signed off release 1.2 (`SIGNOFF PASS`, 28 passed) and release 1.3 (29 passed) again, ran ECO 2 on release 1.3's
+routed database, and signed off the ECO'd block: `SIGNOFF PASS turbanshell_ll_eco2: 29 passed`, among them lock
+(the frozen RTL unchanged), rtl, equiv, frozen (ports, pins, pin order, outline, clock tree and placement
+unchanged apart from the three new registers and 467 swept gates), goals on the ECO's size, slack in func and
+shift at SS, TT and FF, electrical, clocks, DRC, LVS, routing, IR drop, bench, coverage, mutants and gate
+simulation. Every project check passes on all three, and the run wrote each release's hand-off views. That run's
+build folder held release 1.2's and ECO 1's stages from an earlier, stopped release run whose inputs are the same,
+so those stages were not run again; release run 1.3 (commit e2eaf41, `runs/release_1_3.rst`) rebuilt them from
+an empty folder. Commits after cdab8bb change documents and records only.
 
-ECO 1 is applied the way a handed-off block takes a fix: `rtl/` and `tb/` stay as released, `eco/eco1` holds the
-RTL and bench patches, `make eco1` copies the changed cones into release 1.2's routed database, sweeps dead gates,
-repairs only the ECO's nets and routes only the changed nets and those beside a blocked pin (71), and `signoff/turbanshell_ll_eco1.toml` is its
-sign-off configuration (`runs/eco1.rst`). For the integrator, pins, outline, abstract and pin orders are unchanged,
-clock arrivals at the ports move by under 1 ps, and three `pclk` ports' Liberty arcs change
-(`doc/integration.rst`, section *Release 1.3 (ECO 1)*). Release 1.2 (commit 60a640f, `runs/release_1_2.rst`)
-stays buildable: `make` rebuilds it exactly.
+ECO 2 is applied the way ECO 1 was: `rtl/` and `tb/` stay as released, `eco/eco2` holds the RTL and bench patches
+(applied after ECO 1's), `make eco2` copies the changed cones into release 1.3's routed database, sweeps dead
+gates, repairs only the ECO's nets and routes only those (1,029), and `signoff/turbanshell_ll_eco2.toml` is its
+sign-off configuration. Its functional patch decides every restructured cone by proof where random patterns agree:
+a first layout made without the proof missed 13 bits of the retry timer, which sign-off's rtl check found
+(`runs/eco2.rst`). For the integrator, pins, outline, abstract and pin orders are unchanged, the APB, reset and
+retry behaviour changes as above, and chain 14 grows by one scan flop (`doc/integration.rst`, section *Release 1.4
+(ECO 2)*). Releases 1.2 (commit 60a640f, `runs/release_1_2.rst`) and 1.3 (commit e2eaf41) stay buildable: `make`
+rebuilds them exactly, and ECO 1's patches and scripts (`eco/eco1`, `flow/eco`) are part of that build.
 
 ## Targets and results
 
-Figures are from release run 1.3 (commit e2eaf41), which signed off both releases: sign-off's unless the row names
-the project's own check.
+Figures are from release run 1.4 (commit cdab8bb), which signed off releases 1.2, 1.3 and 1.4: sign-off's unless
+the row names the project's own check. Release 1.3's figures in this run equal those of release run 1.3.
 
-| Target | Limit | Release 1.3 (ECO 1) | Release 1.2 | Source |
+| Target | Limit | Release 1.4 (ECO 2) | Release 1.3 (ECO 1) | Source |
 |---|---|---|---|---|
-| pclk setup, the block's worst path (SS, OCV, uncertainty) | WNS >= 0 at 1.0 ns | +22.1 ps (`phy_tx_ready`) | +22.1 ps | signoff slack |
-| lclk setup | WNS >= 0 at 0.941 ns | met (at least +22.1 ps) | met (at least +22.1 ps) | signoff slack |
-| Setup, func, TT / FF | >= 0 | +151.9 / +207.2 ps | +152.4 / +207.0 ps | signoff slack |
-| Hold, func, SS / TT / FF | >= 0 | +28.2 / +15.2 / +7.5 ps | +28.3 / +15.2 / +6.9 ps | signoff slack |
-| Hold, shift, SS / TT / FF | >= 0 | +19.1 / +15.2 / +7.5 ps | +18.6 / +15.2 / +6.9 ps | signoff slack |
+| pclk setup, the block's worst path (SS, OCV, uncertainty) | WNS >= 0 at 1.0 ns | +22.3 ps (`phy_tx_ready`) | +22.1 ps | signoff slack |
+| lclk setup | WNS >= 0 at 0.941 ns | met (at least +22.3 ps) | met (at least +22.1 ps) | signoff slack |
+| Setup, func, TT / FF | >= 0 | +152.1 / +207.3 ps | +151.9 / +207.2 ps | signoff slack |
+| Hold, func, SS / TT / FF | >= 0 | +28.2 / +15.2 / +7.0 ps | +28.2 / +15.2 / +7.5 ps | signoff slack |
+| Hold, shift, SS / TT / FF | >= 0 | +18.3 / +15.2 / +7.0 ps | +19.1 / +15.2 / +7.5 ps | signoff slack |
 | RX / TX flit rate, workload | >= 497 Gb/s | 528 / 528 Gb/s | 528 / 528 Gb/s | signoff bench |
 | RX / TX flit rate, line rate | >= 561 Gb/s | 561.1 / 561.1 Gb/s | 561.1 / 561.1 Gb/s | signoff bench |
 | Retry latency, RETRY.Req to first replayed flit | <= 11 lclk cycles | 28 ns with 21 flits ahead, against 41.5 ns from the specification's formula | the same | signoff bench |
 | Coverage (sign-off bar 90%) | lines and branches | 100% lines, 99.5% branches (4 + 4 points left out with reasons) | the same | signoff coverage |
 | Mutants caught (sign-off bars 85% and 70%) | pass | 29 of 30 and 18 of 20 | the same | signoff mutants |
-| Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 49,976 at depth 4 | 49,963 | signoff size |
+| Cells (estimate 50,000) | RX_QUEUE_DEPTH nearest | 50,133 at depth 4 | 49,976 | signoff size |
 | Outline | fixed at 38,769 um2 | die 170.532 x 227.34 um, core 37,069 um2 | the same | signoff goals, frozen |
-| ECO size | goals of the ECO | 20 cells added, 5 removed, 0 moved, 0 resized, 96 nets rerouted | n/a | signoff frozen, goals |
-| Insertion delay lclk / pclk, SS | < 350 ps | 294.5 / 204.4 ps | 294.2 / 204.3 ps | check-clock-tree |
-| Skew per domain, SS | < 80 ps | 49.8 / 35.5 / 32.7 ps (lclk, pclk, cfgclk) | 49.7 / 35.6 / 32.7 ps | check-clock-tree |
-| Clock-pin slew at TT | <= 60 ps | pass (worst 31.4 ps) | pass (31.4 ps) | signoff clocks |
-| Signal slew | <= 320 ps | pass at every corner (worst 253.7 ps) | the same | signoff electrical |
-| Hold buffers | < 10% of cell area | 3.93% (3,627 HB cells) | 3.93% (3,625) | check-hold-buffers |
-| SLVT share | < 25% of cells | 6.54% | 6.54% | check-vt |
+| ECO size | goals of the ECO | 630 cells added (of 1,200), 467 removed (of 800), 0 moved, 0 resized, 1,562 nets rerouted (of 2,500) | 20 added, 5 removed, 0 moved, 0 resized, 96 nets rerouted | signoff frozen, goals |
+| Insertion delay lclk / pclk, SS | < 350 ps | 294.5 / 204.4 ps | 294.5 / 204.4 ps | check-clock-tree |
+| Skew per domain, SS | < 80 ps | 49.3 / 35.5 / 33.2 ps (lclk, pclk, cfgclk) | 49.8 / 35.5 / 32.7 ps | check-clock-tree |
+| Clock-pin slew at TT | <= 60 ps | pass (worst 31.5 ps) | pass (31.4 ps) | signoff clocks |
+| Signal slew | <= 320 ps | pass at every corner (worst 307.4 ps, at SS on a release register's output that the ECO's cells now load too) | pass (253.7 ps) | signoff electrical |
+| Hold buffers | < 10% of cell area | 3.93% (3,637 HB cells) | 3.93% (3,627 HB cells) | check-hold-buffers |
+| SLVT share | < 25% of cells | 6.52% | 6.54% | check-vt |
 | Static IR drop | < 3% per rail | 1.59% VDD, 2.88% VSS | the same | signoff ir |
-| Workload power | estimate | 227.44 mW | 227.43 mW | signoff power |
+| Workload power | estimate | 227.45 mW | 227.44 mW | signoff power |
 | Routing, LVS | no violation | pass | pass | signoff routing, lvs |
 | DRC | no judged rule | pass | pass | signoff drc |
 
-Release 1.2's mutant survivors stand in release 1.3 too: of the 3, one is proved unobservable (`make formal`), one
-changes its FIFO's outputs only with wandering clock periods (proved not to at the specified clocks,
-`make formal-capture-flush-release`), and one moves the TX FIFO restart inside its bound.
+Release 1.2's mutant survivors stand in releases 1.3 and 1.4 too: of the 3, one is proved unobservable
+(`make formal`), one changes its FIFO's outputs only with wandering clock periods (proved not to at the specified
+clocks, `make formal-capture-flush-release`), and one moves the TX FIFO restart inside its bound.
 
 ## Building and testing
 
@@ -120,9 +111,12 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 `signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as
 weaknesses.
 
-- ECO 2 (release 1.4) has no whole sign-off run yet: release run 1.4 (one `make signoff SIGNOFF_ARGS=--record`
-  from a clean checkout with the mended functional patch), its record, views and before-and-after comparison
-  (`make eco2-compare`) are still to come (`runs/eco2.rst`). Release 1.3 stays the signed-off release until then.
+- Sign-off's release bars (`--release`) have not been run on release 1.4's configuration; release run 1.3 ran them
+  on release 1.3's.
+- ECO 2 leaves the worst signal slew at 307.4 ps at SS, of the 320 ps limit (release 1.3: 253.7), at `_76425_/B`
+  on net `_02283_`: the output of the release register `u_apb_regs.transaction_index[2]` (an x1 scan flop), which
+  the ECO's copied cones now load too (28 loads). The patch's repair holds every net that feeds a release cell, so
+  it left that net unbuffered.
 - A write to `RX_DROPS` that `lclk` takes just before an `lrst_n` can lose its clear while the access
   completes, and a write that waits across `lrst_n` can too when `pclk` is more than 1.5 times slower than
   `lclk`; both are stated in the interface and not driven by the bench (*Turbanshell-LL design review*, EC4 and
@@ -137,8 +131,9 @@ weaknesses.
   database with nets that were not touched, and freeing the nets beside the pin clears it. The whole-block fourth
   attempt, not needed so far, would change the parasitics of nets that integration has already timed, and the goal
   on `nets_rerouted` (at most 2,000) would then fail by design (`runs/eco1.rst`).
-- ECO 1's synthesis netlist (`files.synth`) is release 1.2's synthesis with the patch's cones, which the patch
-  script matches to the full resynthesis of the patched RTL only under 4,096 random patterns. Sign-off's
+- ECO 1's synthesis netlist (`files.synth`) is release 1.2's synthesis with the patch's cones, which ECO 1's patch
+  script matches to the full resynthesis of the patched RTL only under 4,096 random patterns (ECO 2's script
+  proves the match). Sign-off's
   equivalence check against the full resynthesis left 84 CRC next states undecided on a development database.
 - ECO 1's interface rule lets the PHY raise `phy_link_up` early but requires it to drop it again if the request is
   still high 16 `pclk` cycles later (*Turbanshell-LL design review*, ER1). The ECO's bench does not drive a high
