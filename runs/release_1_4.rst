@@ -246,3 +246,14 @@ grows by up to 37 ps; ``lrst_n`` gains a setup (recovery) arc to ``pclk`` (16.9 
 new ``pclk`` synchronizer, and its arc to ``lclk`` moves from -134.1 to -95.5 ps; the scan ports move by under
 5 ps, and pin capacitances by at most 1.2 fF.
 
+Release bars
+------------
+
+The ECO's release bars were then run on the same build, in a folder of their own
+(``signoff run signoff/turbanshell_ll_eco2.toml --release --out build/signoff_release/turbanshell_ll_eco2``, 87
+minutes). Its record check compared the run's figures with ``runs/signoff.csv``::
+
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS turbanshell_ll_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's and 1.3's release bars were not run again in this run; release runs 1.2 and 1.3 passed them.

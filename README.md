@@ -23,7 +23,7 @@ shift at SS, TT and FF, electrical, clocks, DRC, LVS, routing, IR drop, bench, c
 simulation. Every project check passes on all three, and the run wrote each release's hand-off views. That run's
 build folder held release 1.2's and ECO 1's stages from an earlier, stopped release run whose inputs are the same,
 so those stages were not run again; release run 1.3 (commit e2eaf41, `runs/release_1_3.rst`) rebuilt them from
-an empty folder. Commits after cdab8bb change documents and records only.
+an empty folder. Sign-off's release bars (`--release`) then passed on the ECO'd block of that build (`runs/release_1_4.rst`). Commits after cdab8bb change documents and records only.
 
 ECO 2 is applied the way ECO 1 was: `rtl/` and `tb/` stay as released, `eco/eco2` holds the RTL and bench patches
 (applied after ECO 1's), `make eco2` copies the changed cones into release 1.3's routed database, sweeps dead
@@ -111,8 +111,6 @@ platform, Yosys, SymbiYosys with Z3, OpenROAD, Verilator, Icarus Verilog and KLa
 `signoff/pending` holds the row for the mutant survivors. The other items fail no check and are listed as
 weaknesses.
 
-- Sign-off's release bars (`--release`) have not been run on release 1.4's configuration; release run 1.3 ran them
-  on release 1.3's.
 - ECO 2 leaves the worst signal slew at 307.4 ps at SS, of the 320 ps limit (release 1.3: 253.7), at `_76425_/B`
   on net `_02283_`: the output of the release register `u_apb_regs.transaction_index[2]` (an x1 scan flop), which
   the ECO's copied cones now load too (28 loads). The patch's repair holds every net that feeds a release cell, so
